@@ -1,0 +1,483 @@
+module client_state #(
+  parameter int GUARD = 8
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  // table requesters 1 to 6
+  input  logic [6:1]       open_req,
+  input  logic [6:1][6:0]  open_client,
+  output logic [6:1]       open_gnt,
+  output logic [63:0]      word,
+  output logic [6:1]       word_valid,
+  input  logic [6:1]       close_req,
+  input  logic [6:1]       close_write,
+  input  logic [6:1][63:0] close_word,
+  output logic [6:1]       close_gnt,
+
+  // calendar port 2, read only
+  output logic             tx_cal_req,
+  output logic             tx_cal_we,
+  output logic [7:0]       tx_cal_addr,
+  output logic [31:0]      tx_cal_wdata,
+  input  logic             tx_cal_gnt,
+  input  logic [31:0]      tx_cal_rdata,
+  output logic             rx_cal_req,
+  output logic             rx_cal_we,
+  output logic [7:0]       rx_cal_addr,
+  output logic [31:0]      rx_cal_wdata,
+  input  logic             rx_cal_gnt,
+  input  logic [31:0]      rx_cal_rdata,
+
+  // re-init of one client
+  input  logic             reinit_valid,
+  input  logic [6:0]       reinit_client,
+  input  logic [8:0]       read_ptr,
+  input  logic [7:0]       rx_next_pair,
+  output logic             reinit_busy,
+  output logic             init_done
+);
+
+  localparam logic [19:0] NOMINAL_STEP = 20'd1285;
+
+  typedef enum logic [3:0] {
+    CLEAR,
+    FETCH,
+    ENTRY,
+    ENTRY_OPEN,
+    ENTRY_WORD,
+    ENTRY_MODIFY,
+    ENTRY_CLOSE,
+    IDLE,
+    REINIT_OPEN,
+    REINIT_CLEAR,
+    REINIT_SCAN,
+    REINIT_FINAL_OPEN,
+    REINIT_FINAL_CLOSE
+  } walk_state_t;
+
+  walk_state_t      state;
+
+  // requester 0 registers
+  logic             walk_open_req;
+  logic [6:0]       walk_open_client;
+  logic             walk_close_req;
+  logic [63:0]      walk_close_word;
+  logic [6:0]       clear_row;
+
+  // arbiter view of all requesters
+  logic [6:0]       all_open_req;
+  logic [6:0][6:0]  all_open_client;
+  logic [6:0]       all_close_req;
+  logic [6:0]       all_close_write;
+  logic [6:0][63:0] all_close_word;
+
+  assign all_open_req    = {open_req, walk_open_req};
+  assign all_open_client = {open_client, walk_open_client};
+  assign all_close_req   = {close_req, walk_close_req};
+  assign all_close_write = {close_write, 1'b1};
+  assign all_close_word  = {close_word, walk_close_word};
+
+  // ownership
+  logic [6:0]       owned;
+  logic [6:0][6:0]  owned_client;
+  logic [6:0]       open_delivered;
+
+  logic             clear_active;
+  logic [6:0]       locked;
+  logic [6:0]       open_allowed;
+  logic [6:0]       write_grant;
+  logic [6:0]       open_grant;
+  logic [6:0]       close_grant;
+  logic             write_found;
+  logic             open_found;
+
+  assign clear_active = (state == CLEAR);
+
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      locked[i] = 1'b0;
+      for (int j = 0; j < 7; j++) begin
+        if (owned[j] && owned_client[j] == all_open_client[i]) begin
+          locked[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    open_allowed = all_open_req & ~locked & {{6{init_done}}, 1'b1};
+    write_grant  = '0;
+    open_grant   = '0;
+    write_found  = 1'b0;
+    open_found   = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      if (all_close_req[i] && all_close_write[i] && !write_found && !clear_active) begin
+        write_grant[i] = 1'b1;
+        write_found    = 1'b1;
+      end
+    end
+    for (int i = 0; i < 7; i++) begin
+      if (open_allowed[i] && !open_found && !write_found && !clear_active) begin
+        open_grant[i] = 1'b1;
+        open_found    = 1'b1;
+      end
+    end
+    close_grant = write_grant | (all_close_req & ~all_close_write);
+  end
+
+  assign open_gnt   = open_grant[6:1];
+  assign close_gnt  = close_grant[6:1];
+  assign word_valid = open_delivered[6:1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owned          <= '0;
+      owned_client   <= '0;
+      open_delivered <= '0;
+    end else begin
+      open_delivered <= open_grant;
+      for (int i = 0; i < 7; i++) begin
+        if (open_grant[i]) begin
+          owned[i]        <= 1'b1;
+          owned_client[i] <= all_open_client[i];
+        end else if (close_grant[i]) begin
+          owned[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // table port
+  logic        table_ce;
+  logic        table_we;
+  logic [6:0]  table_addr;
+  logic [63:0] table_wdata;
+
+  always_comb begin
+    table_ce    = clear_active | write_found | open_found;
+    table_we    = clear_active | write_found;
+    table_addr  = clear_active ? clear_row : '0;
+    table_wdata = '0;
+    for (int i = 0; i < 7; i++) begin
+      table_addr  = table_addr
+                  | ({7{write_grant[i]}} & owned_client[i])
+                  | ({7{open_grant[i]}} & all_open_client[i]);
+      table_wdata = table_wdata | ({64{write_grant[i]}} & all_close_word[i]);
+    end
+  end
+
+  sram_128x64 u_table (
+    .clk   (clk),
+    .ce    (table_ce),
+    .we    (table_we),
+    .addr  (table_addr),
+    .wdata (table_wdata),
+    .rdata (word)
+  );
+
+  // calendar fetch
+  logic [7:0]  walk_index;
+  logic [7:0]  tx_word_index;
+  logic [7:0]  rx_word_index;
+  logic        tx_cal_arrive;
+  logic        rx_cal_arrive;
+  logic        tx_cal_have;
+  logic        rx_cal_have;
+  logic [31:0] tx_cal_word;
+  logic [31:0] rx_cal_word;
+  logic        fetch_start;
+
+  assign tx_cal_we    = 1'b0;
+  assign tx_cal_wdata = '0;
+  assign tx_cal_addr  = tx_word_index;
+  assign rx_cal_we    = 1'b0;
+  assign rx_cal_wdata = '0;
+  assign rx_cal_addr  = rx_word_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tx_cal_req    <= 1'b0;
+      rx_cal_req    <= 1'b0;
+      tx_cal_arrive <= 1'b0;
+      rx_cal_arrive <= 1'b0;
+      tx_cal_have   <= 1'b0;
+      rx_cal_have   <= 1'b0;
+      tx_cal_word   <= '0;
+      rx_cal_word   <= '0;
+    end else begin
+      tx_cal_arrive <= tx_cal_req & tx_cal_gnt;
+      rx_cal_arrive <= rx_cal_req & rx_cal_gnt;
+      if (fetch_start) begin
+        tx_cal_req  <= 1'b1;
+        rx_cal_req  <= 1'b1;
+        tx_cal_have <= 1'b0;
+        rx_cal_have <= 1'b0;
+      end else begin
+        if (tx_cal_gnt) begin
+          tx_cal_req <= 1'b0;
+        end
+        if (rx_cal_gnt) begin
+          rx_cal_req <= 1'b0;
+        end
+        if (tx_cal_arrive) begin
+          tx_cal_word <= tx_cal_rdata;
+          tx_cal_have <= 1'b1;
+        end
+        if (rx_cal_arrive) begin
+          rx_cal_word <= rx_cal_rdata;
+          rx_cal_have <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // entry of the full walk
+  logic [1:0]  entry_index;
+  logic [15:0] entry;
+  logic [8:0]  entry_subslot;
+  logic        entry_assigned;
+  logic [63:0] walk_word;
+  logic [63:0] modified_word;
+
+  always_comb begin
+    case (entry_index)
+      2'd0:    entry = tx_cal_word[15:0];
+      2'd1:    entry = tx_cal_word[31:16];
+      2'd2:    entry = rx_cal_word[15:0];
+      default: entry = rx_cal_word[31:16];
+    endcase
+    entry_subslot  = {walk_index, entry_index[0]};
+    entry_assigned = entry[8:0] < 9'd480;
+  end
+
+  // first transmit occurrence loads tx_wpos, first receive occurrence rx_rpos,
+  // and every receive occurrence adds the nominal step
+  always_comb begin
+    modified_word = walk_word;
+    if (!entry_index[1]) begin
+      if (!walk_word[9]) begin
+        modified_word[8:0] = entry_subslot;
+        modified_word[9]   = 1'b1;
+      end
+    end else begin
+      if (!walk_word[19]) begin
+        modified_word[18:10] = entry_subslot;
+        modified_word[19]    = 1'b1;
+      end
+      modified_word[47:28] = walk_word[47:28] + NOMINAL_STEP;
+    end
+  end
+
+  // re-init scan of one word pair
+  logic [6:0]  reinit_target;
+  logic        reinit_tx_found;
+  logic [8:0]  reinit_tx_pos;
+  logic        reinit_rx_found;
+  logic [8:0]  reinit_rx_pos;
+  logic [19:0] reinit_rate;
+  logic        tx_match_low;
+  logic        tx_match_high;
+  logic        rx_match_low;
+  logic        rx_match_high;
+  logic [8:0]  guard_word;
+  logic [7:0]  tx_start_word;
+
+  assign tx_match_low  = tx_cal_word[15:9]  == reinit_target && tx_cal_word[8:0]   < 9'd480;
+  assign tx_match_high = tx_cal_word[31:25] == reinit_target && tx_cal_word[24:16] < 9'd480;
+  assign rx_match_low  = rx_cal_word[15:9]  == reinit_target && rx_cal_word[8:0]   < 9'd480;
+  assign rx_match_high = rx_cal_word[31:25] == reinit_target && rx_cal_word[24:16] < 9'd480;
+
+  // first whole word at or past read_ptr + GUARD
+  assign guard_word    = 9'(({1'b0, read_ptr} + 10'(GUARD + 1)) >> 1);
+  assign tx_start_word = (guard_word >= 9'd240) ? 8'(guard_word - 9'd240) : guard_word[7:0];
+
+  function automatic logic [7:0] next_word(input logic [7:0] index);
+    next_word = (index == 8'd239) ? 8'd0 : index + 8'd1;
+  endfunction
+
+  // walk sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state            <= CLEAR;
+      clear_row        <= '0;
+      init_done        <= 1'b0;
+      reinit_busy      <= 1'b0;
+      walk_open_req    <= 1'b0;
+      walk_open_client <= '0;
+      walk_close_req   <= 1'b0;
+      walk_close_word  <= '0;
+      walk_word        <= '0;
+      walk_index       <= '0;
+      tx_word_index    <= '0;
+      rx_word_index    <= '0;
+      entry_index      <= '0;
+      fetch_start      <= 1'b0;
+      reinit_target    <= '0;
+      reinit_tx_found  <= 1'b0;
+      reinit_tx_pos    <= '0;
+      reinit_rx_found  <= 1'b0;
+      reinit_rx_pos    <= '0;
+      reinit_rate      <= '0;
+    end else begin
+      fetch_start <= 1'b0;
+      if (open_grant[0]) begin
+        walk_open_req <= 1'b0;
+      end
+      if (close_grant[0]) begin
+        walk_close_req <= 1'b0;
+      end
+
+      case (state)
+        CLEAR: begin
+          clear_row <= clear_row + 7'd1;
+          if (clear_row == 7'd127) begin
+            walk_index    <= '0;
+            tx_word_index <= '0;
+            rx_word_index <= '0;
+            fetch_start   <= 1'b1;
+            state         <= FETCH;
+          end
+        end
+
+        FETCH: begin
+          entry_index <= '0;
+          if (tx_cal_have && rx_cal_have && !fetch_start) begin
+            state <= reinit_busy ? REINIT_SCAN : ENTRY;
+          end
+        end
+
+        ENTRY: begin
+          if (entry_assigned) begin
+            walk_open_req    <= 1'b1;
+            walk_open_client <= entry[15:9];
+            state            <= ENTRY_OPEN;
+          end else begin
+            state <= ENTRY_CLOSE;
+          end
+        end
+
+        ENTRY_OPEN: begin
+          if (open_grant[0]) begin
+            state <= ENTRY_WORD;
+          end
+        end
+
+        ENTRY_WORD: begin
+          if (open_delivered[0]) begin
+            walk_word <= word;
+            state     <= ENTRY_MODIFY;
+          end
+        end
+
+        ENTRY_MODIFY: begin
+          walk_close_req  <= 1'b1;
+          walk_close_word <= modified_word;
+          state           <= ENTRY_CLOSE;
+        end
+
+        ENTRY_CLOSE: begin
+          if (!walk_close_req || close_grant[0]) begin
+            entry_index <= entry_index + 2'd1;
+            state       <= ENTRY;
+            if (entry_index == 2'd3) begin
+              if (walk_index == 8'd239) begin
+                init_done <= 1'b1;
+                state     <= IDLE;
+              end else begin
+                walk_index    <= walk_index + 8'd1;
+                tx_word_index <= walk_index + 8'd1;
+                rx_word_index <= walk_index + 8'd1;
+                fetch_start   <= 1'b1;
+                state         <= FETCH;
+              end
+            end
+          end
+        end
+
+        IDLE: begin
+          // a command while a re-init runs is ignored
+          if (reinit_valid) begin
+            reinit_busy      <= 1'b1;
+            reinit_target    <= reinit_client;
+            walk_open_req    <= 1'b1;
+            walk_open_client <= reinit_client;
+            state            <= REINIT_OPEN;
+          end
+        end
+
+        // clear loaded bits and state first, so the client drops until its walk ends
+        REINIT_OPEN: begin
+          if (open_grant[0]) begin
+            walk_close_req  <= 1'b1;
+            walk_close_word <= '0;
+            state           <= REINIT_CLEAR;
+          end
+        end
+
+        REINIT_CLEAR: begin
+          if (close_grant[0]) begin
+            walk_index      <= '0;
+            tx_word_index   <= tx_start_word;
+            rx_word_index   <= rx_next_pair;
+            reinit_tx_found <= 1'b0;
+            reinit_rx_found <= 1'b0;
+            reinit_tx_pos   <= '0;
+            reinit_rx_pos   <= '0;
+            reinit_rate     <= '0;
+            fetch_start     <= 1'b1;
+            state           <= FETCH;
+          end
+        end
+
+        REINIT_SCAN: begin
+          if (!reinit_tx_found && (tx_match_low || tx_match_high)) begin
+            reinit_tx_found <= 1'b1;
+            reinit_tx_pos   <= {tx_word_index, !tx_match_low};
+          end
+          if (!reinit_rx_found && (rx_match_low || rx_match_high)) begin
+            reinit_rx_found <= 1'b1;
+            reinit_rx_pos   <= {rx_word_index, !rx_match_low};
+          end
+          case ({rx_match_high, rx_match_low})
+            2'b11:   reinit_rate <= reinit_rate + (NOMINAL_STEP << 1);
+            2'b01,
+            2'b10:   reinit_rate <= reinit_rate + NOMINAL_STEP;
+            default: reinit_rate <= reinit_rate;
+          endcase
+          if (walk_index == 8'd239) begin
+            walk_open_req    <= 1'b1;
+            walk_open_client <= reinit_target;
+            state            <= REINIT_FINAL_OPEN;
+          end else begin
+            walk_index    <= walk_index + 8'd1;
+            tx_word_index <= next_word(tx_word_index);
+            rx_word_index <= next_word(rx_word_index);
+            fetch_start   <= 1'b1;
+            state         <= FETCH;
+          end
+        end
+
+        REINIT_FINAL_OPEN: begin
+          if (open_grant[0]) begin
+            walk_close_req  <= 1'b1;
+            walk_close_word <= {2'b00, 14'd0, reinit_rate, 8'd0,
+                                reinit_rx_found, reinit_rx_pos,
+                                reinit_tx_found, reinit_tx_pos};
+            state           <= REINIT_FINAL_CLOSE;
+          end
+        end
+
+        REINIT_FINAL_CLOSE: begin
+          if (close_grant[0]) begin
+            reinit_busy <= 1'b0;
+            state       <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,366 @@
+module clock_recovery (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        init_done,
+
+  input  logic [31:0] target_delay,
+  input  logic [7:0]  kp,
+  input  logic [7:0]  ki,
+
+  // measurements from the readout
+  input  logic        meas_valid,
+  input  logic [6:0]  meas_client,
+  input  logic [31:0] meas_delay,
+
+  input  logic [63:0] word,
+
+  // table requester 1
+  output logic        sweep_open_req,
+  output logic [6:0]  sweep_open_client,
+  input  logic        sweep_open_gnt,
+  input  logic        sweep_word_valid,
+  output logic        sweep_close_req,
+  output logic        sweep_close_write,
+  output logic [63:0] sweep_close_word,
+  input  logic        sweep_close_gnt,
+
+  // table requester 3
+  output logic        meas_open_req,
+  output logic [6:0]  meas_open_client,
+  input  logic        meas_open_gnt,
+  input  logic        meas_word_valid,
+  output logic        meas_close_req,
+  output logic        meas_close_write,
+  output logic [63:0] meas_close_word,
+  input  logic        meas_close_gnt,
+
+  // pending bitmap set
+  output logic        pend_set_valid,
+  output logic [6:0]  pend_set_client,
+
+  output logic        measurement_done,
+  output logic        measurement_drop
+);
+
+  // right shift applied after the rate normalisation
+  localparam int NORM_SHIFT = 17;
+
+  // sweep pace, one client every 8 cycles
+  logic [2:0] sweep_timer;
+  logic [2:0] sweep_owed;
+  logic       sweep_tick;
+  logic       sweep_start;
+
+  assign sweep_tick = init_done && sweep_timer == 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_timer <= '0;
+      sweep_owed  <= '0;
+    end else begin
+      if (init_done) begin
+        sweep_timer <= sweep_timer + 3'd1;
+      end
+      // a visit held by a lock is made up later, so the period stays 1024 on average
+      if (sweep_tick && !sweep_start && sweep_owed != 3'd7) begin
+        sweep_owed <= sweep_owed + 3'd1;
+      end else if (!sweep_tick && sweep_start) begin
+        sweep_owed <= sweep_owed - 3'd1;
+      end
+    end
+  end
+
+  // sweep visit
+  typedef enum logic [2:0] {
+    SWEEP_IDLE,
+    SWEEP_OPEN,
+    SWEEP_WORD,
+    SWEEP_SUM,
+    SWEEP_UPDATE,
+    SWEEP_CLOSE
+  } sweep_state_t;
+
+  sweep_state_t sweep_state;
+  logic [63:0]  sweep_word;
+  logic [21:0]  sweep_total;
+  logic [8:0]   sweep_whole;
+  logic [8:0]   sweep_pending_sum;
+  logic [7:0]   sweep_pending;
+  logic [13:0]  sweep_phase;
+
+  assign sweep_start = sweep_state == SWEEP_IDLE && (sweep_owed != 3'd0 || sweep_tick);
+
+  // a negative total keeps its phase and adds nothing
+  always_comb begin
+    sweep_whole       = sweep_total[21] ? 9'd0 : sweep_total[20:12];
+    sweep_pending_sum = {1'b0, sweep_word[27:20]} + sweep_whole;
+    sweep_pending     = (sweep_pending_sum > 9'd255) ? 8'd255 : sweep_pending_sum[7:0];
+    sweep_phase       = sweep_total[21] ? sweep_total[13:0] : {2'b00, sweep_total[11:0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweep_state       <= SWEEP_IDLE;
+      sweep_open_req    <= 1'b0;
+      sweep_open_client <= '0;
+      sweep_close_req   <= 1'b0;
+      sweep_close_write <= 1'b0;
+      sweep_close_word  <= '0;
+      sweep_word        <= '0;
+      sweep_total       <= '0;
+      pend_set_valid    <= 1'b0;
+      pend_set_client   <= '0;
+    end else begin
+      pend_set_valid <= 1'b0;
+      case (sweep_state)
+        SWEEP_IDLE: begin
+          if (sweep_start) begin
+            sweep_open_req <= 1'b1;
+            sweep_state    <= SWEEP_OPEN;
+          end
+        end
+
+        SWEEP_OPEN: begin
+          if (sweep_open_gnt) begin
+            sweep_open_req <= 1'b0;
+            sweep_state    <= SWEEP_WORD;
+          end
+        end
+
+        SWEEP_WORD: begin
+          if (sweep_word_valid) begin
+            sweep_word  <= word;
+            sweep_state <= SWEEP_SUM;
+          end
+        end
+
+        SWEEP_SUM: begin
+          sweep_total <= {{8{sweep_word[61]}}, sweep_word[61:48]} + {2'b00, sweep_word[47:28]};
+          sweep_state <= SWEEP_UPDATE;
+        end
+
+        SWEEP_UPDATE: begin
+          sweep_close_req   <= 1'b1;
+          sweep_close_write <= 1'b1;
+          sweep_close_word  <= {sweep_word[63:62], sweep_phase, sweep_word[47:28],
+                                sweep_pending, sweep_word[19:0]};
+          sweep_state       <= SWEEP_CLOSE;
+        end
+
+        SWEEP_CLOSE: begin
+          if (sweep_close_gnt) begin
+            sweep_close_req   <= 1'b0;
+            sweep_close_write <= 1'b0;
+            pend_set_valid    <= sweep_close_word[27:20] != 8'd0;
+            pend_set_client   <= sweep_open_client;
+            sweep_open_client <= sweep_open_client + 7'd1;
+            sweep_state       <= SWEEP_IDLE;
+          end
+        end
+
+        default: sweep_state <= SWEEP_IDLE;
+      endcase
+    end
+  end
+
+  // measurement queue of two, a measurement that finds it full is dropped and counted
+  logic [1:0][38:0] queue_entry;
+  logic [1:0]       queue_count;
+  logic             queue_pop;
+  logic             queue_push;
+
+  assign queue_push = meas_valid && (queue_count != 2'd2 || queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_entry      <= '0;
+      queue_count      <= '0;
+      measurement_drop <= 1'b0;
+    end else begin
+      measurement_drop <= meas_valid && !queue_push;
+      if (queue_pop) begin
+        queue_entry[0] <= queue_entry[1];
+      end
+      if (queue_push) begin
+        if (queue_pop) begin
+          queue_entry[queue_count - 2'd1] <= {meas_client, meas_delay};
+        end else begin
+          queue_entry[queue_count[0]] <= {meas_client, meas_delay};
+        end
+      end
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  // measurement pipeline
+  typedef enum logic [3:0] {
+    MEAS_IDLE,
+    MEAS_DIFF,
+    MEAS_SATURATE,
+    MEAS_PROPORTIONAL,
+    MEAS_INTEGRAL,
+    MEAS_WAIT,
+    MEAS_LEAD,
+    MEAS_SHIFT,
+    MEAS_UPDATE,
+    MEAS_CLOSE
+  } meas_state_t;
+
+  meas_state_t        meas_state;
+  logic [31:0]        meas_held_delay;
+  logic [63:0]        meas_word;
+  logic               meas_have_word;
+  logic signed [32:0] meas_diff;
+  logic signed [15:0] meas_error;
+  logic signed [24:0] product_p;
+  logic signed [24:0] product_i;
+  logic [4:0]         rate_lead;
+  logic signed [26:0] step_p;
+  logic signed [26:0] step_i;
+  logic signed [43:0] scaled_p;
+  logic signed [43:0] scaled_i;
+  logic signed [27:0] phase_sum;
+  logic signed [27:0] rate_sum;
+  logic [13:0]        phase_next;
+  logic [19:0]        rate_next;
+  logic [4:0]         lead_position;
+
+  assign queue_pop = meas_state == MEAS_IDLE && queue_count != 2'd0;
+
+  always_comb begin
+    lead_position = '0;
+    for (int i = 0; i < 20; i++) begin
+      if (meas_word[28 + i]) begin
+        lead_position = 5'(i);
+      end
+    end
+  end
+
+  // loop gain scales with the rate taken from the integrator's leading one
+  assign scaled_p = 44'(product_p) <<< rate_lead;
+  assign scaled_i = 44'(product_i) <<< rate_lead;
+
+  always_comb begin
+    phase_sum = 28'(signed'(meas_word[61:48])) + 28'(step_p);
+    rate_sum  = 28'(signed'({1'b0, meas_word[47:28]})) + 28'(step_i);
+    if (phase_sum > 28'sd8191) begin
+      phase_next = 14'h1fff;
+    end else if (phase_sum < -28'sd8192) begin
+      phase_next = 14'h2000;
+    end else begin
+      phase_next = phase_sum[13:0];
+    end
+    if (rate_sum < 28'sd0) begin
+      rate_next = '0;
+    end else if (rate_sum > 28'sd1048575) begin
+      rate_next = 20'hfffff;
+    end else begin
+      rate_next = rate_sum[19:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meas_state       <= MEAS_IDLE;
+      meas_open_req    <= 1'b0;
+      meas_open_client <= '0;
+      meas_close_req   <= 1'b0;
+      meas_close_write <= 1'b0;
+      meas_close_word  <= '0;
+      meas_held_delay  <= '0;
+      meas_word        <= '0;
+      meas_have_word   <= 1'b0;
+      meas_diff        <= '0;
+      meas_error       <= '0;
+      product_p        <= '0;
+      product_i        <= '0;
+      rate_lead        <= '0;
+      step_p           <= '0;
+      step_i           <= '0;
+      measurement_done <= 1'b0;
+    end else begin
+      measurement_done <= 1'b0;
+      if (meas_open_gnt) begin
+        meas_open_req <= 1'b0;
+      end
+      if (meas_word_valid) begin
+        meas_word      <= word;
+        meas_have_word <= 1'b1;
+      end
+
+      case (meas_state)
+        MEAS_IDLE: begin
+          if (queue_count != 2'd0) begin
+            meas_open_req    <= 1'b1;
+            meas_open_client <= queue_entry[0][38:32];
+            meas_held_delay  <= queue_entry[0][31:0];
+            meas_have_word   <= 1'b0;
+            meas_state       <= MEAS_DIFF;
+          end
+        end
+
+        MEAS_DIFF: begin
+          meas_diff  <= signed'({1'b0, meas_held_delay}) - signed'({1'b0, target_delay});
+          meas_state <= MEAS_SATURATE;
+        end
+
+        MEAS_SATURATE: begin
+          if (meas_diff > 33'sd32767) begin
+            meas_error <= 16'sh7fff;
+          end else if (meas_diff < -33'sd32768) begin
+            meas_error <= -16'sh8000;
+          end else begin
+            meas_error <= meas_diff[15:0];
+          end
+          meas_state <= MEAS_PROPORTIONAL;
+        end
+
+        MEAS_PROPORTIONAL: begin
+          product_p  <= meas_error * signed'({1'b0, kp});
+          meas_state <= MEAS_INTEGRAL;
+        end
+
+        MEAS_INTEGRAL: begin
+          product_i  <= meas_error * signed'({1'b0, ki});
+          meas_state <= MEAS_WAIT;
+        end
+
+        MEAS_WAIT: begin
+          if (meas_have_word) begin
+            meas_state <= MEAS_LEAD;
+          end
+        end
+
+        MEAS_LEAD: begin
+          rate_lead  <= lead_position;
+          meas_state <= MEAS_SHIFT;
+        end
+
+        MEAS_SHIFT: begin
+          step_p     <= 27'(scaled_p >>> NORM_SHIFT);
+          step_i     <= 27'(scaled_i >>> NORM_SHIFT);
+          meas_state <= MEAS_UPDATE;
+        end
+
+        MEAS_UPDATE: begin
+          meas_close_req   <= 1'b1;
+          meas_close_write <= 1'b1;
+          meas_close_word  <= {meas_word[63:62], phase_next, rate_next, meas_word[27:0]};
+          meas_state       <= MEAS_CLOSE;
+        end
+
+        MEAS_CLOSE: begin
+          if (meas_close_gnt) begin
+            meas_close_req   <= 1'b0;
+            meas_close_write <= 1'b0;
+            measurement_done <= 1'b1;
+            meas_state       <= MEAS_IDLE;
+          end
+        end
+
+        default: meas_state <= MEAS_IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,449 @@
+module tx_scheduler #(
+  parameter int BEHIND    = 16,
+  parameter int DRY_DEPTH = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 init_done,
+
+  output logic                 cal_req,
+  output logic                 cal_we,
+  output logic [7:0]           cal_addr,
+  output logic [31:0]          cal_wdata,
+  input  logic                 cal_gnt,
+  input  logic [31:0]          cal_rdata,
+
+  output logic [1:0]           read_req,
+  output logic [1:0]           read_we,
+  output logic [1:0][7:0]      read_addr,
+  output logic [1:0][67:0]     read_wdata,
+  input  logic [1:0]           read_gnt,
+  input  logic [1:0][67:0]     read_rdata,
+
+  output logic                 open_req,
+  output logic [6:0]           open_client,
+  input  logic                 open_gnt,
+  input  logic [63:0]          word,
+  input  logic                 word_valid,
+  output logic                 close_req,
+  output logic                 close_write,
+  output logic [63:0]          close_word,
+  input  logic                 close_gnt,
+
+  output logic [8:0]           read_ptr,
+  input  logic [8:0]           full_slot,
+  output logic                 full_hit,
+  input  logic                 full_set,
+  input  logic [8:0]           full_set_slot,
+  output logic                 arm_valid,
+  output logic [6:0]           arm_client,
+  output logic                 stamp_slot_valid,
+  output logic [8:0]           stamp_slot,
+  input  logic                 position_at_risk,
+  input  logic                 capture_valid,
+  input  logic [8:0]           capture_slot,
+  input  logic [31:0]          capture_stamp,
+
+  output logic                 tx_out_valid,
+  output logic [131:0]         tx_out_data,
+  output logic                 tx_out_sor,
+  input  logic                 tx_out_ready,
+
+  output logic                 stamp_sent,
+  output logic                 stamp_abandoned
+);
+
+  localparam logic [65:0] FILLER = '0;
+
+  // pace generator
+  logic [6:0]   pace;
+  logic [7:0]   pace_sum;
+  logic         pace_wrap;
+  logic         hold;
+  logic         tick;
+  logic [1:0]   pending;
+  logic         busy;
+  logic [2:0]   outstanding;
+  logic         issue;
+
+  // pair in process
+  logic [8:0]   pair_ptr;
+  logic [1:0]   pair_full;
+  logic         cal_pending;
+  logic         have_cal;
+  logic [31:0]  cal_word;
+  logic [1:0]   read_pending;
+  logic [1:0][67:0] entry_data;
+  logic         compose;
+
+  logic [479:0] full;
+
+  // compose decode
+  logic [1:0][6:0] pair_client;
+  logic [1:0][8:0] pair_link;
+  logic [1:0][8:0] pair_slot;
+  logic [1:0]   is_client;
+  logic [1:0]   is_stamp;
+  logic [1:0]   send_block;
+  logic [1:0]   send_stamp;
+  logic [1:0]   dry;
+  logic [1:0][65:0] out_block;
+  logic [65:0]  stamp_block;
+
+  // stamp state
+  logic         armed;
+  logic [6:0]   armed_client;
+  logic [6:0]   last_client;
+  logic         held;
+  logic [8:0]   held_k;
+  logic [8:0]   held_slot;
+  logic [31:0]  held_stamp;
+  logic [7:0]   age;
+  logic         take_capture;
+  logic         have_stamp;
+  logic [8:0]   have_k;
+  logic [8:0]   have_slot;
+  logic [31:0]  have_time;
+  logic         sent;
+  logic         abandon;
+  logic         arm_now;
+  logic [6:0]   arm_pick;
+
+  // stamp sub-slot positions
+  logic [7:0][8:0] stamp_pos;
+  logic [3:0]   stamp_seen;
+  logic [3:0]   stamp_known;
+  logic [3:0]   stamp_base;
+  logic [8:0]   stamp_next;
+
+  // dry moves
+  localparam int DRY_BITS = $clog2(DRY_DEPTH);
+  logic [DRY_DEPTH-1:0][24:0] dry_fifo;
+  logic [DRY_BITS-1:0] dry_wr;
+  logic [DRY_BITS-1:0] dry_rd;
+  logic [DRY_BITS:0]   dry_count;
+  logic [1:0]   dry_push;
+  logic [DRY_BITS:0]   dry_push_count;
+  logic         dry_pop;
+  logic [24:0]  dry_push_first;
+  logic [24:0]  dry_push_second;
+  logic [1:0]   move_state;
+  logic [8:0]   move_slot;
+  logic [8:0]   move_link;
+  logic [63:0]  move_word;
+  logic         link_full;
+  logic [8:0]   oldest_slot;
+  logic [9:0]   oldest_back;
+  logic         oldest_valid;
+  logic         stale;
+
+  // egress buffer
+  logic [3:0][131:0] egress_data;
+  logic [3:0]   egress_sor;
+  logic [3:0]   egress_valid;
+  logic [2:0]   egress_count;
+  logic [1:0]   egress_slot;
+  logic         egress_pop;
+
+  // constant port fields
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      read_we[b]    = 1'b0;
+      read_wdata[b] = '0;
+    end
+    cal_we    = 1'b0;
+    cal_wdata = '0;
+  end
+
+  // pace, five sub-slots every 34 cycles
+  assign outstanding = {1'b0, pending} + {2'b00, busy};
+  assign hold = !init_done || (outstanding >= 3'd3)
+             || ({1'b0, egress_count} + {1'b0, outstanding} >= 4'd4)
+             || (6'(dry_count) + {2'b00, outstanding, 1'b0} + 6'd2 > 6'(DRY_DEPTH));
+  assign pace_sum  = {1'b0, pace} + 8'd5;
+  assign pace_wrap = pace_sum >= 8'd68;
+  assign tick      = !hold && pace_wrap;
+  assign issue     = !busy && (pending != 2'd0) && !stale;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pace    <= '0;
+      pending <= '0;
+    end else begin
+      if (!hold) pace <= pace_wrap ? 7'(pace_sum - 8'd68) : pace_sum[6:0];
+      pending <= pending + {1'b0, tick} - {1'b0, issue};
+    end
+  end
+
+  // pair issue and read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_ptr     <= '0;
+      busy         <= 1'b0;
+      cal_req      <= 1'b0;
+      cal_pending  <= 1'b0;
+      have_cal     <= 1'b0;
+      read_req     <= 2'b00;
+      read_pending <= 2'b00;
+      full         <= '0;
+      full_hit     <= 1'b0;
+    end else begin
+      cal_pending  <= cal_req & cal_gnt;
+      if (cal_gnt) cal_req <= 1'b0;
+      if (cal_pending) have_cal <= 1'b1;
+      read_pending <= read_req & read_gnt;
+      read_req     <= read_req & ~read_gnt;
+
+      if (full_set) full[full_set_slot] <= 1'b1;
+      full_hit <= full[full_slot];
+
+      if (issue) begin
+        read_ptr <= (read_ptr == 9'd478) ? 9'd0 : read_ptr + 9'd2;
+        busy     <= 1'b1;
+        cal_req  <= 1'b1;
+        have_cal <= 1'b0;
+        read_req <= full[read_ptr +: 2];
+        full[read_ptr +: 2] <= 2'b00;
+      end
+      if (compose) busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pair_ptr  <= read_ptr;
+      pair_full <= full[read_ptr +: 2];
+      cal_addr  <= read_ptr[8:1];
+      for (int b = 0; b < 2; b++) read_addr[b] <= read_ptr[8:1];
+    end
+    if (cal_pending) cal_word <= cal_rdata;
+    for (int b = 0; b < 2; b++) begin
+      if (read_pending[b]) entry_data[b] <= read_rdata[b];
+    end
+  end
+
+  assign compose = busy && have_cal && !cal_pending && (read_req == 2'b00) && (read_pending == 2'b00);
+
+  // sub-slot decode
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      pair_client[b] = cal_word[16*b+9 +: 7];
+      pair_link[b]   = cal_word[16*b +: 9];
+      pair_slot[b]   = {pair_ptr[8:1], 1'(b)};
+      is_client[b]   = pair_link[b] < 9'd480;
+      is_stamp[b]    = pair_link[b] == 9'd510;
+      send_block[b]  = is_client[b] && pair_full[b];
+      dry[b]         = compose && is_client[b] && !pair_full[b];
+      send_stamp[b]  = is_stamp[b] && have_stamp && (have_k == pair_slot[b]);
+    end
+  end
+
+  // a capture arriving in the compose cycle still counts
+  assign take_capture = capture_valid && armed && !held;
+  assign have_stamp   = held || take_capture;
+  assign have_k       = held ? held_k : stamp_slot;
+  assign have_slot    = held ? held_slot : capture_slot;
+  assign have_time    = held ? held_stamp : capture_stamp;
+  assign stamp_block  = {8'h00, have_time, have_slot, armed_client, 8'hd5, 2'b10};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (send_block[b]) out_block[b] = entry_data[b][65:0];
+      else if (send_stamp[b]) out_block[b] = stamp_block;
+      else out_block[b] = FILLER;
+    end
+  end
+
+  // arming and abandonment, counted in pairs
+  assign sent    = compose && armed && |send_stamp;
+  assign abandon = compose && armed && !sent && (age >= 8'd239);
+
+  always_comb begin
+    arm_now  = 1'b0;
+    arm_pick = pair_client[0];
+    if (compose && !armed) begin
+      if (is_client[0] && (pair_client[0] != last_client || age >= 8'd240)) begin
+        arm_now  = 1'b1;
+        arm_pick = pair_client[0];
+      end else if (is_client[1] && (pair_client[1] != last_client || age >= 8'd240)) begin
+        arm_now  = 1'b1;
+        arm_pick = pair_client[1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      armed           <= 1'b0;
+      held            <= 1'b0;
+      age             <= '0;
+      last_client     <= '0;
+      stamp_sent      <= 1'b0;
+      stamp_abandoned <= 1'b0;
+    end else begin
+      stamp_sent      <= sent;
+      stamp_abandoned <= abandon;
+      if (compose && age != 8'hff) age <= age + 8'd1;
+      if (take_capture) begin
+        held <= 1'b1;
+        age  <= '0;
+      end
+      if (sent || abandon) begin
+        armed       <= 1'b0;
+        held        <= 1'b0;
+        age         <= '0;
+        last_client <= armed_client;
+      end
+      if (arm_now) begin
+        armed <= 1'b1;
+        age   <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_capture) begin
+      held_k     <= stamp_slot;
+      held_slot  <= capture_slot;
+      held_stamp <= capture_stamp;
+    end
+    if (arm_now) armed_client <= arm_pick;
+  end
+
+  assign arm_valid  = armed && !held;
+  assign arm_client = armed_client;
+
+  // stamp sub-slots of the last round
+  assign stamp_base = (pair_ptr == 9'd0) ? 4'd0 : stamp_seen;
+  assign stamp_next = (stamp_seen < stamp_known) ? stamp_pos[stamp_seen[2:0]] : stamp_pos[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stamp_seen       <= '0;
+      stamp_known      <= '0;
+      stamp_slot_valid <= 1'b0;
+    end else begin
+      if (compose) begin
+        if (pair_ptr == 9'd0) stamp_known <= stamp_seen;
+        stamp_seen <= stamp_base + {3'd0, is_stamp[0]} + {3'd0, is_stamp[1]};
+        if (stamp_base + {3'd0, is_stamp[0]} + {3'd0, is_stamp[1]} > 4'd8) stamp_seen <= 4'd8;
+      end
+      stamp_slot_valid <= (stamp_known != 4'd0) || (stamp_seen != 4'd0);
+    end
+    if (compose) begin
+      if (is_stamp[0] && stamp_base < 4'd8) stamp_pos[stamp_base[2:0]] <= pair_slot[0];
+      if (is_stamp[1] && stamp_base + {3'd0, is_stamp[0]} < 4'd8)
+        stamp_pos[3'(stamp_base[2:0] + {2'd0, is_stamp[0]})] <= pair_slot[1];
+    end
+    stamp_slot <= stamp_next;
+  end
+
+  // dry move queue
+  // two moves per pair at most and the pace stops before the queue can fill, so eight entries are never exceeded
+  assign dry_push        = dry;
+  assign dry_push_first  = dry[0] ? {pair_client[0], pair_slot[0], pair_link[0]}
+                                  : {pair_client[1], pair_slot[1], pair_link[1]};
+  assign dry_push_second = {pair_client[1], pair_slot[1], pair_link[1]};
+  assign dry_push_count  = (DRY_BITS+1)'(dry[0]) + (DRY_BITS+1)'(dry[1]);
+  assign dry_pop         = (move_state == 2'd0) && (dry_count != '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dry_wr    <= '0;
+      dry_rd    <= '0;
+      dry_count <= '0;
+    end else begin
+      dry_wr    <= dry_wr + DRY_BITS'(dry_push_count);
+      if (dry_pop) dry_rd <= dry_rd + 1'b1;
+      dry_count <= dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop);
+    end
+    if (dry_push != 2'b00) dry_fifo[dry_wr] <= dry_push_first;
+    if (dry_push == 2'b11) dry_fifo[DRY_BITS'(dry_wr + 1'b1)] <= dry_push_second;
+  end
+
+  // a sub-slot read empty must be acted on before it leaves the behind window
+  assign oldest_valid = (move_state != 2'd0) || (dry_count != '0);
+  assign oldest_slot  = (move_state != 2'd0) ? move_slot : dry_fifo[dry_rd][17:9];
+
+  always_comb begin
+    oldest_back = {1'b0, read_ptr} - {1'b0, oldest_slot};
+    if (oldest_back[9]) oldest_back = oldest_back + 10'd480;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) stale <= 1'b0;
+    else stale <= position_at_risk ||
+      (oldest_valid && oldest_back[8:0] >= 9'(BEHIND - 4) && oldest_back[8:0] <= 9'(BEHIND));
+  end
+
+  // dry move read-modify-write
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      move_state  <= 2'd0;
+      open_req    <= 1'b0;
+      close_req   <= 1'b0;
+      close_write <= 1'b0;
+    end else begin
+      case (move_state)
+        2'd0: begin
+          if (dry_pop) begin
+            open_req   <= 1'b1;
+            move_state <= 2'd1;
+          end
+        end
+        2'd1: begin
+          if (open_gnt) open_req <= 1'b0;
+          if (word_valid) move_state <= 2'd2;
+        end
+        2'd2: begin
+          close_req   <= 1'b1;
+          close_write <= move_word[9] && (move_word[8:0] == move_slot) && !link_full;
+          move_state  <= 2'd3;
+        end
+        default: begin
+          if (close_gnt) begin
+            close_req  <= 1'b0;
+            move_state <= 2'd0;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dry_pop) {open_client, move_slot, move_link} <= dry_fifo[dry_rd];
+    if (move_state == 2'd1 && word_valid) move_word <= word;
+    if (move_state == 2'd2) close_word <= {move_word[63:9], move_link};
+    link_full <= full[move_link];
+  end
+
+  // egress buffer, head in entry 0
+  assign egress_pop  = egress_valid[0] && tx_out_ready;
+  assign egress_slot = 2'(egress_count - {2'b00, egress_pop});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      egress_valid <= '0;
+      egress_count <= '0;
+    end else begin
+      if (egress_pop) egress_valid <= {1'b0, egress_valid[3:1]};
+      if (compose) egress_valid[egress_slot] <= 1'b1;
+      egress_count <= egress_count + {2'b00, compose} - {2'b00, egress_pop};
+    end
+    if (egress_pop) begin
+      for (int i = 0; i < 3; i++) begin
+        egress_data[i] <= egress_data[i+1];
+        egress_sor[i]  <= egress_sor[i+1];
+      end
+    end
+    if (compose) begin
+      egress_data[egress_slot] <= {out_block[1], out_block[0]};
+      egress_sor[egress_slot]  <= (pair_ptr == 9'd0);
+    end
+  end
+
+  assign tx_out_valid = egress_valid[0];
+  assign tx_out_data  = egress_data[0];
+  assign tx_out_sor   = egress_sor[0];
+
+endmodule
