@@ -198,7 +198,9 @@ module clock_recovery (
     MEAS_DIFF,
     MEAS_SATURATE,
     MEAS_PROPORTIONAL,
+    MEAS_PROPORTIONAL_SUM,
     MEAS_INTEGRAL,
+    MEAS_INTEGRAL_SUM,
     MEAS_WAIT,
     MEAS_LEAD,
     MEAS_SHIFT,
@@ -214,6 +216,8 @@ module clock_recovery (
   logic signed [15:0] meas_error;
   logic signed [24:0] product_p;
   logic signed [24:0] product_i;
+  logic signed [20:0] partial_low;
+  logic signed [20:0] partial_high;
   logic [4:0]         rate_lead;
   logic signed [26:0] step_p;
   logic signed [26:0] step_i;
@@ -274,6 +278,8 @@ module clock_recovery (
       meas_error       <= '0;
       product_p        <= '0;
       product_i        <= '0;
+      partial_low      <= '0;
+      partial_high     <= '0;
       rate_lead        <= '0;
       step_p           <= '0;
       step_i           <= '0;
@@ -315,13 +321,27 @@ module clock_recovery (
           meas_state <= MEAS_PROPORTIONAL;
         end
 
+        // each product is formed from two nibble products and their sum,
+        // because one 16 x 9 product misses the period at the slow corner
         MEAS_PROPORTIONAL: begin
-          product_p  <= meas_error * signed'({1'b0, kp});
+          partial_low  <= meas_error * signed'({1'b0, kp[3:0]});
+          partial_high <= meas_error * signed'({1'b0, kp[7:4]});
+          meas_state   <= MEAS_PROPORTIONAL_SUM;
+        end
+
+        MEAS_PROPORTIONAL_SUM: begin
+          product_p  <= 25'(partial_low) + (25'(partial_high) <<< 4);
           meas_state <= MEAS_INTEGRAL;
         end
 
         MEAS_INTEGRAL: begin
-          product_i  <= meas_error * signed'({1'b0, ki});
+          partial_low  <= meas_error * signed'({1'b0, ki[3:0]});
+          partial_high <= meas_error * signed'({1'b0, ki[7:4]});
+          meas_state   <= MEAS_INTEGRAL_SUM;
+        end
+
+        MEAS_INTEGRAL_SUM: begin
+          product_i  <= 25'(partial_low) + (25'(partial_high) <<< 4);
           meas_state <= MEAS_WAIT;
         end
 

@@ -1,5 +1,5 @@
 module dalry_ssm #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
