@@ -246,6 +246,8 @@ module ssm_slice (
   logic        capture_valid;
   logic [8:0]  capture_slot;
   logic [31:0] capture_stamp;
+  logic        wrote_close;
+  logic [6:0]  wrote_client;
   logic        drop_full;
   logic        drop_unloaded;
 
@@ -297,6 +299,8 @@ module ssm_slice (
     .capture_valid    (capture_valid),
     .capture_slot     (capture_slot),
     .capture_stamp    (capture_stamp),
+    .wrote_close      (wrote_close),
+    .wrote_client     (wrote_client),
     .drop_full        (drop_full),
     .drop_unloaded    (drop_unloaded)
   );
@@ -342,6 +346,8 @@ module ssm_slice (
     .capture_valid    (capture_valid),
     .capture_slot     (capture_slot),
     .capture_stamp    (capture_stamp),
+    .wrote_close      (wrote_close),
+    .wrote_client     (wrote_client),
     .tx_out_valid     (tx_out_valid),
     .tx_out_data      (tx_out_data),
     .tx_out_sor       (tx_out_sor),

@@ -43,6 +43,8 @@ module tx_scheduler #(
   input  logic                 capture_valid,
   input  logic [8:0]           capture_slot,
   input  logic [31:0]          capture_stamp,
+  input  logic                 wrote_close,
+  input  logic [6:0]           wrote_client,
 
   output logic                 tx_out_valid,
   output logic [131:0]         tx_out_data,
@@ -116,8 +118,15 @@ module tx_scheduler #(
   logic [3:0]   stamp_base;
   logic [8:0]   stamp_next;
 
+  // written closes seen between a pair's full-bit sample and its compose
+  logic [3:0]      window_valid;
+  logic [3:0][6:0] window_client;
+  logic [1:0]      pair_void;
+
   // dry moves
   localparam int DRY_BITS = $clog2(DRY_DEPTH);
+  logic [DRY_DEPTH-1:0] dry_void;
+  logic                 move_void;
   logic [DRY_DEPTH-1:0][24:0] dry_fifo;
   logic [DRY_BITS-1:0] dry_wr;
   logic [DRY_BITS-1:0] dry_rd;
@@ -222,6 +231,20 @@ module tx_scheduler #(
     end
   end
 
+  // the writer closes at most once in five cycles, and a pair waits at most
+  // about 20 cycles for its reads behind staging bursts, so four entries serve
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= '0;
+    end else if (issue) begin
+      window_valid     <= {3'b000, wrote_close};
+      window_client[0] <= wrote_client;
+    end else if (busy && wrote_close) begin
+      window_valid  <= {window_valid[2:0], 1'b1};
+      window_client <= {window_client[2:0], wrote_client};
+    end
+  end
+
   assign compose = busy && have_cal && !cal_pending && (read_req == 2'b00) && (read_pending == 2'b00);
 
   // sub-slot decode
@@ -233,7 +256,11 @@ module tx_scheduler #(
       is_client[b]   = pair_link[b] < 9'd480;
       is_stamp[b]    = pair_link[b] == 9'd510;
       send_block[b]  = is_client[b] && pair_full[b];
-      dry[b]         = compose && is_client[b] && !pair_full[b];
+      pair_void[b]   = wrote_close && (wrote_client == pair_client[b]);
+      for (int w = 0; w < 4; w++) begin
+        if (window_valid[w] && window_client[w] == pair_client[b]) pair_void[b] = 1'b1;
+      end
+      dry[b]         = compose && is_client[b] && !pair_full[b] && !pair_void[b];
       send_stamp[b]  = is_stamp[b] && have_stamp && (have_k == pair_slot[b]);
     end
   end
@@ -357,8 +384,17 @@ module tx_scheduler #(
       if (dry_pop) dry_rd <= dry_rd + 1'b1;
       dry_count <= dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop);
     end
-    if (dry_push != 2'b00) dry_fifo[dry_wr] <= dry_push_first;
-    if (dry_push == 2'b11) dry_fifo[DRY_BITS'(dry_wr + 1'b1)] <= dry_push_second;
+    for (int i = 0; i < DRY_DEPTH; i++) begin
+      if (wrote_close && dry_fifo[i][24:18] == wrote_client) dry_void[i] <= 1'b1;
+    end
+    if (dry_push != 2'b00) begin
+      dry_fifo[dry_wr] <= dry_push_first;
+      dry_void[dry_wr] <= 1'b0;
+    end
+    if (dry_push == 2'b11) begin
+      dry_fifo[DRY_BITS'(dry_wr + 1'b1)] <= dry_push_second;
+      dry_void[DRY_BITS'(dry_wr + 1'b1)] <= 1'b0;
+    end
   end
 
   // a sub-slot read empty must be acted on before it leaves the behind window
@@ -397,7 +433,7 @@ module tx_scheduler #(
         end
         2'd2: begin
           close_req   <= 1'b1;
-          close_write <= move_word[9] && (move_word[8:0] == move_slot) && !link_full;
+          close_write <= !move_void && move_word[9] && (move_word[8:0] == move_slot) && !link_full;
           move_state  <= 2'd3;
         end
         default: begin
@@ -412,6 +448,11 @@ module tx_scheduler #(
 
   always_ff @(posedge clk) begin
     if (dry_pop) {open_client, move_slot, move_link} <= dry_fifo[dry_rd];
+    if (dry_pop) begin
+      move_void <= dry_void[dry_rd] || (wrote_close && dry_fifo[dry_rd][24:18] == wrote_client);
+    end else if (move_state == 2'd1 && open_req && wrote_close && wrote_client == open_client) begin
+      move_void <= 1'b1;
+    end
     if (move_state == 2'd1 && word_valid) move_word <= word;
     if (move_state == 2'd2) close_word <= {move_word[63:9], move_link};
     link_full <= full[move_link];

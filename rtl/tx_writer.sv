@@ -55,6 +55,8 @@ module tx_writer #(
   output logic                 capture_valid,
   output logic [8:0]           capture_slot,
   output logic [31:0]          capture_stamp,
+  output logic                 wrote_close,
+  output logic [6:0]           wrote_client,
 
   output logic                 drop_full,
   output logic                 drop_unloaded
@@ -70,6 +72,7 @@ module tx_writer #(
   } state_t;
 
   state_t       state;
+  logic         wrote;
 
   logic [6:0]   client;
   logic         two;
@@ -190,6 +193,10 @@ module tx_writer #(
   assign capture_ok = arm_valid && (arm_client == client) && stamp_slot_valid
                    && (stamp_distance_q >= 9'd2) && (slot_distance_q > stamp_distance_q);
 
+  // a close after a written block voids the scheduler's earlier dry moves of this client
+  assign wrote_close  = close_req && close_gnt && wrote;
+  assign wrote_client = client;
+
   assign start = head_valid && ((state == IDLE) ||
                  (state == CLOSE && (closed || close_gnt) && ring_idle));
 
@@ -290,7 +297,9 @@ module tx_writer #(
       index   <= 1'b0;
       skips   <= '0;
       changed <= 1'b0;
+      wrote   <= 1'b0;
     end
+    if (do_write) wrote <= 1'b1;
 
     for (int b = 0; b < 2; b++) begin
       if (ring_pending[b]) block[b] <= ring_rdata[b][65:0];
