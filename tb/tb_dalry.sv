@@ -1,0 +1,1624 @@
+module tb_dalry;
+  import ssm_model::*;
+
+  localparam int APB_TIMEOUT = 4000;
+  localparam int MIN_INIT_CYCLES = 256;
+  localparam int RX_GOAL = 1400;
+  localparam int TX_RES_SATURATED = 3150;
+  localparam int TX_RES_PACED = 300;
+
+  // ports
+  logic core_clk;
+  logic core_rst_n;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [31:0] tb_time;
+  logic cli_tx_valid;
+  logic [131:0] cli_tx_data;
+  logic [9:0] cli_tx_id;
+  logic cli_tx_two;
+  logic cli_tx_ready;
+  logic cli_rx_valid;
+  logic [131:0] cli_rx_data;
+  logic [9:0] cli_rx_id;
+  logic cli_rx_two;
+  logic cli_rx_ready;
+  logic mtn_rx_valid;
+  logic [131:0] mtn_rx_data;
+  logic [2:0] mtn_rx_chan;
+  logic mtn_rx_sor;
+  logic mtn_rx_ready;
+  logic mtn_tx_valid;
+  logic [131:0] mtn_tx_data;
+  logic [2:0] mtn_tx_chan;
+  logic mtn_tx_sor;
+  logic mtn_tx_ready;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  dalry_ssm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .tb_time(tb_time),
+    .cli_tx_valid(cli_tx_valid),
+    .cli_tx_data(cli_tx_data),
+    .cli_tx_id(cli_tx_id),
+    .cli_tx_two(cli_tx_two),
+    .cli_tx_ready(cli_tx_ready),
+    .cli_rx_valid(cli_rx_valid),
+    .cli_rx_data(cli_rx_data),
+    .cli_rx_id(cli_rx_id),
+    .cli_rx_two(cli_rx_two),
+    .cli_rx_ready(cli_rx_ready),
+    .mtn_rx_valid(mtn_rx_valid),
+    .mtn_rx_data(mtn_rx_data),
+    .mtn_rx_chan(mtn_rx_chan),
+    .mtn_rx_sor(mtn_rx_sor),
+    .mtn_rx_ready(mtn_rx_ready),
+    .mtn_tx_valid(mtn_tx_valid),
+    .mtn_tx_data(mtn_tx_data),
+    .mtn_tx_chan(mtn_tx_chan),
+    .mtn_tx_sor(mtn_tx_sor),
+    .mtn_tx_ready(mtn_tx_ready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test;
+  real period_ns;
+  int core_high_ps;
+  int core_low_ps;
+  int apb_half_ps;
+  longint max_cycles;
+  int num_slices;
+
+  // bench state
+  longint now;
+  bit failed;
+  bit finished;
+  bit traffic_on;
+  bit measuring;
+  int two_pct;
+  int mtn_ready_pct;
+  int cli_rx_ready_pct;
+  bit allow_tx_drops;
+  bit burst_mode;
+  int burst_slice;
+  int burst_count;
+  longint strict_time;
+  longint core_release_time;
+  longint ready_return_time;
+  bit in_core_reset;
+  bit awaiting_ready;
+  longint ready_high_cycles;
+  longint ready_offered_cycles;
+  longint bad_id_beats;
+  int ignore_slice;
+  int trace_key;
+  int bad_id_to_send;
+
+  bit configured[MAX_SLICES];
+  ssm_calendar tx_cal[MAX_SLICES];
+  ssm_calendar rx_cal[MAX_SLICES];
+  channel_monitor tx_mon[MAX_SLICES];
+  channel_monitor rx_mon[MAX_SLICES];
+  far_end far;
+  client_stream streams[int];
+  int active[$];
+  int rr_pointer;
+  longint offered_counted[MAX_SLICES];
+  longint departed_counted[MAX_SLICES];
+  longint stamps_received[MAX_SLICES];
+  longint measurements_expected[MAX_SLICES];
+  longint measure_anomalies[MAX_SLICES];
+  int last_measure_client[MAX_SLICES];
+  longint last_measure_delay[MAX_SLICES];
+  longint last_measure_residence[MAX_SLICES];
+  longint last_measure_time[MAX_SLICES];
+  stamp_note_t rx_marks[MAX_SLICES][$];
+  longint beats_delivered;
+  longint blocks_delivered;
+
+  // failure
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (cycle %0d)", reason, now);
+      $error("%s", reason);
+    end
+  endfunction
+
+  // tb_time as sampled at the edge of a given bench cycle
+  localparam logic [31:0] TB_START = 32'hFFFF_F000;
+
+  function automatic logic [31:0] tb_at(longint cycle);
+    return TB_START + 32'(cycle - 1);
+  endfunction
+
+  function automatic int gid(int slice, int client);
+    return slice * CLIENTS + client;
+  endfunction
+
+  function automatic logic [15:0] slice_addr(int slice, int offset);
+    return 16'h8000 | 16'(slice << 12) | 16'(offset << 2);
+  endfunction
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    core_high_ps = int'(period_ns * 1000.0) / 2;
+    core_low_ps = int'(period_ns * 1000.0) - core_high_ps;
+    core_clk = 0;
+    #(200 * 1ps);
+    forever begin
+      core_clk = 1;
+      #(core_high_ps * 1ps);
+      core_clk = 0;
+      #(core_low_ps * 1ps);
+    end
+  end
+
+  // the calendar load runs the APB clock at 1 ns to save simulation time; every check runs at 10 ns
+  bit apb_fast;
+
+  initial begin
+    apb_half_ps = 5000;
+    apb_pclk = 0;
+    #(3300 * 1ps);
+    forever begin
+      apb_pclk = 1;
+      #((apb_fast ? 500 : apb_half_ps) * 1ps);
+      apb_pclk = 0;
+      #((apb_fast ? 500 : apb_half_ps) * 1ps);
+    end
+  end
+
+  // stream set-up
+  function automatic client_stream add_stream(int slice, int client, source_kind_t kind, real load);
+    client_stream st;
+    int key;
+    key = gid(slice, client);
+    if (!streams.exists(key)) begin
+      st = new(slice, client);
+      streams[key] = st;
+      active.push_back(key);
+    end
+    st = streams[key];
+    st.kind = kind;
+    st.subslots = tx_cal[slice].count(client);
+    st.rate = load * st.subslots / real'(ROUND);
+    st.allowance = 0.0;
+    if (st.subslots > 0) begin
+      st.dry_gap_min = int'(2.5 * ROUND / (0.6 * st.subslots) / 2.0) + 8;
+      st.dry_gap_max = 3 * st.dry_gap_min;
+    end
+    return st;
+  endfunction
+
+  // beat choice
+  function automatic bit choose_beat(output int key, output int blocks);
+    int n;
+    n = active.size();
+    key = -1;
+    blocks = 0;
+    for (int i = 0; i < n; i++) begin
+      int k;
+      client_stream st;
+      k = active[(rr_pointer + i) % n];
+      st = streams[k];
+      if (burst_mode) begin
+        if (burst_count < 16 && st.slice != burst_slice)
+          continue;
+        if (burst_count >= 16 && st.slice == burst_slice)
+          continue;
+      end
+      if (st.available() == 0)
+        continue;
+      key = k;
+      blocks = (st.available() >= 2 && $urandom_range(99) < two_pct) ? 2 : 1;
+      rr_pointer = (rr_pointer + i + 1) % n;
+      if (burst_mode)
+        burst_count = (burst_count + 1) % 32;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // transmit channel check
+  function automatic void check_tx_block(int slice, int subslot, logic [65:0] block);
+    channel_monitor mon;
+    int owner;
+    int note;
+    mon = tx_mon[slice];
+    owner = tx_cal[slice].owner[subslot];
+    note = -1;
+    foreach (mon.pending[i])
+      if (mon.pending[i].subslot == subslot) begin
+        note = i;
+        break;
+      end
+    if (!is_filler(block))
+      mon.payload_this_round++;
+    if (block[1:0] == 2'b00 && !is_filler(block)) begin
+      fail($sformatf("slice %0d sub-slot %0d carries a malformed filler %h", slice, subslot, block));
+      return;
+    end
+    if (is_filler(block)) begin
+      if (note >= 0) begin
+        fail($sformatf("slice %0d sub-slot %0d: stamped block of client %0d missing, filler sent",
+                       slice, subslot, mon.pending[note].client));
+        mon.pending.delete(note);
+      end
+      return;
+    end
+    if (owner == OWNER_STAMP) begin
+      stamp_note_t stamp;
+      if (block[1:0] != 2'b10 || block[9:2] != STAMP_TYPE || block[65:58] != 0) begin
+        fail($sformatf("slice %0d stamp sub-slot %0d carries a bad stamp block %h", slice, subslot, block));
+        return;
+      end
+      stamp.client = int'(block[16:10]);
+      stamp.subslot = int'(block[25:17]);
+      stamp.stamp = longint'(block[57:26]);
+      stamp.seen = now;
+      if (stamp.subslot >= SUBSLOTS || tx_cal[slice].owner[stamp.subslot] != stamp.client) begin
+        fail($sformatf("slice %0d stamp names client %0d departure sub-slot %0d, not its own", slice,
+                       stamp.client, stamp.subslot));
+        return;
+      end
+      foreach (mon.pending[i])
+        if (mon.pending[i].subslot == stamp.subslot) begin
+          fail($sformatf("slice %0d two stamps pending for sub-slot %0d", slice, stamp.subslot));
+          return;
+        end
+      if (!streams.exists(gid(slice, stamp.client)) || streams[gid(slice, stamp.client)].offered == 0) begin
+        fail($sformatf("slice %0d stamp for client %0d, which sent nothing", slice, stamp.client));
+        return;
+      end
+      streams[gid(slice, stamp.client)].stamps_sent++;
+      mon.pending.push_back(stamp);
+      mon.stamps++;
+      return;
+    end
+    if (owner < 0) begin
+      fail($sformatf("slice %0d unassigned sub-slot %0d carries %h", slice, subslot, block));
+      return;
+    end
+    begin
+      int bslice;
+      int bclient;
+      int unsigned seq;
+      client_stream st;
+      if (!decode_block(block, bslice, bclient, seq)) begin
+        fail($sformatf("slice %0d sub-slot %0d: corrupt block %h", slice, subslot, block));
+        return;
+      end
+      if (bslice != slice || bclient != owner) begin
+        fail($sformatf("slice %0d sub-slot %0d of client %0d carries a block of %0d.%0d seq %0d", slice,
+                       subslot, owner, bslice, bclient, seq));
+        return;
+      end
+      st = streams.exists(gid(slice, owner)) ? streams[gid(slice, owner)] : null;
+      if (st == null || !st.take_time.exists(seq)) begin
+        fail($sformatf("slice %0d client %0d seq %0d sent but never taken", slice, owner, seq));
+        return;
+      end
+      if (st.tx_any && seq <= st.tx_last) begin
+        fail($sformatf("slice %0d client %0d order: seq %0d after %0d", slice, owner, seq, st.tx_last));
+        return;
+      end
+      if (st.tx_any && seq != st.tx_last + 1 && !allow_tx_drops && st.tx_last_take > core_release_time)
+        fail($sformatf("slice %0d client %0d lost blocks %0d..%0d on transmit", slice, owner,
+                       st.tx_last + 1, seq - 1));
+      if (note >= 0) begin
+        if (mon.pending[note].client != owner || longint'(tb_at(st.take_time[seq])) != mon.pending[note].stamp)
+          fail($sformatf("slice %0d sub-slot %0d stamp %0d, block %0d.%0d seq %0d was taken at tb_time %0d", slice,
+                         subslot, mon.pending[note].stamp, slice, owner, seq, tb_at(st.take_time[seq])));
+        mon.pending.delete(note);
+      end
+      if (st.take_time[seq] > core_release_time)
+        departed_counted[slice]++;
+      st.tx_any = 1;
+      st.tx_last = seq;
+      st.tx_last_take = st.take_time[seq];
+      st.departed++;
+      st.prune_take(seq);
+    end
+  endfunction
+
+  function automatic void mtn_tx_beat(int chan, bit sor, logic [131:0] data);
+    string err;
+    if (chan >= num_slices) begin
+      fail($sformatf("mtn_tx channel %0d", chan));
+      return;
+    end
+    err = tx_mon[chan].beat_start(sor, now, measuring, 0);
+    if (err != "") begin
+      fail($sformatf("mtn_tx slice %0d: %s", chan, err));
+      return;
+    end
+    if (!configured[chan]) begin
+      if (data != 0)
+        fail($sformatf("mtn_tx slice %0d has no calendar but sent %h", chan, data));
+      return;
+    end
+    check_tx_block(chan, 2 * tx_mon[chan].pair, data[65:0]);
+    check_tx_block(chan, 2 * tx_mon[chan].pair + 1, data[131:66]);
+  endfunction
+
+  // receive side of the channel
+  function automatic void check_rx_block(int slice, int subslot, logic [65:0] block);
+    int owner;
+    owner = rx_cal[slice].owner[subslot];
+    if (!is_filler(block))
+      rx_mon[slice].payload_this_round++;
+    if (owner == OWNER_STAMP) begin
+      stamp_note_t stamp;
+      if (is_filler(block))
+        return;
+      stamp.client = int'(block[16:10]);
+      stamp.subslot = int'(block[25:17]);
+      stamp.stamp = longint'(block[57:26]);
+      stamp.seen = now;
+      stamps_received[slice]++;
+      rx_marks[slice].push_back(stamp);
+      return;
+    end
+    if (owner < 0)
+      return;
+    begin
+      int mark;
+      client_stream st;
+      int bslice;
+      int bclient;
+      int unsigned seq;
+      mark = -1;
+      foreach (rx_marks[slice][i])
+        if (rx_marks[slice][i].subslot == subslot) begin
+          mark = i;
+          break;
+        end
+      if (is_filler(block)) begin
+        if (mark >= 0)
+          rx_marks[slice].delete(mark);
+        return;
+      end
+      void'(decode_block(block, bslice, bclient, seq));
+      if (!streams.exists(gid(slice, owner))) begin
+        fail($sformatf("mtn_rx slice %0d sub-slot %0d: block of unknown client %0d", slice, subslot, owner));
+        return;
+      end
+      st = streams[gid(slice, owner)];
+      if (gid(slice, owner) == trace_key)
+        $display("trace %0d: mtn_rx sub-slot %0d seq %0d%s", now, subslot, seq, mark >= 0 ? " marked" : "");
+      st.rx_seq.push_back(seq);
+      st.rx_arrival.push_back(now);
+      st.rx_marked.push_back(mark >= 0);
+      st.rx_stamp.push_back(mark >= 0 ? rx_marks[slice][mark].stamp : 0);
+      if (mark >= 0)
+        rx_marks[slice].delete(mark);
+    end
+  endfunction
+
+  function automatic void mtn_rx_beat(int chan, bit sor, logic [131:0] data);
+    string err;
+    err = rx_mon[chan].beat_start(sor, now, measuring, 1);
+    if (err == "skip")
+      return;
+    if (err != "") begin
+      fail($sformatf("mtn_rx slice %0d: %s", chan, err));
+      return;
+    end
+    if (!configured[chan])
+      return;
+    check_rx_block(chan, 2 * rx_mon[chan].pair, data[65:0]);
+    check_rx_block(chan, 2 * rx_mon[chan].pair + 1, data[131:66]);
+  endfunction
+
+  // client delivery
+  function automatic void deliver(logic [9:0] id, logic [65:0] block);
+    int bslice;
+    int bclient;
+    int unsigned seq;
+    int index;
+    client_stream st;
+    if (int'(id[9:7]) == ignore_slice)
+      return;
+    if (!decode_block(block, bslice, bclient, seq)) begin
+      fail($sformatf("cli_rx id %h delivered a block that is no client block: %h", id, block));
+      return;
+    end
+    if (bslice != int'(id[9:7]) || bclient != int'(id[6:0])) begin
+      fail($sformatf("cli_rx id %h delivered block of %0d.%0d seq %0d", id, bslice, bclient, seq));
+      return;
+    end
+    if (!configured[bslice] || !streams.exists(gid(bslice, bclient))) begin
+      fail($sformatf("cli_rx delivered to idle client %0d.%0d", bslice, bclient));
+      return;
+    end
+    st = streams[gid(bslice, bclient)];
+    if (gid(bslice, bclient) == trace_key)
+      $display("trace %0d: cli_rx seq %0d", now, seq);
+    index = -1;
+    foreach (st.rx_seq[i])
+      if (st.rx_seq[i] == seq) begin
+        index = i;
+        break;
+      end
+    if (st.rx_synced && index != 0) begin
+      if (index > 0)
+        fail($sformatf("cli_rx client %0d.%0d: seq %0d delivered, %0d earlier blocks lost (next due %0d)",
+                       bslice, bclient, seq, index, st.rx_seq[0]));
+      else if (st.rx_any && seq <= st.rx_last)
+        fail($sformatf("cli_rx client %0d.%0d: stale or repeated seq %0d after %0d", bslice, bclient, seq,
+                       st.rx_last));
+      else
+        fail($sformatf("cli_rx client %0d.%0d: seq %0d never arrived on mtn_rx", bslice, bclient, seq));
+      return;
+    end
+    if (index < 0) begin
+      if (st.rx_any && seq <= st.rx_last) begin
+        st.acquisition_disorder++;
+        measure_anomalies[bslice]++;
+        return;
+      end
+      fail($sformatf("cli_rx client %0d.%0d: seq %0d never arrived on mtn_rx", bslice, bclient, seq));
+      return;
+    end
+    if (st.rx_any && seq <= st.rx_last) begin
+      st.acquisition_disorder++;
+      measure_anomalies[bslice]++;
+    end
+    st.acquisition_skips += index;
+    if (index > 0)
+      measure_anomalies[bslice]++;
+    for (int i = 0; i < index; i++) begin
+      void'(st.rx_seq.pop_front());
+      void'(st.rx_arrival.pop_front());
+      void'(st.rx_marked.pop_front());
+      void'(st.rx_stamp.pop_front());
+    end
+    if (st.rx_marked[0]) begin
+      measurements_expected[bslice]++;
+      last_measure_client[bslice] = bclient;
+      last_measure_delay[bslice] = longint'(tb_at(now) - st.rx_stamp[0][31:0]);
+      last_measure_residence[bslice] = now - st.rx_arrival[0];
+      last_measure_time[bslice] = now;
+    end
+    void'(st.rx_seq.pop_front());
+    void'(st.rx_arrival.pop_front());
+    void'(st.rx_marked.pop_front());
+    void'(st.rx_stamp.pop_front());
+    if (st.rx_synced)
+      st.strict_delivered++;
+    else if (now >= strict_time)
+      st.rx_synced = 1;
+    st.rx_any = 1;
+    st.rx_last = seq;
+    st.delivered++;
+    st.last_delivery = now;
+    blocks_delivered++;
+  endfunction
+
+  // core clock bench cycle
+  int held_key;
+  int held_blocks;
+
+  always @(posedge core_clk) begin
+    now++;
+    tb_time <= tb_time + 1;
+    if (now > max_cycles && !finished)
+      fail($sformatf("watchdog: %0d cycles", now));
+
+    // handshakes in reset and initialization
+    if (!core_rst_n && ((cli_tx_valid && cli_tx_ready) || (mtn_rx_valid && mtn_rx_ready)))
+      fail("beat taken while core reset is asserted");
+    if (core_rst_n && awaiting_ready && ((cli_tx_valid && cli_tx_ready) || (mtn_rx_valid && mtn_rx_ready))) begin
+      if (now - core_release_time < MIN_INIT_CYCLES)
+        fail($sformatf("beat taken %0d cycles after core reset release, before initialization could end",
+                       now - core_release_time));
+    end
+    if (awaiting_ready && core_rst_n && cli_tx_ready) begin
+      awaiting_ready = 0;
+      ready_return_time = now;
+    end
+
+    // client transmit
+    if (core_rst_n && !awaiting_ready && traffic_on) begin
+      ready_offered_cycles++;
+      if (cli_tx_ready)
+        ready_high_cycles++;
+    end
+    if (cli_tx_valid && cli_tx_ready && held_key < 0)
+      bad_id_beats++;
+    else if (cli_tx_valid && cli_tx_ready) begin
+      client_stream st;
+      st = streams[held_key];
+      for (int b = 0; b < held_blocks; b++)
+        st.take_time[st.next_seq - held_blocks + b] = now;
+      st.offered += held_blocks;
+      offered_counted[st.slice] += held_blocks;
+    end
+    foreach (active[i])
+      streams[active[i]].tick(now);
+    if (!cli_tx_valid || cli_tx_ready) begin
+      int key;
+      int blocks;
+      if (bad_id_to_send > 0 && num_slices < 8) begin
+        bad_id_to_send--;
+        held_key = -1;
+        held_blocks = 1;
+        cli_tx_valid <= 1;
+        cli_tx_data <= {66'd0, client_block(7, 5, 0)};
+        cli_tx_id <= {3'd7, 7'd5};
+        cli_tx_two <= 0;
+      end else if (traffic_on && choose_beat(key, blocks)) begin
+        client_stream st;
+        logic [131:0] data;
+        st = streams[key];
+        data[65:0] = client_block(st.slice, st.client, st.next_seq);
+        data[131:66] = blocks == 2 ? client_block(st.slice, st.client, st.next_seq + 1) : 66'd0;
+        st.next_seq += blocks;
+        st.consume(blocks, now);
+        held_key = key;
+        held_blocks = blocks;
+        cli_tx_valid <= 1;
+        cli_tx_data <= data;
+        cli_tx_id <= {st.slice[2:0], st.client[6:0]};
+        cli_tx_two <= blocks == 2;
+      end else begin
+        cli_tx_valid <= 0;
+        cli_tx_data <= '0;
+        cli_tx_id <= '0;
+        cli_tx_two <= 0;
+      end
+    end
+
+    // MTN transmit and far end
+    if (mtn_tx_valid && mtn_tx_ready && core_rst_n) begin
+      mtn_tx_beat(int'(mtn_tx_chan), mtn_tx_sor, mtn_tx_data);
+      far.push(int'(mtn_tx_chan), mtn_tx_data, mtn_tx_sor, now);
+    end
+    mtn_tx_ready <= $urandom_range(99) < mtn_ready_pct;
+
+    if (mtn_rx_valid && mtn_rx_ready)
+      mtn_rx_beat(int'(mtn_rx_chan), mtn_rx_sor, mtn_rx_data);
+    begin
+      int chan;
+      logic [131:0] data;
+      bit sor;
+      if (!core_rst_n || awaiting_ready) begin
+        mtn_rx_valid <= (now % 5) == 0;
+        mtn_rx_data <= '0;
+        mtn_rx_chan <= 3'(now % 8);
+        mtn_rx_sor <= 0;
+      end else if (far.pop(now, chan, data, sor)) begin
+        mtn_rx_valid <= 1;
+        mtn_rx_data <= data;
+        mtn_rx_chan <= chan[2:0];
+        mtn_rx_sor <= sor;
+      end else begin
+        mtn_rx_valid <= 0;
+        mtn_rx_data <= '0;
+        mtn_rx_chan <= '0;
+        mtn_rx_sor <= 0;
+      end
+    end
+
+    // client receive
+    if (cli_rx_valid && cli_rx_ready && core_rst_n) begin
+      beats_delivered++;
+      deliver(cli_rx_id, cli_rx_data[65:0]);
+      if (cli_rx_two)
+        deliver(cli_rx_id, cli_rx_data[131:66]);
+    end
+    cli_rx_ready <= $urandom_range(99) < cli_rx_ready_pct;
+  end
+
+  // ready outputs fall with the reset itself
+  bit check_async_ready;
+
+  always @(negedge core_rst_n) begin
+    if (check_async_ready) begin
+      int waited;
+      #(10 * 1ps);
+      if (cli_tx_ready || mtn_rx_ready) begin
+        string seen;
+        seen = $sformatf("cli_tx_ready %b mtn_rx_ready %b", cli_tx_ready, mtn_rx_ready);
+        waited = 10;
+        while ((cli_tx_ready || mtn_rx_ready) && waited < 20000) begin
+          #(10 * 1ps);
+          waited += 10;
+        end
+        fail($sformatf("ready still high 10 ps into core reset (%s), low %0d ps after the reset fell", seen,
+                       waited));
+      end
+    end
+  end
+
+  // APB master
+  bit apb_busy;
+
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr);
+    int waits;
+    while (apb_busy)
+      @(posedge apb_pclk);
+    apb_busy = 1;
+    @(posedge apb_pclk);
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(posedge apb_pclk);
+    apb_penable <= 1;
+    waits = 0;
+    rdata = '0;
+    slverr = 1;
+    forever begin
+      @(posedge apb_pclk);
+      if (!apb_presetn)
+        break;
+      if (apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    apb_busy = 0;
+  endtask
+
+  task automatic apb_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit slverr;
+    apb_access(1, addr, data, unused, slverr);
+    if (slverr)
+      fail($sformatf("APB write of %h answered with pslverr", addr));
+  endtask
+
+  task automatic apb_read(input logic [15:0] addr, output logic [31:0] data);
+    bit slverr;
+    apb_access(0, addr, 32'd0, data, slverr);
+    if (slverr)
+      fail($sformatf("APB read of %h answered with pslverr", addr));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [15:0] addr);
+    logic [31:0] data;
+    bit slverr;
+    apb_access(write, addr, 32'h1234_5678, data, slverr);
+    if (!slverr)
+      fail($sformatf("APB %s of %h gave no pslverr", write ? "write" : "read", addr));
+  endtask
+
+  task automatic reg_write(int slice, int offset, logic [31:0] data);
+    apb_write(slice_addr(slice, offset), data);
+  endtask
+
+  task automatic reg_read(int slice, int offset, output logic [31:0] data);
+    apb_read(slice_addr(slice, offset), data);
+  endtask
+
+  task automatic reg_expect(int slice, int offset, logic [31:0] mask, logic [31:0] value, string name);
+    logic [31:0] data;
+    reg_read(slice, offset, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("slice %0d %s reads %h, expected %h", slice, name, data & mask, value & mask));
+  endtask
+
+  // memories
+  task automatic mem_wait(int slice);
+    logic [31:0] control;
+    for (int i = 0; i < 200; i++) begin
+      reg_read(slice, 'h010, control);
+      if (!control[31])
+        return;
+    end
+    fail($sformatf("slice %0d MEM_CTRL stays busy", slice));
+  endtask
+
+  task automatic mem_write(int slice, int memory, int row, logic [67:0] data);
+    reg_write(slice, 'h011, data[31:0]);
+    if (memory != 4 && memory != 5)
+      reg_write(slice, 'h012, data[63:32]);
+    if (memory < 4)
+      reg_write(slice, 'h013, {28'd0, data[67:64]});
+    reg_write(slice, 'h010, {15'd0, 1'b1, 8'(row), 5'd0, 3'(memory)});
+    mem_wait(slice);
+  endtask
+
+  task automatic mem_read(int slice, int memory, int row, output logic [67:0] data);
+    logic [31:0] word;
+    reg_write(slice, 'h010, {15'd0, 1'b0, 8'(row), 5'd0, 3'(memory)});
+    mem_wait(slice);
+    data = '0;
+    reg_read(slice, 'h011, word);
+    data[31:0] = word;
+    if (memory == 4 || memory == 5)
+      return;
+    reg_read(slice, 'h012, word);
+    data[63:32] = word;
+    if (memory == 6)
+      return;
+    reg_read(slice, 'h013, word);
+    data[67:64] = word[3:0];
+  endtask
+
+  // calendars of a slice, both directions; the two words are equal for a loopback
+  task automatic load_calendars(int slice, bit wait_each);
+    logic [31:0] previous;
+    for (int w = 0; w < PAIRS; w++) begin
+      logic [31:0] tx_word;
+      logic [31:0] rx_word;
+      tx_word = tx_cal[slice].word(w);
+      rx_word = rx_cal[slice].word(w);
+      if (w == 0 || tx_word != previous)
+        reg_write(slice, 'h011, tx_word);
+      reg_write(slice, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd4});
+      if (wait_each)
+        mem_wait(slice);
+      if (rx_word != tx_word)
+        reg_write(slice, 'h011, rx_word);
+      reg_write(slice, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
+      if (wait_each)
+        mem_wait(slice);
+      previous = rx_word;
+    end
+  endtask
+
+  task automatic check_calendar_words(int slice, int words[$]);
+    foreach (words[i]) begin
+      logic [67:0] data;
+      mem_read(slice, 4, words[i], data);
+      if (data[31:0] != tx_cal[slice].word(words[i]))
+        fail($sformatf("slice %0d transmit calendar word %0d reads %h, written %h", slice, words[i], data[31:0],
+                       tx_cal[slice].word(words[i])));
+      mem_read(slice, 5, words[i], data);
+      if (data[31:0] != rx_cal[slice].word(words[i]))
+        fail($sformatf("slice %0d receive calendar word %0d reads %h, written %h", slice, words[i], data[31:0],
+                       rx_cal[slice].word(words[i])));
+    end
+  endtask
+
+  // resets
+  task automatic wait_core_cycles(longint cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    longint start;
+    start = now;
+    while (!(core_rst_n && cli_tx_ready && mtn_rx_ready)) begin
+      @(posedge core_clk);
+      if (now - start > 20000) begin
+        fail("cli_tx_ready never returned after reset");
+        return;
+      end
+    end
+    $display("ready %0d cycles after core reset release", now - core_release_time);
+    wait_core_cycles(64);
+    apb_read(16'h0008, status);
+    if (status[7:0] != 8'((1 << num_slices) - 1) || !status[8])
+      fail($sformatf("STATUS %h 64 cycles after cli_tx_ready rose", status));
+  endtask
+
+  task automatic core_reset(int phase_ps, int hold_cycles);
+    @(posedge core_clk);
+    #(phase_ps * 1ps);
+    core_rst_n = 0;
+    in_core_reset = 1;
+    awaiting_ready = 1;
+    far.flush();
+    foreach (tx_mon[s]) begin
+      tx_mon[s].restart();
+      rx_mon[s].restart();
+      rx_marks[s].delete();
+      offered_counted[s] = 0;
+      departed_counted[s] = 0;
+      stamps_received[s] = 0;
+      measurements_expected[s] = 0;
+      measure_anomalies[s] = 0;
+      tx_mon[s].stamps = 0;
+    end
+    foreach (streams[k])
+      streams[k].rx_restart();
+    wait_core_cycles(hold_cycles);
+    @(posedge core_clk);
+    #(((phase_ps * 7) % core_low_ps) * 1ps);
+    core_rst_n = 1;
+    in_core_reset = 0;
+    core_release_time = now;
+  endtask
+
+  // rx scoreboard becomes strict after the acquisition time
+  task automatic set_strict_after(longint cycles);
+    int rounds;
+    if ($value$plusargs("acq=%d", rounds))
+      cycles = longint'(rounds) * ROUND;
+    strict_time = now + cycles;
+  endtask
+
+  // common bring-up
+  task automatic power_up();
+    logic [31:0] data;
+    core_rst_n = 0;
+    apb_presetn = 0;
+    wait_core_cycles(24);
+    apb_presetn = 1;
+    wait_core_cycles(8);
+    core_rst_n = 1;
+    core_release_time = now;
+    apb_read(16'h0000, data);
+    if (data != 32'h55A1_0001)
+      fail($sformatf("ID reads %h", data));
+    apb_read(16'h000C, data);
+    if (data < 6 || data > 8)
+      fail($sformatf("NUM_SLICES reads %0d", data));
+    else
+      num_slices = int'(data);
+    wait_init();
+  endtask
+
+  task automatic configure(int target[MAX_SLICES]);
+    for (int s = 0; s < MAX_SLICES; s++)
+      if (configured[s]) begin
+        string err;
+        err = tx_cal[s].check();
+        if (err != "")
+          fail($sformatf("bench calendar of slice %0d breaks the rule: %s", s, err));
+        apb_fast = 1;
+        load_calendars(s, 0);
+        apb_fast = 0;
+      end
+    for (int s = 0; s < MAX_SLICES; s++)
+      if (configured[s]) begin
+        int words[$];
+        words = '{119};
+        check_calendar_words(s, words);
+      end
+    $display("calendars loaded at cycle %0d", now);
+    core_reset(313, 16);
+    wait_init();
+    $display("traffic starts at cycle %0d", now);
+    for (int s = 0; s < MAX_SLICES; s++)
+      if (configured[s]) begin
+        int gain;
+        reg_write(s, 'h001, target[s]);
+        if ($value$plusargs("gain=%h", gain))
+          reg_write(s, 'h002, gain);
+      end
+  endtask
+
+  task automatic drain_and_check(bit check_tx_counters, bit check_stamp_counters);
+    logic [31:0] value;
+    longint drain_start;
+    traffic_on = 0;
+    measuring = 0;
+    drain_start = now;
+    wait_core_cycles(ROUND + 400);
+    if (check_tx_counters)
+      for (int s = 0; s < MAX_SLICES; s++)
+        if (configured[s]) begin
+          logic [31:0] full;
+          logic [31:0] unloaded;
+          logic [31:0] ring;
+          reg_read(s, 'h006, full);
+          reg_read(s, 'h007, unloaded);
+          reg_read(s, 'h00D, ring);
+          $display("slice %0d: offered %0d sent %0d full drops %0d unloaded drops %0d ring overflows %0d", s,
+                   offered_counted[s], departed_counted[s], full, unloaded, ring);
+          if (ring != 0)
+            fail($sformatf("slice %0d RING_OVERFLOWS %0d", s, ring));
+          if (offered_counted[s] - departed_counted[s] != longint'(full) + longint'(unloaded))
+            fail($sformatf("slice %0d: %0d blocks taken, %0d sent, drop counters say %0d", s, offered_counted[s],
+                           departed_counted[s], full + unloaded));
+          if (!allow_tx_drops && (full != 0 || unloaded != 0))
+            fail($sformatf("slice %0d dropped %0d blocks with no overload", s, full + unloaded));
+        end
+    while (now - drain_start < far.transit + 2 * ROUND + 1500)
+      @(posedge core_clk);
+    foreach (streams[k]) begin
+      client_stream st;
+      int late;
+      st = streams[k];
+      late = 0;
+      foreach (st.rx_arrival[i])
+        if (st.rx_synced || st.rx_arrival[i] >= strict_time)
+          late++;
+      if (late > 0)
+        fail($sformatf("client %0d.%0d: %0d blocks arrived on mtn_rx but were never delivered (first seq %0d)",
+                       st.slice, st.client, late, st.rx_seq[0]));
+      if (st.kind != SRC_OFF && st.offered > 0 && !st.rx_synced)
+        fail($sformatf("client %0d.%0d never delivered after the acquisition time", st.slice, st.client));
+    end
+    if (check_stamp_counters)
+      for (int s = 0; s < MAX_SLICES; s++)
+        if (configured[s]) begin
+          logic [31:0] sent;
+          logic [31:0] received;
+          reg_read(s, 'h008, sent);
+          reg_read(s, 'h00A, received);
+          if (sent != tx_mon[s].stamps)
+            fail($sformatf("slice %0d STAMPS_SENT %0d, stamp blocks seen %0d", s, sent, tx_mon[s].stamps));
+          if (received != stamps_received[s])
+            fail($sformatf("slice %0d STAMPS_RECEIVED %0d, stamp blocks taken on mtn_rx %0d", s, received,
+                           stamps_received[s]));
+        end
+  endtask
+
+  function automatic void report_streams();
+    longint skips;
+    longint disorder;
+    skips = 0;
+    disorder = 0;
+    foreach (streams[k]) begin
+      skips += streams[k].acquisition_skips;
+      disorder += streams[k].acquisition_disorder;
+    end
+    $display("delivered %0d blocks in %0d beats; before lock: %0d skipped, %0d out of order", blocks_delivered,
+             beats_delivered, skips, disorder);
+  endfunction
+
+  // calendars used by the runs
+  function automatic void standard_calendar(int slice, int stamps, int ids[$], int counts[$]);
+    tx_cal[slice].clear();
+    tx_cal[slice].place_stamps(stamps, 7 + slice);
+    tx_cal[slice].fill(ids, counts);
+    rx_cal[slice].copy_from(tx_cal[slice]);
+    configured[slice] = 1;
+  endfunction
+
+  task automatic run_traffic(longint cycles);
+    traffic_on = 1;
+    wait_core_cycles(cycles);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    real lowest;
+    real duty;
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 3;
+    far.transit = 300;
+    counts = '{3, 5, 16, 40, 60, 80, 120, 148};
+    for (int s = 0; s < num_slices; s++) begin
+      ids = '{s, 9 + s, 18, 37, 64 + s, 85, 100, 127 - s};
+      standard_calendar(s, 8, ids, counts);
+      target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
+    end
+    configure(target);
+    // each client offered 3% above its sub-slot rate keeps its queue full
+    for (int s = 0; s < num_slices; s++) begin
+      int list[$];
+      tx_cal[s].clients(list);
+      foreach (list[j])
+        void'(add_stream(s, list[j], SRC_PACED, 1.03));
+    end
+    allow_tx_drops = 1;
+    two_pct = 50;
+    set_strict_after(2 * ROUND);
+    traffic_on = 1;
+    wait_core_cycles(ROUND + ROUND / 4);
+    measuring = 1;
+    wait_core_cycles((rounds + 1) * ROUND);
+    measuring = 0;
+    lowest = 1.0e9;
+    for (int s = 0; s < num_slices; s++) begin
+      real tx_rate;
+      real rx_rate;
+      tx_rate = tx_mon[s].gbps(period_ns);
+      rx_rate = rx_mon[s].gbps(period_ns);
+      $display("slice %0d: mtn_tx %0.3f Gb/s over %0d rounds, mtn_rx %0.3f Gb/s over %0d rounds", s, tx_rate,
+               tx_mon[s].window_rounds, rx_rate, rx_mon[s].window_rounds);
+      if (tx_mon[s].window_rounds == 0 || rx_mon[s].window_rounds == 0)
+        fail($sformatf("slice %0d: no whole round measured", s));
+      if (tx_rate < lowest)
+        lowest = tx_rate;
+      if (rx_rate < lowest)
+        lowest = rx_rate;
+    end
+    $display("cli_tx_ready duty %0.3f", real'(ready_high_cycles) / real'(ready_offered_cycles));
+    $display("FIGURE slice_gbps %0.3f", lowest);
+    if (lowest < 10.0)
+      fail($sformatf("slice_gbps %0.3f below 10.0", lowest));
+
+    // 16-beat bursts to slice 0 between beats to the others
+    burst_mode = 1;
+    burst_slice = 0;
+    burst_count = 0;
+    ready_high_cycles = 0;
+    ready_offered_cycles = 0;
+    wait_core_cycles(ROUND);
+    duty = real'(ready_high_cycles) / real'(ready_offered_cycles);
+    $display("cli_tx_ready duty %0.3f with 16-beat bursts to slice 0", duty);
+    if (duty < 0.59)
+      fail($sformatf("cli_tx_ready duty %0.3f under 16-beat bursts, below 0.59", duty));
+    burst_mode = 0;
+
+    // all single-block beats: the bus limit, reported only
+    two_pct = 0;
+    foreach (tx_mon[s]) begin
+      tx_mon[s].window_blocks = 0;
+      tx_mon[s].window_rounds = 0;
+      tx_mon[s].window_cycles = 0;
+    end
+    wait_core_cycles(ROUND / 4);
+    measuring = 1;
+    wait_core_cycles(ROUND + ROUND / 2);
+    measuring = 0;
+    lowest = 1.0e9;
+    for (int s = 0; s < num_slices; s++)
+      if (tx_mon[s].gbps(period_ns) < lowest)
+        lowest = tx_mon[s].gbps(period_ns);
+    $display("single-block beats only: lowest slice %0.3f Gb/s on mtn_tx (bus limit, not judged)", lowest);
+    drain_and_check(1, 1);
+    report_streams();
+  endtask
+
+  task automatic test_reset();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int phases[$];
+    logic [31:0] data;
+    check_async_ready = 1;
+    far.transit = 200;
+    counts = '{3, 12, 40, 90};
+    ids = '{5, 33, 66, 120};
+    standard_calendar(5, 4, ids, counts);
+    target[5] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    foreach (ids[i])
+      void'(add_stream(5, ids[i], SRC_PACED, 0.85));
+    two_pct = 40;
+    allow_tx_drops = 0;
+
+    // core reset at three phases of the core clock, traffic held valid throughout
+    phases = '{110, 455, 820};
+    foreach (phases[i]) begin
+      set_strict_after(2 * ROUND);
+      run_traffic(ROUND / 2 + 500 * i);
+      fork
+        core_reset(phases[i] * core_high_ps / 470, 90 + 13 * i);
+        begin
+          logic [31:0] unused;
+          bit slverr;
+          wait_core_cycles(45);
+          apb_access(0, slice_addr(5, 'h000), 0, unused, slverr);
+          if (!slverr && in_core_reset)
+            fail("slice register read during core reset gave no pslverr");
+        end
+      join
+      wait_init();
+      if (ready_return_time - core_release_time < MIN_INIT_CYCLES)
+        fail($sformatf("cli_tx_ready back %0d cycles after release", ready_return_time - core_release_time));
+      reg_write(5, 'h001, target[5]);
+    end
+    set_strict_after(2 * ROUND);
+    run_traffic(ROUND / 2);
+
+    // APB reset alone at three phases, once in the middle of an access
+    phases = '{1700, 5300, 9100};
+    foreach (phases[i]) begin
+      fork
+        begin
+          logic [31:0] unused;
+          bit slverr;
+          if (i == 1)
+            apb_access(0, slice_addr(5, 'h004), 0, unused, slverr);
+        end
+        begin
+          @(posedge apb_pclk);
+          if (i == 1)
+            @(posedge apb_pclk);
+          #(phases[i] * 1ps);
+          apb_presetn = 0;
+          wait_core_cycles(30 + 11 * i);
+          @(posedge apb_pclk);
+          #(((phases[i] * 3) % 9000) * 1ps);
+          apb_presetn = 1;
+        end
+      join
+      apb_write(16'h0004, 32'hC0DE_0000 + i);
+      apb_read(16'h0004, data);
+      if (data != 32'hC0DE_0000 + i)
+        fail($sformatf("SCRATCH reads %h after APB reset, written %h", data, 32'hC0DE_0000 + i));
+      reg_expect(5, 'h001, 32'hFFFF_FFFF, target[5], "TARGET_DELAY after APB reset");
+      run_traffic(ROUND / 3);
+    end
+    run_traffic(ROUND);
+    drain_and_check(1, 1);
+    report_streams();
+  endtask
+
+  task automatic test_stamps();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int seen[int];
+    int active_ids[$];
+    logic [31:0] data;
+    logic [31:0] delay;
+    logic [31:0] again;
+    logic [31:0] client;
+    longint stop;
+    int calibrated;
+    int rounds;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 8;
+    far.transit = 500;
+    tx_cal[1].clear();
+    tx_cal[1].place_stamps(1, 240);
+    counts = '{4, 24, 60, 9, 382};
+    ids = '{11, 22, 33, 44, -1};
+    tx_cal[1].fill(ids, counts);
+    rx_cal[1].copy_from(tx_cal[1]);
+    configured[1] = 1;
+    target[1] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    active_ids = '{11, 22, 33};
+    foreach (active_ids[i])
+      void'(add_stream(1, active_ids[i], SRC_PACED, 0.8));
+    void'(add_stream(1, 44, SRC_OFF, 0.0));
+    two_pct = 30;
+    allow_tx_drops = 0;
+    set_strict_after(2 * ROUND);
+    traffic_on = 1;
+
+    // poll the measurement readback, calibrate the target once
+    calibrated = 0;
+    stop = now + rounds * ROUND;
+    while (now < stop) begin
+      reg_read(1, 'h004, delay);
+      reg_read(1, 'h005, client);
+      reg_read(1, 'h004, again);
+      if (client[31])
+        seen[int'(client[6:0])] = 1;
+      if (calibrated == 0 && now > 3 * ROUND + core_release_time && client[31] && delay == again
+          && int'(client[6:0]) == last_measure_client[1] && now - last_measure_time[1] > 200) begin
+        longint bench_delay;
+        bench_delay = last_measure_delay[1];
+        if (longint'(delay) > bench_delay || longint'(delay) < bench_delay - 120)
+          fail($sformatf("LAST_DELAY %0d, bench saw %0d at the client port", delay, bench_delay));
+        calibrated = int'(delay) - int'(last_measure_residence[1]) + RX_GOAL;
+        $display("calibration: LAST_DELAY %0d, receive residence %0d, transit %0d, target %0d -> %0d", delay,
+                 last_measure_residence[1], far.transit, target[1], calibrated);
+        reg_write(1, 'h001, calibrated);
+        reg_expect(1, 'h001, 32'hFFFF_FFFF, calibrated, "TARGET_DELAY");
+        target[1] = calibrated;
+      end
+    end
+    foreach (active_ids[i])
+      $display("client %0d: %0d stamps sent, %0d blocks delivered, seen in LAST_CLIENT %0d", active_ids[i],
+               streams[gid(1, active_ids[i])].stamps_sent, streams[gid(1, active_ids[i])].delivered,
+               seen.exists(active_ids[i]));
+    foreach (active_ids[i]) begin
+      if (!seen.exists(active_ids[i]))
+        fail($sformatf("client %0d never showed in LAST_CLIENT", active_ids[i]));
+      if (streams[gid(1, active_ids[i])].stamps_sent == 0)
+        fail($sformatf("client %0d never got a stamp", active_ids[i]));
+    end
+    if (calibrated == 0)
+      fail("no measurement to calibrate from");
+    drain_and_check(1, 1);
+    reg_read(1, 'h009, data);
+    $display("stamps sent %0d, abandoned %0d", tx_mon[1].stamps, data);
+    if (data == 0)
+      fail("the silent client's arming was never abandoned");
+    reg_read(1, 'h00C, data);
+    if (data != 0)
+      fail($sformatf("MARK_DROPS %0d with one stamp sub-slot", data));
+    reg_read(1, 'h00B, data);
+    $display("measurements %0d, expected %0d (%0d receive anomalies)", data, measurements_expected[1],
+             measure_anomalies[1]);
+    if (longint'(data) > measurements_expected[1] + measure_anomalies[1]
+        || longint'(data) + measure_anomalies[1] < measurements_expected[1])
+      fail($sformatf("MEASUREMENTS %0d, bench delivered %0d marked blocks", data, measurements_expected[1]));
+    reg_read(1, 'h005, client);
+    reg_read(1, 'h004, delay);
+    if (!client[31] || int'(client[6:0]) != last_measure_client[1])
+      fail($sformatf("LAST_CLIENT %h, last marked block delivered was client %0d", client,
+                     last_measure_client[1]));
+    if (longint'(delay) > last_measure_delay[1] || longint'(delay) < last_measure_delay[1] - 120)
+      fail($sformatf("LAST_DELAY %0d, bench saw %0d at the client port", delay, last_measure_delay[1]));
+    $display("final delay %0d against target %0d", delay, target[1]);
+    if (delay > target[1] + ROUND || delay + ROUND < target[1])
+      fail($sformatf("delay %0d stays a round away from target %0d", delay, target[1]));
+    report_streams();
+  endtask
+
+  task automatic test_ppm();
+    int target[MAX_SLICES];
+    client_stream st;
+    tx_cal[3].clear();
+    tx_cal[3].owner[100] = OWNER_STAMP;
+    tx_cal[3].owner[260] = OWNER_STAMP;
+    tx_cal[3].owner[420] = OWNER_STAMP;
+    for (int c = 0; c < 12; c++)
+      for (int j = 0; j < 3; j++)
+        tx_cal[3].owner[c * 7 + 160 * j] = 10 + c;
+    tx_cal[3].build_links();
+    rx_cal[3].copy_from(tx_cal[3]);
+    configured[3] = 1;
+    far.transit = 250;
+    far.ppm[3] = 200;
+    target[3] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    far.start = now;
+    for (int c = 0; c < 12; c++)
+      void'(add_stream(3, 10 + c, SRC_PACED, 0.9));
+    st = add_stream(3, 10, SRC_PACED, 1.0002);
+    st = add_stream(3, 11, SRC_PACED, 0.9998);
+    two_pct = 20;
+    allow_tx_drops = 0;
+    set_strict_after(2 * ROUND);
+    run_traffic(5 * ROUND);
+    drain_and_check(1, 1);
+    report_streams();
+  endtask
+
+  // dry restarts, underrun, back-pressure and a calendar change on one slice
+  task automatic test_order();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int words[int];
+    int moved;
+    int placed;
+    logic [31:0] status;
+    client_stream x;
+    far.transit = 200;
+    counts = '{236, 60, 40, 20, 12, 3, 107};
+    ids = '{2, 17, 44, 71, 24, 99, -1};
+    standard_calendar(2, 2, ids, counts);
+    target[2] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    void'(add_stream(2, 2, SRC_DRY, 1.0));
+    void'(add_stream(2, 17, SRC_PACED, 0.5));
+    void'(add_stream(2, 44, SRC_DRY, 1.0));
+    void'(add_stream(2, 71, SRC_PACED, 0.25));
+    x = add_stream(2, 24, SRC_PACED, 0.9);
+    void'(add_stream(2, 99, SRC_PACED, 0.6));
+    two_pct = 40;
+    allow_tx_drops = 0;
+    set_strict_after(2 * ROUND);
+    run_traffic(2 * ROUND);
+
+    // back-pressure on both output ports
+    mtn_ready_pct = 85;
+    cli_rx_ready_pct = 70;
+    run_traffic(2 * ROUND);
+    mtn_ready_pct = 100;
+    cli_rx_ready_pct = 100;
+
+    // drain client 24, then move it to free sub-slots
+    x.kind = SRC_OFF;
+    wait_core_cycles(ROUND + far.transit + 2000);
+    if (x.rx_seq.size() != 0)
+      fail($sformatf("client 24 still has %0d blocks undelivered before its move", x.rx_seq.size()));
+    for (int s = 0; s < SUBSLOTS; s++)
+      if (tx_cal[2].owner[s] == 24) begin
+        tx_cal[2].owner[s] = OWNER_FREE;
+        words[s / 2] = 1;
+      end
+    placed = 0;
+    for (int s = 5; s < SUBSLOTS && placed < 15; s += 32) begin
+      int t;
+      t = s;
+      while (tx_cal[2].owner[t] != OWNER_FREE)
+        t = (t + 1) % SUBSLOTS;
+      tx_cal[2].owner[t] = 24;
+      words[t / 2] = 1;
+      placed++;
+    end
+    tx_cal[2].build_links();
+    rx_cal[2].copy_from(tx_cal[2]);
+    if (tx_cal[2].check() != "")
+      fail($sformatf("bench calendar change breaks the rule: %s", tx_cal[2].check()));
+    foreach (words[w]) begin
+      reg_write(2, 'h011, tx_cal[2].word(w));
+      reg_write(2, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd4});
+      mem_wait(2);
+      reg_write(2, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
+      mem_wait(2);
+    end
+    reg_write(2, 'h003, 24);
+    moved = 0;
+    do begin
+      reg_read(2, 'h000, status);
+      moved++;
+      if (moved > 400) begin
+        fail("REINIT never finished");
+        break;
+      end
+    end while (status[1]);
+    x.rx_restart();
+    x.tx_any = 0;
+    x.subslots = tx_cal[2].count(24);
+    x.rate = 0.9 * x.subslots / real'(ROUND);
+    x.kind = SRC_PACED;
+    set_strict_after(2 * ROUND);
+    run_traffic(3 * ROUND);
+    if (x.departed == 0)
+      fail("client 24 sent nothing after its move");
+    drain_and_check(1, 1);
+    report_streams();
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [67:0] pattern;
+    logic [67:0] readback;
+    int rows[$];
+    int widths[7];
+    int top_rows[7];
+    logic [67:0] live_mask[7];
+    bit slverr;
+    widths = '{68, 68, 68, 68, 32, 32, 64};
+
+    // the sweep, readout and scheduler keep updating positions, pending count and phase of a table word
+    for (int m = 0; m < 7; m++)
+      live_mask[m] = widths[m] == 68 ? '1 : (68'd1 << widths[m]) - 1;
+    live_mask[6] = (((68'd1 << 20) - 1) << 28) | (68'd1 << 9);
+    top_rows = '{256, 256, 256, 256, 256, 256, 128};
+
+    // top registers
+    apb_write(16'h0004, 32'hA5A5_5A5A);
+    apb_read(16'h0004, data);
+    if (data != 32'hA5A5_5A5A)
+      fail($sformatf("SCRATCH reads %h", data));
+    apb_write(16'h0004, 32'h5A5A_A5A5);
+    apb_read(16'h0004, data);
+    if (data != 32'h5A5A_A5A5)
+      fail($sformatf("SCRATCH reads %h", data));
+    apb_read(16'h0008, data);
+    if (data[8:0] != 9'(1 << 8 | ((1 << num_slices) - 1)))
+      fail($sformatf("STATUS reads %h", data));
+    apb_read(16'h0010, data);
+    if (data != 0)
+      fail($sformatf("BAD_ID_DROPS reads %0d", data));
+    if (num_slices < 8) begin
+      bad_id_to_send = 5;
+      wait_core_cycles(100);
+      apb_read(16'h0010, data);
+      if (data != bad_id_beats)
+        fail($sformatf("BAD_ID_DROPS reads %0d after %0d beats to slice 7", data, bad_id_beats));
+    end
+    apb_expect_error(0, 16'h0014);
+    apb_expect_error(1, 16'h0040);
+    apb_expect_error(0, 16'h7FFC);
+    if (num_slices < 8)
+      apb_expect_error(0, slice_addr(num_slices, 'h000));
+
+    // slice registers, in full on the two end slices
+    for (int s = 0; s < num_slices; s++) begin
+      reg_expect(s, 'h000, 32'h7, 32'h1, "STATUS");
+      if (s != 0 && s != num_slices - 1)
+        continue;
+      reg_expect(s, 'h002, 32'hFFFF, 32'h0210, "LOOP_GAIN");
+      reg_expect(s, 'h005, 32'h8000_0000, 0, "LAST_CLIENT");
+      for (int r = 6; r <= 13; r++)
+        reg_expect(s, r, 32'hFFFF_FFFF, 0, $sformatf("counter %0d", r));
+      reg_write(s, 'h001, 32'h0000_1000 + s * 17);
+      reg_write(s, 'h002, 32'h0000_0305 + s);
+      reg_expect(s, 'h001, 32'hFFFF_FFFF, 32'h0000_1000 + s * 17, "TARGET_DELAY");
+      reg_expect(s, 'h002, 32'hFFFF, 32'h0305 + s, "LOOP_GAIN");
+    end
+    begin
+      logic [15:0] holes[$];
+      holes = '{slice_addr(2, 'h00E), slice_addr(2, 'h020), slice_addr(7, 'h3FF)};
+      foreach (holes[i]) begin
+        apb_access(0, holes[i], 0, data, slverr);
+        if (!slverr)
+          $display("note: undefined slice offset %h answers without pslverr (data %h)", holes[i], data);
+      end
+    end
+
+    // every memory of one slice; its receive entries may be read out while written, so its deliveries are ignored
+    ignore_slice = 4;
+    far.muted = 1;
+    rows = '{0, 127, 170, 255};
+    begin
+      logic [67:0] expected[7][256];
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int m = 0; m < 7; m++)
+          foreach (rows[i])
+            if (rows[i] < top_rows[m] && (pass == 0 || i == 0)) begin
+              logic [67:0] mask;
+              if (pass == 0)
+                pattern = {4'(rows[i] + m), $urandom, $urandom};
+              else
+                pattern = ~expected[m][rows[i]];
+              mask = widths[m] == 68 ? '1 : (68'd1 << widths[m]) - 1;
+              expected[m][rows[i]] = pattern & mask;
+              mem_write(4, m, rows[i], pattern);
+            end
+        for (int m = 0; m < 7; m++)
+          foreach (rows[i])
+            if (rows[i] < top_rows[m] && (pass == 0 || i == 0)) begin
+              logic [67:0] mask;
+              mask = live_mask[m];
+              mem_read(4, m, rows[i], readback);
+              if ((readback & mask) != (expected[m][rows[i]] & mask))
+                fail($sformatf("slice 4 memory %0d row %0d reads %h, written %h", m, rows[i], readback & mask,
+                               expected[m][rows[i]] & mask));
+            end
+      end
+
+      // a core reset clears queues and keeps calendars
+      core_reset(200, 10);
+      wait_init();
+      for (int m = 0; m < 6; m++) begin
+        mem_read(4, m, 170, readback);
+        if (m >= 4) begin
+          if (readback[31:0] != expected[m][170][31:0])
+            fail($sformatf("slice 4 calendar %0d row 170 lost its contents in core reset: %h", m, readback[31:0]));
+        end else if (readback != 0)
+          fail($sformatf("slice 4 memory %0d row 170 not cleared by core reset: %h", m, readback));
+      end
+    end
+    for (int s = 0; s < num_slices; s++) begin
+      pattern = {4'h0, 32'h0, 32'hFEED_0000 + s};
+      mem_write(s, 4, 200, pattern);
+      mem_read(s, 4, 200, readback);
+      if (readback[31:0] != pattern[31:0])
+        fail($sformatf("slice %0d transmit calendar row 200 reads %h", s, readback[31:0]));
+    end
+
+    // core domain in reset
+    check_async_ready = 1;
+    fork
+      core_reset(377, 160);
+      begin
+        wait_core_cycles(60);
+        apb_expect_error(0, slice_addr(3, 'h001));
+        apb_read(16'h0000, data);
+        if (data != 32'h55A1_0001)
+          fail("ID unreadable during core reset");
+        apb_read(16'h0008, data);
+        if (data[8])
+          fail("STATUS shows the core ready during core reset");
+      end
+    join
+    wait_init();
+    reg_expect(3, 'h000, 32'h7, 32'h1, "STATUS after core reset");
+  endtask
+
+  // sequence
+  initial begin
+    int target_cycles;
+    now = 0;
+    failed = 0;
+    finished = 0;
+    traffic_on = 0;
+    measuring = 0;
+    two_pct = 50;
+    mtn_ready_pct = 100;
+    cli_rx_ready_pct = 100;
+    allow_tx_drops = 0;
+    burst_mode = 0;
+    burst_slice = 0;
+    burst_count = 0;
+    strict_time = 0;
+    core_release_time = 0;
+    ready_return_time = 0;
+    in_core_reset = 1;
+    awaiting_ready = 1;
+    ready_high_cycles = 0;
+    ready_offered_cycles = 0;
+    bad_id_beats = 0;
+    ignore_slice = -1;
+    if (!$value$plusargs("trace=%d", trace_key))
+      trace_key = -1;
+    bad_id_to_send = 0;
+    rr_pointer = 0;
+    held_key = 0;
+    held_blocks = 0;
+    beats_delivered = 0;
+    blocks_delivered = 0;
+    apb_busy = 0;
+    apb_fast = 0;
+    check_async_ready = 0;
+    num_slices = 8;
+    far = new(100);
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      configured[s] = 0;
+      tx_cal[s] = new();
+      rx_cal[s] = new();
+      tx_mon[s] = new(s, tx_cal[s]);
+      rx_mon[s] = new(s, rx_cal[s]);
+      offered_counted[s] = 0;
+      departed_counted[s] = 0;
+      stamps_received[s] = 0;
+      measurements_expected[s] = 0;
+      measure_anomalies[s] = 0;
+      last_measure_client[s] = -1;
+      last_measure_delay[s] = 0;
+      last_measure_residence[s] = 0;
+      last_measure_time[s] = 0;
+    end
+    core_rst_n = 0;
+    apb_presetn = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    tb_time = TB_START;
+    cli_tx_valid = 0;
+    cli_tx_data = '0;
+    cli_tx_id = '0;
+    cli_tx_two = 0;
+    cli_rx_ready = 1;
+    mtn_rx_valid = 0;
+    mtn_rx_data = '0;
+    mtn_rx_chan = '0;
+    mtn_rx_sor = 0;
+    mtn_tx_ready = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = '0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("max_cycles=%d", target_cycles))
+      target_cycles = 400000;
+    max_cycles = target_cycles;
+    $display("run %s, core clock %0.3f ns", test, period_ns);
+
+    power_up();
+    $display("powered up at cycle %0d", now);
+    case (test)
+      "workload": test_workload();
+      "reset": test_reset();
+      "stamps": test_stamps();
+      "ppm": test_ppm();
+      "order": test_order();
+      "apb": test_apb();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finished = 1;
+    $display("run %s ended at cycle %0d", test, now);
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
