@@ -1,0 +1,110 @@
+SYNTH_THREADS ?= 8
+SIM_THREADS ?= 4
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 3600
+export SYNTH_THREADS
+
+# signoff's port budget helper, for constraints read outside a sign-off run
+SDC_HELPER ?= $(abspath $(dir $(realpath $(shell command -v signoff)))../sdc.tcl)
+export SDC_HELPER
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
+
+.PHONY: synth synth-ssm_slice synth-dalry_ssm equiv equiv-ssm_slice equiv-dalry_ssm content-key
+.PRECIOUS: build/%/synth.key build/%/synth.v build/%/equiv.key
+
+# A step is redone when the content of its inputs changes, whatever their dates. Its key file
+# holds a hash of the tool versions, the settings and the content of every input, and is
+# rewritten only when that hash differs: $(call content_key,KEY_FILE,WORDS,FILES)
+define content_key
+@mkdir -p $(dir $(1))
+@key=$$( { echo $(2); for file in $(3); do echo "$$file"; cat "$$file"; done; } | sha256sum ); \
+ echo "$$key" | cmp -s - $(1) || echo "$$key" > $(1)
+endef
+
+# synthesis
+# The top takes the slice as a hardened box, timed once SLICE_LIB names its view.
+SYNTH_BOXES_ssm_slice :=
+SYNTH_BOXES_dalry_ssm = ssm_slice$(if $(SLICE_LIB),=$(SLICE_LIB))
+SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl constraints/$*_func.sdc $(if $(filter dalry_ssm,$*),$(SLICE_LIB))
+
+synth: synth-ssm_slice synth-dalry_ssm
+synth-ssm_slice: build/ssm_slice/synth.v
+synth-dalry_ssm: build/dalry_ssm/synth.v
+
+build/%/synth.key: content-key
+	$(call content_key,$@,$$(gatesyn --version) $(SYNTH_BOXES_$*) $(SYNTH_LEAK_PRICE),$(SYNTH_INPUTS))
+
+build/%/synth.v: build/%/synth.key
+	rm -rf build/$*/stages
+	printf '%s\n' $(RTL_SOURCES) > build/$*/sources.f
+	gatesyn --run-record build/$*/synth.run.json tools/synth.tcl $* build/$* constraints/$*_func.sdc \
+	    build/$*/sources.f $(SYNTH_BOXES_$*) > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
+	@grep -h 'FLOW-040' build/$*/synth.log
+
+# equivalence of each netlist with the RTL
+EQUIV_CLOCKS_ssm_slice := core_clk
+EQUIV_CLOCKS_dalry_ssm := core_clk apb_pclk
+EQUIV_RESETS_ssm_slice := core_rst_n
+EQUIV_RESETS_dalry_ssm := core_rst_n apb_presetn
+EQUIV_BOXES_dalry_ssm := ssm_slice
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_INPUTS = build/$*/synth.v $(RTL_SOURCES) tools/flow.mk tools/remove_ports.py
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+    $(foreach size,256x34 256x32 128x64,$(ASAP7_LIB_DIR)/fakeram7_$(size).lib)
+
+equiv: equiv-ssm_slice equiv-dalry_ssm
+equiv-ssm_slice: build/ssm_slice/equiv/pass
+equiv-dalry_ssm: build/dalry_ssm/equiv/pass
+
+build/%/equiv.key: build/%/synth.v content-key
+	$(call content_key,$@,$$(eqcheck --version) $$(gatesyn --version) $(EQUIV_REMOVED_PORTS),$(EQUIV_INPUTS))
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the
+# real folder with its inputs one level below. Where the reference holds x, the netlist
+# may take any value there (golden_x: dont_care).
+build/%/equiv/pass: build/%/equiv.key
+	rm -rf build/$*/equiv
+	mkdir -p build/$*/equiv/in
+	gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
+	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+	    -o build/$*/equiv/in/ref.v --findings build/$*/equiv/in/ref.findings $(RTL_SOURCES) \
+	    > build/$*/equiv/ref.log 2>&1 || { tail -20 build/$*/equiv/ref.log; exit 1; }
+	python3 tools/remove_ports.py $* build/$*/synth.v build/$*/equiv/in/net.v $(EQUIV_REMOVED_PORTS)
+	cp -r build/$*/stages build/$*/equiv/in/stages
+	@x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' build/$*/equiv/in/ref.findings && echo dont_care || echo free); \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$*'"; \
+	  echo "verilog_design2_top: '$*'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$*))]"; \
+	  echo "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(addsuffix =0,$(EQUIV_RESETS_$*))))}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$(EQUIV_CLOCKS_$*)),echo "control_rule: off";) \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	} > build/$*/equiv/job.yaml
+	cd "$$(realpath build/$*/equiv)" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+	@grep -h 'Verdict' build/$*/equiv/eqcheck.log
+	touch $@
+
+# simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
