@@ -520,8 +520,8 @@ module dalry_ssm #(
       .scan_in       (scan_in[13:12]),
       .scan_out      (scan_out[13:12])
     );
-  end else begin : g_scan_bypass6
-    assign scan_out[13:12] = scan_in[13:12];
+  end else begin : g_no_slice6
+    assign scan_out[13:12] = 2'b00;
   end
 
   if (NUM_SLICES > 7) begin : g_slice7
@@ -560,8 +560,8 @@ module dalry_ssm #(
       .scan_in       (scan_in[15:14]),
       .scan_out      (scan_out[15:14])
     );
-  end else begin : g_scan_bypass7
-    assign scan_out[15:14] = scan_in[15:14];
+  end else begin : g_no_slice7
+    assign scan_out[15:14] = 2'b00;
   end
 
 endmodule

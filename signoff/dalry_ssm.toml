@@ -1,0 +1,45 @@
+include = "signoff/dalry_ssm.limits.toml"
+design = "designs/dalry_ssm.json"
+
+[files]
+synth = "build/dalry_ssm/synth.v"
+def = "build/dalry_ssm/final.def"
+gds = "build/dalry_ssm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dalry_ssm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dalry_ssm_shift.sdc"]
+
+[[macro]]
+name = "ssm_slice"
+lef = "build/ssm_slice/views/ssm_slice.lef"
+gds = "build/ssm_slice/final.gds"
+lib = { slow = "build/ssm_slice/views/ssm_slice_slow.lib", fast = "build/ssm_slice/views/ssm_slice_fast.lib", typical = "build/ssm_slice/views/ssm_slice_typical.lib" }
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both reset pins are asynchronous and each is released through a synchronizer of its own domain"
