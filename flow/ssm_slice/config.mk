@@ -1,0 +1,55 @@
+export DESIGN_NAME = ssm_slice
+export DESIGN_NICKNAME = ssm_slice
+export PLATFORM = asap7
+
+export SDC_FILE = $(DESIGN_DIR)/../../constraints/ssm_slice_func.sdc
+
+# libraries and corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x34.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# the platform assigns this list outright, so it is overridden here to free the scan flops
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
+
+# floorplan
+# Three slices and two channels of 4.32 um fill the top's west four fifths, which sets the width on the
+# top's 0.432 um slice grid. The core holds the netlist's cells and memories at 54% and takes the rows
+# that this needs. Its rows start 2.16 um up, a multiple of the row height and the M4 pitch, so that the
+# memory pins sit on tracks.
+slice_lefs := $(foreach name,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+  asap7sc7p5t_28_SL_1x_220121a fakeram7_256x34 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+slice_outline := $(shell python3 $(dir $(DESIGN_CONFIG))../common/outline.py \
+  $(dir $(DESIGN_CONFIG))../../build/ssm_slice/synth.v 147.312 0.54 "0.216 2.16 0.216 0.27" $(slice_lefs))
+ifneq ($(words $(slice_outline)),8)
+  $(error the slice outline could not be derived from build/ssm_slice/synth.v)
+endif
+DIE_AREA = $(wordlist 1,4,$(slice_outline))
+CORE_AREA = $(wordlist 5,8,$(slice_outline))
+export DIE_AREA CORE_AREA
+
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../common/scan_swap.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/pins.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export SKIP_REPORT_METRICS = 1
