@@ -1,0 +1,79 @@
+# layout: the ORFS make flow with laypnr as its OpenROAD, on the gatesyn netlist
+
+LAYOUT_EXE ?= $(shell command -v laypnr)
+LAYOUT_THREADS = 4
+LAYOUT_LEVELS = ssm_slice dalry_ssm
+
+layout_results = build/$(1)/results/asap7/$(1)/base
+layout_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/build/$(1) \
+	OPENROAD_EXE=$(LAYOUT_EXE) \
+	NUM_CORES=$(LAYOUT_THREADS) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth.v \
+	-o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.v \
+	-o $(CURDIR)/$(call layout_results,$(1))/1_2_yosys.sdc
+layout_def = ODB_FILE=$(CURDIR)/$(2) DEF_FILE=$(CURDIR)/$(3) \
+	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
+	> build/$(1)/$(basename $(notdir $(3))).def.log 2>&1
+
+# netlist and SDC handed to the flow in place of its synthesis
+define layout_level
+build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$(1)_func.sdc
+	mkdir -p $$(dir $$@)
+	cp build/$(1)/synth.v $$@
+	cp constraints/$(1)_func.sdc $$(dir $$@)1_2_yosys.sdc
+
+build/$(1)/floorplan.odb: build/$(1)/results/asap7/$(1)/base/1_2_yosys.v flow/$(1)/config.mk \
+		$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)
+	$$(call layout_make,$(1)) floorplan
+	cp $(call layout_results,$(1))/2_floorplan.odb $$@
+	$$(call layout_def,$(1),$$@,build/$(1)/floorplan.def)
+
+build/$(1)/placed.odb: build/$(1)/floorplan.odb
+	$$(call layout_make,$(1)) $(CURDIR)/$(call layout_results,$(1))/3_place.odb
+	cp $(call layout_results,$(1))/3_place.odb $$@
+	$$(call layout_def,$(1),$$@,build/$(1)/placed.def)
+
+build/$(1)/floorplan.def: build/$(1)/floorplan.odb ;
+build/$(1)/placed.def: build/$(1)/placed.odb ;
+
+# timing at the slow corner, a trial global route and a picture of the placement
+build/$(1)/placed_timing.rpt: build/$(1)/placed.odb flow/common/report_placed.tcl
+	$$(call layout_make,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+		RUN_LOG_NAME_STEM=placed_report > build/$(1)/placed_report.log 2>&1
+	cp build/$(1)/reports/asap7/$(1)/base/placed_timing.rpt $$@
+	-cp build/$(1)/reports/asap7/$(1)/base/placed_congestion.rpt build/$(1)/
+	grep -E 'GRT-9038|GRT-0053' build/$(1)/placed_report.log | tail -2 >> $$@
+	klayout -zz -r flow/common/picture.py -rd design=build/$(1)/placed.def \
+		-rd lefs="$$(LAYOUT_PICTURE_LEFS_$(1))" -rd image=build/$(1)/placed.png
+
+.PHONY: layout-floorplan-$(1) layout-place-$(1) layout-report-$(1) layout-clean-$(1)
+layout-floorplan-$(1): build/$(1)/floorplan.odb
+layout-place-$(1): build/$(1)/placed.odb
+layout-report-$(1): build/$(1)/placed_timing.rpt
+layout-clean-$(1):
+	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects \
+		build/$(1)/floorplan.* build/$(1)/placed.* build/$(1)/placed_*
+endef
+
+ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_PICTURE_LEFS = $(ASAP7_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_PICTURE_LEFS_ssm_slice = $(LAYOUT_PICTURE_LEFS) $(foreach ram,256x34 256x32 128x64,$(ASAP7_LEFS)/fakeram7_$(ram).lef)
+LAYOUT_PICTURE_LEFS_dalry_ssm = $(LAYOUT_PICTURE_LEFS) $(CURDIR)/build/ssm_slice/views/ssm_slice.lef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# slice abstract: one session for each corner, so that no view mixes corners
+LAYOUT_VIEWS = build/ssm_slice/views
+$(LAYOUT_VIEWS)/ssm_slice.lef: build/ssm_slice/placed.odb flow/common/views.tcl
+	mkdir -p $(LAYOUT_VIEWS)
+	for corner in slow fast; do \
+		$(call layout_make,ssm_slice) run CORNERS=$$corner ABSTRACT_SOURCE=3_place SDC_FILE=$(CURDIR)/constraints/ssm_slice_views.sdc \
+			RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+		cp $(call layout_results,ssm_slice)/ssm_slice_$$corner.lib $(LAYOUT_VIEWS)/; \
+	done
+	cp $(call layout_results,ssm_slice)/ssm_slice.lef $(LAYOUT_VIEWS)/
+
+.PHONY: layout-views
+layout-views: $(LAYOUT_VIEWS)/ssm_slice.lef
+build/dalry_ssm/floorplan.odb: $(LAYOUT_VIEWS)/ssm_slice.lef
