@@ -62,24 +62,22 @@ module client_port #(
     else     credit_in <= credit_return;
   end
 
-  // both next counts come from registers, so only the take follows the pins
+  // credits follow the registered take, so ready needs two credits: one for
+  // the take not yet counted and one for the next
   for (genvar k = 0; k < NUM_SLICES; k++) begin : g_credit
     logic [CW-1:0] count;
-    logic [CW-1:0] count_kept;
-    logic [CW-1:0] count_taken;
-    logic          take_k;
+    logic [CW-1:0] count_next;
+    logic          taken;
 
-    assign take_k      = take && take_slice == 3'(k);
-    assign count_kept  = count + CW'(credit_in[k]);
-    assign count_taken = count_kept - CW'(1);
+    assign taken      = beat_valid && beat_slice == 3'(k);
+    assign count_next = count + CW'(credit_in[k]) - CW'(taken);
 
     always_ff @(posedge clk) begin
       if (rst) count <= CW'(CREDITS);
-      else     count <= take_k ? count_taken : count_kept;
+      else     count <= count_next;
     end
 
-    // a credit is left after this cycle's take and return
-    assign slice_ok[k] = take_k ? (count >= CW'(2) || credit_in[k]) : (count != '0 || credit_in[k]);
+    assign slice_ok[k] = count_next >= CW'(2);
   end
 
   // ready falls with the reset pin, not at the next edge

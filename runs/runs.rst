@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the SS corner with 5% derates and the SDC's
+uncertainty; placement rows have ideal clocks and estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (gcell edges)
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - ``ssm_slice``
+     - synthesis
+     - -48.0
+     - -1,176
+     - not timed
+     - not routed
+     - not run
+     - 8,261 (cells and macros)
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - ``ssm_slice``
+     - global placement
+     - +38.4
+     - 0
+     - not timed
+     - 0
+     - not run
+     - 15,864 (die)
+     - ``r02_square_slice_and_spine.rst``
+   * - r02
+     - ``dalry_ssm``
+     - global placement
+     - -1,011
+     - -13,955
+     - not timed
+     - 8,059
+     - not run
+     - 162,450 (die)
+     - ``r02_square_slice_and_spine.rst``
