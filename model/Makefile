@@ -1,0 +1,6 @@
+BUILD ?= ../build/model
+
+model:
+	./run.sh $(BUILD)
+
+.PHONY: model

@@ -1,0 +1,68 @@
+#!/bin/bash
+# usage: model/run.sh [--long] [build-dir]
+set -u
+long=false
+if [ "${1:-}" = --long ]; then
+  long=true
+  shift
+fi
+here=$(cd "$(dirname "$0")" && pwd)
+out=${1:-$here/../build/model}
+mkdir -p "$out"
+command -v rumur >/dev/null || { echo "rumur missing (apt-get install rumur)"; exit 2; }
+status=0
+
+# name, model, switches, expected result ("pass" or the error text), time limit in seconds
+check() {
+  local name=$1 model=$2 switches=$3 expect=$4 limit=${5:-300}
+  local src=$out/$name.m
+  cp "$here/$model.m" "$src"
+  for s in $switches; do
+    sed -i "s/^\(  $s : \)false;/\1true;/" "$src"
+  done
+  rumur -q --deadlock-detection stuttering --output "$out/$name.c" "$src" || { echo "FAIL $name: rumur"; status=1; return; }
+  cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c" || { echo "FAIL $name: cc"; status=1; return; }
+  local start=$(date +%s)
+  timeout "$limit" "$out/$name" --threads 4 > "$out/$name.log" 2>&1
+  local rc=$? took=$(( $(date +%s) - start ))
+  local states=$(grep -oE '[0-9]+ states( explored|,)' "$out/$name.log" | tail -1 | grep -oE '^[0-9]+ states')
+  if [ $rc -eq 124 ]; then
+    echo "FAIL $name: over $limit s, $states"; status=1
+  elif [ "$expect" = pass ]; then
+    if grep -q 'No error found' "$out/$name.log"; then
+      echo "pass $name: $states, $took s"
+    else
+      echo "FAIL $name: $(grep -m1 -A2 'error trace for' "$out/$name.log" | tail -1 | sed 's/^\s*//')"; status=1
+    fi
+  else
+    if grep -A2 'error trace for' "$out/$name.log" | grep -q "$expect"; then
+      echo "pass $name: counterexample found ($expect), $states, $took s"
+    else
+      echo "FAIL $name: expected \"$expect\""; status=1
+    fi
+  fi
+}
+
+if $long; then
+  check pipeline_staging table_pipeline "" pass 1200
+  exit $status
+fi
+
+check queue queue_protocol "" pass
+check queue_no_dry_cancel queue_protocol NO_DRY_CANCEL "departure order"
+check queue_request_time queue_protocol "REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"
+check queue_written_position queue_protocol WRITTEN_POSITION "departure order"
+check queue_written_reinit queue_protocol WRITTEN_REINIT "departure order"
+check queue_no_zone queue_protocol NO_ZONE "departure order"
+check queue_no_ownership queue_protocol NO_OWNERSHIP "departure order"
+check queue_late_dry queue_protocol LATE_DRY "dry move queue overflow"
+check queue_short_skips queue_protocol SHORT_SKIPS "skip limit"
+check queue_calendar_change queue_protocol CALENDAR_CHANGE "another client"
+check pipeline table_pipeline "NO_STAGING CLIENT1_ONE_BLOCK" pass
+check pipeline_no_dry_cancel table_pipeline NO_DRY_CANCEL "departure order"
+check pipeline_request_time table_pipeline "REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"
+check pipeline_no_stale table_pipeline NO_STALE "departure order"
+check pipeline_no_zone table_pipeline NO_ZONE "departure order"
+check pipeline_no_ownership table_pipeline NO_OWNERSHIP "departure order"
+
+exit $status

@@ -1,0 +1,645 @@
+-- transmit table pipeline, cycle level
+
+const
+  N : 12;
+  CLIENTS : 2;
+  SEQS : 4;
+  PACE : 12;
+  GUARD : 2;
+  BEHIND : 4;
+  MARGIN : 2;
+  SKIPS : 2;
+  BURST : 2;
+  SWEEP_PERIOD : 4;
+  DRYQ : 6;
+
+  NO_ZONE : false;
+  NO_OWNERSHIP : false;
+  NO_STALE : false;
+  SMALL_GUARD : false;
+  WRITTEN_POSITION : false;
+  REQUEST_TIME_LINK_CHECK : false;
+  NO_DRY_CANCEL : false;
+  NO_STAGING : false;
+  CLIENT1_ONE_BLOCK : false;
+
+type
+  sub : 0..N-1;
+  client : 0..CLIENTS-1;
+  seq : 0..SEQS-1;
+  user : enum { NOBODY, SWEEP, DRY, WRITER };
+
+  entry : record
+    valid : boolean;
+    tag : seq;
+  end;
+
+  writer_phase : enum { W_IDLE, W_OPEN, W_WORD, W_LOOKUP, W_LINK, W_ACT, W_CLOSE };
+  dry_phase : enum { D_IDLE, D_OPEN, D_WORD, D_DECIDE, D_CLOSE };
+  sweep_phase : enum { S_IDLE, S_OPEN, S_WORD, S_CLOSE };
+  ring_phase : enum { R_NONE, R_REQ, R_PEND, R_HAVE };
+
+var
+  -- table words and locks
+  wpos : array [client] of sub;
+  lock : array [client] of user;
+  bus : sub;
+
+  -- scheduler
+  pace : 0..PACE-1;
+  pending : 0..3;
+  busy : boolean;
+  stale : boolean;
+  read_ptr : sub;
+  pair : 0..N/2-1;
+  pair_full : array [0..1] of boolean;
+  window : 0..4;
+  cal_step : 0..3;
+  read_req : array [0..1] of boolean;
+  read_pend : array [0..1] of boolean;
+  full : array [sub] of boolean;
+  bank : array [sub] of entry;
+  burst : 0..BURST;
+
+  -- dry moves, requester 2
+  dry_s : array [0..DRYQ-1] of sub;
+  dry_go : array [0..DRYQ-1] of boolean;
+  dry_live : array [0..DRYQ-1] of boolean;
+  dry_count : 0..DRYQ;
+  d_phase : dry_phase;
+  d_slot : sub;
+  d_go : boolean;
+  d_live : boolean;
+  d_write : boolean;
+
+  -- sweep, requester 1
+  s_timer : 0..SWEEP_PERIOD-1;
+  s_phase : sweep_phase;
+  s_client : client;
+  s_turn : client;
+  s_pos : sub;
+
+  -- writer, requester 5
+  w_phase : writer_phase;
+  w_client : client;
+  w_two : boolean;
+  w_index : 0..1;
+  w_ring : array [0..1] of ring_phase;
+  w_pos : sub;
+  w_start : sub;
+  w_skips : 0..SKIPS;
+  w_changed : boolean;
+  w_close_write : boolean;
+  w_full_hit : boolean;
+  w_forbidden : boolean;
+  w_write_req : boolean;
+  w_write_slot : sub;
+  w_full_set : boolean;
+  w_full_slot : sub;
+  w_at_risk : boolean;
+
+  next_tag : array [client] of seq;
+  expect_tag : array [client] of seq;
+
+-- calendar
+
+function holder(s : sub) : 0..CLIENTS;
+begin
+  switch s
+  case 0, 5, 8: return 0;
+  case 1, 10: return 1;
+  else return CLIENTS;
+  endswitch;
+end;
+
+function link(s : sub) : sub;
+var t : sub;
+begin
+  t := (s + 1) % N;
+  while holder(t) != holder(s) do
+    t := (t + 1) % N;
+  endwhile;
+  return t;
+end;
+
+function guard() : 0..N;
+begin
+  if SMALL_GUARD then return GUARD - 2; endif;
+  return GUARD;
+end;
+
+function forbidden(s : sub) : boolean;
+var ahead : 0..N-1;
+begin
+  if NO_ZONE then return false; endif;
+  ahead := (s + N - read_ptr) % N;
+  return ahead < guard() | ahead >= N - BEHIND;
+end;
+
+-- a passed position close to leaving the behind window
+function late(p : sub; low : 0..N) : boolean;
+var back : 0..N-1;
+begin
+  back := (read_ptr + N - p) % N;
+  return back >= low & back <= BEHIND;
+end;
+
+procedure depart(s : sub);
+var c : client;
+begin
+  c := holder(s);
+  if !bank[s].valid then
+    error "bank read of an empty entry";
+  endif;
+  if bank[s].tag != expect_tag[c] then
+    error "block leaves out of order";
+  endif;
+  expect_tag[c] := (expect_tag[c] + 1) % SEQS;
+  bank[s].valid := false;
+  undefine bank[s].tag;
+end;
+
+procedure push_dry(s : sub);
+begin
+  if dry_count = DRYQ then
+    error "dry move queue overflow";
+  endif;
+  dry_s[dry_count] := s;
+  if REQUEST_TIME_LINK_CHECK then
+    dry_go[dry_count] := !full[link(s)];
+  else
+    undefine dry_go[dry_count];
+  endif;
+  dry_live[dry_count] := true;
+  dry_count := dry_count + 1;
+end;
+
+procedure pop_dry();
+begin
+  for k : 0..DRYQ-2 do
+    if k + 1 < dry_count then
+      dry_s[k] := dry_s[k+1];
+      if REQUEST_TIME_LINK_CHECK then dry_go[k] := dry_go[k+1]; endif;
+      dry_live[k] := dry_live[k+1];
+    else
+      undefine dry_s[k];
+      undefine dry_go[k];
+      undefine dry_live[k];
+    endif;
+  endfor;
+  undefine dry_s[DRYQ-1];
+  undefine dry_go[DRYQ-1];
+  undefine dry_live[DRYQ-1];
+  dry_count := dry_count - 1;
+end;
+
+procedure block_done();
+begin
+  w_skips := 0;
+  undefine w_start;
+  if w_two & w_index = 0 then
+    w_index := 1;
+    w_phase := W_LOOKUP;
+  else
+    w_close_write := w_changed;
+    w_phase := W_CLOSE;
+  endif;
+end;
+
+-- one core cycle: staging write and new staging beat are the inputs
+
+ruleset stage : boolean; beat : 0..CLIENTS; two : boolean do
+rule "core cycle"
+  (!stage | !NO_STAGING & burst < BURST) & (beat < CLIENTS | !two) &
+  (beat = 0 | !two | !CLIENT1_ONE_BLOCK)
+==>
+var
+  wp : writer_phase;
+  dp : dry_phase;
+  sp : sweep_phase;
+  held : array [client] of user;
+  taken : array [0..1] of boolean;
+  cal_taken : boolean;
+  port_taken : boolean;
+  writer_closed : boolean;
+  wrote : boolean;
+  wrote_client : client;
+  outstanding : 0..4;
+  hold, tick, launch, compose : boolean;
+  next_stale, next_risk : boolean;
+  full_hit, forbid, link_full : boolean;
+  s : sub;
+begin
+  -- state seen during this cycle
+  wp := w_phase;
+  dp := d_phase;
+  sp := s_phase;
+  for c : client do held[c] := lock[c]; endfor;
+
+  outstanding := pending + (busy ? 1 : 0);
+  hold := outstanding >= 3 | dry_count + 2 * outstanding + 2 > DRYQ;
+  tick := !hold & pace = PACE - 1;
+  launch := !busy & pending > 0 & (NO_STALE | !stale);
+  compose := busy & cal_step = 3 & !read_req[0] & !read_req[1] & !read_pend[0] & !read_pend[1];
+
+  next_stale := w_at_risk;
+  if dp != D_IDLE then
+    if late(d_slot, BEHIND - MARGIN) then next_stale := true; endif;
+  elsif dry_count > 0 then
+    if late(dry_s[0], BEHIND - MARGIN) then next_stale := true; endif;
+  endif;
+
+  next_risk := false;
+  if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
+    if late(w_pos, BEHIND - MARGIN + 1) then next_risk := true; endif;
+    if w_skips > 0 then
+      if late(w_start, BEHIND - MARGIN + 1) then next_risk := true; endif;
+    endif;
+    full_hit := full[w_pos];
+    forbid := forbidden(w_pos);
+  endif;
+
+  if dp = D_WORD then
+    link_full := full[link(d_slot)];
+  endif;
+
+  -- bank ports: staging write, writer write, scheduler read, staging read
+  taken[0] := stage;
+  taken[1] := stage;
+  if stage then burst := burst + 1; else burst := 0; endif;
+
+  if w_write_req & !taken[w_write_slot % 2] then
+    taken[w_write_slot % 2] := true;
+    if bank[w_write_slot].valid then
+      error "write into a full entry";
+    endif;
+    bank[w_write_slot].valid := true;
+    bank[w_write_slot].tag := next_tag[holder(w_write_slot)];
+    next_tag[holder(w_write_slot)] := (next_tag[holder(w_write_slot)] + 1) % SEQS;
+    w_write_req := false;
+    undefine w_write_slot;
+  endif;
+
+  for k : 0..1 do
+    if read_pend[k] then read_pend[k] := false; endif;
+    if read_req[k] & !taken[k] then
+      taken[k] := true;
+      depart(pair * 2 + k);
+      read_req[k] := false;
+      read_pend[k] := true;
+    endif;
+  endfor;
+
+  for k : 0..1 do
+    if w_ring[k] = R_PEND then
+      w_ring[k] := R_HAVE;
+    elsif w_ring[k] = R_REQ & !taken[k] then
+      taken[k] := true;
+      w_ring[k] := R_PEND;
+    endif;
+  endfor;
+
+  -- calendar port: scheduler, then writer link read
+  cal_taken := false;
+  if cal_step = 1 then
+    cal_taken := true;
+    cal_step := 2;
+  elsif cal_step = 2 then
+    cal_step := 3;
+  endif;
+
+  -- table port: closes with write first, then opens by requester index
+  port_taken := false;
+  writer_closed := false;
+  wrote := false;
+  if sp = S_CLOSE then
+    wpos[s_client] := s_pos;
+    lock[s_client] := NOBODY;
+    s_phase := S_IDLE;
+    undefine s_client;
+    undefine s_pos;
+    port_taken := true;
+  endif;
+  if dp = D_CLOSE & (!d_write | !port_taken) then
+    if d_write then
+      wpos[holder(d_slot)] := link(d_slot);
+      port_taken := true;
+    endif;
+    lock[holder(d_slot)] := NOBODY;
+    d_phase := D_IDLE;
+    undefine d_slot;
+    undefine d_go;
+    undefine d_live;
+    undefine d_write;
+  endif;
+  if wp = W_CLOSE & (!w_close_write | !port_taken) then
+    if w_close_write then
+      wpos[w_client] := w_pos;
+      port_taken := true;
+      wrote := !NO_DRY_CANCEL;
+      wrote_client := w_client;
+    endif;
+    if wrote then
+      for k : 0..DRYQ-1 do
+        if k < dry_count then
+          if holder(dry_s[k]) = wrote_client then dry_live[k] := false; endif;
+        endif;
+      endfor;
+      if d_phase = D_OPEN then
+        if holder(d_slot) = wrote_client then d_live := false; endif;
+      endif;
+      if busy then
+        if window = 4 & !compose then
+          error "written close window overflow";
+        endif;
+        if window < 4 then window := window + 1; endif;
+        for k : 0..1 do
+          if holder(pair * 2 + k) = wrote_client then pair_full[k] := true; endif;
+        endfor;
+      endif;
+    endif;
+    lock[w_client] := NOBODY;
+    writer_closed := true;
+    w_phase := W_IDLE;
+    undefine w_client;
+    undefine w_two;
+    undefine w_index;
+    undefine w_pos;
+    undefine w_changed;
+    undefine w_close_write;
+    w_ring[0] := R_NONE;
+    w_ring[1] := R_NONE;
+  endif;
+
+  -- word registered by its requester in the cycle after the grant
+  if sp = S_WORD then
+    s_pos := bus;
+    s_phase := S_CLOSE;
+  endif;
+  if dp = D_WORD then
+    if REQUEST_TIME_LINK_CHECK then
+      d_write := bus = d_slot & d_go & d_live;
+    else
+      d_write := bus = d_slot & (WRITTEN_POSITION | !link_full) & d_live;
+    endif;
+    d_phase := D_DECIDE;
+  elsif dp = D_DECIDE then
+    d_phase := D_CLOSE;
+  endif;
+  if wp = W_WORD then
+    w_pos := bus;
+    w_phase := W_LOOKUP;
+  endif;
+  undefine bus;
+
+  if !port_taken & sp = S_OPEN & (NO_OWNERSHIP | held[s_client] = NOBODY) then
+    port_taken := true;
+    lock[s_client] := SWEEP;
+    bus := wpos[s_client];
+    s_phase := S_WORD;
+  endif;
+  if !port_taken & dp = D_OPEN & (NO_OWNERSHIP | held[holder(d_slot)] = NOBODY) then
+    port_taken := true;
+    lock[holder(d_slot)] := DRY;
+    bus := wpos[holder(d_slot)];
+    d_phase := D_WORD;
+  endif;
+  if !port_taken & wp = W_OPEN & (NO_OWNERSHIP | held[w_client] = NOBODY) then
+    port_taken := true;
+    lock[w_client] := WRITER;
+    bus := wpos[w_client];
+    w_phase := W_WORD;
+  endif;
+
+  -- dry move queue
+  if dp = D_IDLE & dry_count > 0 then
+    d_slot := dry_s[0];
+    if REQUEST_TIME_LINK_CHECK then d_go := dry_go[0]; endif;
+    d_live := dry_live[0];
+    pop_dry();
+    d_phase := D_OPEN;
+  endif;
+
+  -- scheduler: compose, pair launch and full vector
+  if compose then
+    for k : 0..1 do
+      s := pair * 2 + k;
+      if holder(s) < CLIENTS & !pair_full[k] then
+        push_dry(s);
+      endif;
+    endfor;
+    busy := false;
+    cal_step := 0;
+    undefine pair;
+    undefine pair_full;
+    undefine window;
+  endif;
+
+  -- a void sub-slot is kept as full, as it pushes no dry move
+  if launch then
+    for k : 0..1 do
+      pair_full[k] := full[read_ptr + k];
+      read_req[k] := full[read_ptr + k];
+      if wrote & holder(read_ptr + k) = wrote_client then pair_full[k] := true; endif;
+    endfor;
+    window := wrote ? 1 : 0;
+  endif;
+  if w_full_set then
+    full[w_full_slot] := true;
+    w_full_set := false;
+    undefine w_full_slot;
+  endif;
+  if launch then
+    full[read_ptr] := false;
+    full[read_ptr + 1] := false;
+    pair := read_ptr / 2;
+    read_ptr := (read_ptr + 2) % N;
+    busy := true;
+    cal_step := 1;
+  endif;
+
+  if !hold then
+    if pace = PACE - 1 then pace := 0; else pace := pace + 1; endif;
+  endif;
+  pending := pending + (tick ? 1 : 0) - (launch ? 1 : 0);
+
+  -- writer
+  if wp = W_LOOKUP & !cal_taken then
+    cal_taken := true;
+    w_phase := W_LINK;
+  elsif wp = W_LINK then
+    w_phase := W_ACT;
+  elsif wp = W_ACT & w_ring[w_index] = R_HAVE & !w_write_req then
+    if w_full_hit then
+      if !WRITTEN_POSITION & w_skips > 0 then
+        w_pos := w_start;
+      endif;
+      block_done();
+    elsif w_forbidden & w_skips = SKIPS then
+      if !WRITTEN_POSITION then
+        w_pos := w_start;
+      endif;
+      block_done();
+    elsif w_forbidden then
+      if w_skips = 0 then w_start := w_pos; endif;
+      w_skips := w_skips + 1;
+      w_pos := link(w_pos);
+      w_phase := W_LOOKUP;
+    else
+      if holder(w_pos) != w_client then
+        error "write into another client's sub-slot";
+      endif;
+      w_write_req := true;
+      w_write_slot := w_pos;
+      w_full_set := true;
+      w_full_slot := w_pos;
+      w_changed := true;
+      w_pos := link(w_pos);
+      block_done();
+    endif;
+  endif;
+
+  if beat < CLIENTS & (wp = W_IDLE | writer_closed) then
+    w_phase := W_OPEN;
+    w_client := beat;
+    w_two := two;
+    w_index := 0;
+    w_changed := false;
+    w_skips := 0;
+    w_ring[0] := R_REQ;
+    w_ring[1] := two ? R_REQ : R_NONE;
+  endif;
+
+  -- sweep requests
+  if s_timer = SWEEP_PERIOD - 1 then
+    s_timer := 0;
+    if s_phase = S_IDLE then
+      s_phase := S_OPEN;
+      s_client := s_turn;
+      s_turn := (s_turn + 1) % CLIENTS;
+    endif;
+  else
+    s_timer := s_timer + 1;
+  endif;
+
+  -- registered samples
+  stale := next_stale;
+  w_at_risk := next_risk;
+  if w_phase = W_LOOKUP | w_phase = W_LINK | w_phase = W_ACT then
+    if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
+      w_full_hit := full_hit;
+      w_forbidden := forbid;
+    else
+      undefine w_full_hit;
+      undefine w_forbidden;
+    endif;
+  else
+    undefine w_full_hit;
+    undefine w_forbidden;
+  endif;
+end;
+end;
+
+startstate "initialized"
+begin
+  wpos[0] := 0;
+  wpos[1] := 1;
+  for c : client do
+    lock[c] := NOBODY;
+    next_tag[c] := 0;
+    expect_tag[c] := 0;
+  endfor;
+  undefine bus;
+  pace := 0;
+  pending := 0;
+  busy := false;
+  stale := false;
+  read_ptr := 0;
+  undefine pair;
+  undefine pair_full;
+  undefine window;
+  cal_step := 0;
+  for k : 0..1 do
+    read_req[k] := false;
+    read_pend[k] := false;
+    w_ring[k] := R_NONE;
+  endfor;
+  for s : sub do
+    full[s] := false;
+    bank[s].valid := false;
+    undefine bank[s].tag;
+  endfor;
+  burst := 0;
+  for k : 0..DRYQ-1 do
+    undefine dry_s[k];
+    undefine dry_go[k];
+    undefine dry_live[k];
+  endfor;
+  dry_count := 0;
+  d_phase := D_IDLE;
+  undefine d_slot;
+  undefine d_go;
+  undefine d_live;
+  undefine d_write;
+  s_timer := 0;
+  s_turn := 0;
+  s_phase := S_IDLE;
+  undefine s_client;
+  undefine s_pos;
+  w_phase := W_IDLE;
+  undefine w_client;
+  undefine w_two;
+  undefine w_index;
+  undefine w_pos;
+  undefine w_start;
+  w_skips := 0;
+  undefine w_changed;
+  undefine w_close_write;
+  undefine w_full_hit;
+  undefine w_forbidden;
+  w_write_req := false;
+  undefine w_write_slot;
+  w_full_set := false;
+  undefine w_full_slot;
+  w_at_risk := false;
+end;
+
+function queued(c : client) : 0..N;
+var n : 0..N;
+begin
+  n := 0;
+  for s : sub do
+    if bank[s].valid & holder(s) = c then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- departure order counts from the pair whose bank reads still wait
+function reader() : sub;
+begin
+  if read_req[0] | read_req[1] then return pair * 2; endif;
+  return read_ptr;
+end;
+
+invariant "every accepted block is queued or sent"
+  forall c : client do
+    (next_tag[c] + SEQS - expect_tag[c]) % SEQS = queued(c)
+  end;
+
+invariant "queued blocks in departure order"
+  forall s : sub do
+    forall t : sub do
+      !(bank[s].valid & bank[t].valid & holder(s) = holder(t) &
+        (s + N - reader()) % N < (t + N - reader()) % N)
+      | (bank[s].tag + SEQS - expect_tag[holder(s)]) % SEQS <
+        (bank[t].tag + SEQS - expect_tag[holder(t)]) % SEQS
+    end
+  end;
+
+invariant "table word owned by at most one requester"
+  NO_OWNERSHIP |
+  forall c : client do
+    ((s_phase = S_WORD | s_phase = S_CLOSE) & s_client = c ? 1 : 0) +
+    (d_phase != D_IDLE & d_phase != D_OPEN & holder(d_slot) = c ? 1 : 0) +
+    (w_phase != W_IDLE & w_phase != W_OPEN & w_client = c ? 1 : 0) <= 1
+  end;
