@@ -64,7 +64,14 @@ def read_def(path):
     if not die:
         raise Unreadable(f"{path}: no DIEAREA")
     design = {"die": tuple(int(v) / dbu for v in die.groups()), "components": {}, "pins": {},
-              "placement_blockages": [], "routing_blockages": [], "nets": {}}
+              "placement_blockages": [], "routing_blockages": [], "nets": {}, "core": None}
+    rows = [(int(x) / dbu, int(y) / dbu, int(nx), int(sx) / dbu)
+            for x, y, nx, sx in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)]
+    if rows:
+        heights = sorted({y for _, y, _, _ in rows})
+        pitch = heights[1] - heights[0] if len(heights) > 1 else 0.0
+        design["core"] = (min(x for x, _, _, _ in rows), heights[0],
+                          max(x + n * step for x, _, n, step in rows), heights[-1] + pitch)
 
     section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
     if not section:
@@ -260,7 +267,9 @@ def read_netlist_cells(path, masters):
 def check_slice(design, netlist_cells, masters, config, report):
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    core = [float(v) for v in config.get("CORE_AREA", "").split()] or list(die)
+    if design["core"] is None:
+        raise Unreadable("no ROW lines to take the core from")
+    core = design["core"]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # starting utilization: the synthesized netlist, before scan flops, taps and repair
@@ -341,7 +350,7 @@ def check_top(design, masters, report):
                 report.item(f"slices/channel/{a}-{b}", 0 <= gap <= MAX_CHANNEL_UM, f"{gap:.2f} um")
         if south and north:
             spine = min(boxes[n][1] for _, n in north) - max(boxes[n][3] for _, n in south)
-            report.item("slices/spine", abs(spine - SPINE_UM) <= 2.0, f"{spine:.2f} um")
+            report.item("slices/spine", spine >= SPINE_UM, f"{spine:.2f} um (at least {SPINE_UM:.0f})")
 
     sides = {"cli_": "east", "mtn_": "west", "tb_": "south", "apb_": "south", "scan_": "south",
              "core_": "south", "test_mode": "south"}
