@@ -40,8 +40,8 @@ set_input_delay {*}$core -min 0 $mtn_inputs
 set_output_delay {*}$core -max 518 $mtn_outputs
 set_output_delay {*}$core -min 0 $mtn_outputs
 
-# timebase, reset and test, south edge
-set south_inputs [get_ports {tb_time core_rst_n scan_en test_mode scan_in}]
+# timebase and test, south edge
+set south_inputs [get_ports {tb_time scan_en test_mode scan_in}]
 set_input_delay {*}$core -max 470 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 470 [get_ports scan_out]
@@ -56,11 +56,26 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # asynchronous reset
-# The reset pin clears at once and is released through the synchronizers, so it is bounded to one
-# core period with no hold check. Its path through the scan bypass is false with test_mode low, but
-# the glitch-free bypass that synthesis builds leaves that path open to case analysis.
+# The pin clears the core synchronizer and the ready registers at once and is released through the
+# synchronizer, so its paths are bounded to one core period from the pin itself, with no hold check.
+# The release has no timing outside, so the port delay is zero.
+set_input_delay {*}$core -max 0 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# slice resets
+# A slice releases its reset through its own synchronizer, so its reset pin is asynchronous to the
+# slice's clock tree. It is bounded to one core period from the last register of the reset tree, with
+# no hold check.
+set slice_resets [get_pins u_slice*/core_rst_n]
+set_max_delay 941 -ignore_clock_latency -from [get_cells u_reset_control.g_tree*] -to $slice_resets
+set_false_path -hold -from [get_cells u_reset_control.g_tree*] -to $slice_resets
+
+# With test_mode held low each bypass mux passes the last stage of its synchronizer, so a slice sees
+# the pin only through its own tree register. The glitch-free muxes that synthesis builds keep a
+# redundant term that case analysis cannot close, so the pin's path is cut here.
+set_false_path -from [get_ports core_rst_n] -to $slice_resets
 
 # APB to core crossings
 # Requests enter the core domain through two-flop synchronizers, and their address and data are held
@@ -75,3 +90,26 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Hold between the two asynchronous clocks is not checked, since the bound above covers the crossing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# scan paths
+# With scan_en held low every scan flop takes its D input, so nothing crosses a scan input in mission
+# mode and its setup is not timed. Hold stays timed, since shifting has the same hold and the flow
+# repairs it here. Hops between the clocks keep the crossing bounds above. The scan flops come in at
+# layout, so synthesis finds none.
+foreach clock {core_clk apb_pclk} {
+    set scan_inputs {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[get_property $pin lib_pin_name] eq "SI"} {
+            lappend scan_inputs $pin
+        }
+    }
+    if {[llength $scan_inputs]} {
+        set_false_path -setup -from [get_clocks $clock] -to $scan_inputs
+    }
+}
+# Inside a slice each scan input reaches only the scan input of its first flop, which mission mode
+# does not select either. Hold stays timed, as above.
+set_false_path -setup -to [get_pins u_slice*/scan_in*]
+# The chains end on scan_out, which the RTL ties low. Mission mode reads nothing there, and the
+# tester samples it only while shifting, which the shift mode times.
+set_false_path -setup -to [get_ports scan_out]

@@ -45,3 +45,12 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # the glitch-free bypass that synthesis builds leaves that path open to case analysis.
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# scan paths
+# With scan_en held low every scan flop takes its D input, so nothing crosses a scan input in mission
+# mode and its setup is not timed. Hold stays timed, since shifting has the same hold and the flow
+# repairs it here. The scan flops come in at layout, so synthesis finds none.
+set scan_inputs [get_pins -quiet */SI]
+if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+}
