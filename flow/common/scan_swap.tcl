@@ -49,3 +49,6 @@ utl::info FLW 21 "scan flops: $replaced replaced"
 dict for {master count} $kept {
   utl::info FLW 22 "not scanned: $count of $master"
 }
+
+# The constraints are read again now that the scan flops exist, so that those on their pins bind.
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc

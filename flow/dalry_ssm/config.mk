@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
-export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# The spine has room to spare, so a lower density spreads its stages, which gathered in clumps at 0.55.
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SKIP_REPORT_METRICS = 1

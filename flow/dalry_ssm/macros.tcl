@@ -75,3 +75,77 @@ foreach row [$block getRows] {
       $sites [$site getWidth]
   }
 }
+
+# east column below the keep-out: the client port and the port side of its collector, the APB
+# register file, the timebase's input register and the domain synchronizers. Without a region the
+# placer draws them into the spine and leaves the client pins a long way off. Spine and column-tap
+# registers stay free, so that they sit by their slices.
+set east_patterns {
+  u_client_port.* u_apb_regfile.* u_timebase.port_time* u_reset_control.u_core_sync.*
+  u_reset_control.u_apb_sync.* u_reset_control.core_ready*
+  u_client_collector.reserved* u_client_collector.slot\[* u_client_collector.slot_port*
+  u_client_collector.issue_port* u_client_collector.issue_delay* u_client_collector.g_entry*
+  u_client_collector.write_ptr* u_client_collector.read_ptr* u_client_collector.out_*
+}
+set column [list [expr { round($slice_span * $dbu) }] [$core yMin] [$core xMax] $ky1]
+set region [odb::dbRegion_create $block east_column]
+odb::dbBox_create $region {*}$column
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region east_column]
+set members 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $east_patterns {
+    if { [string match $pattern $name] } {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+# the logic between the members follows them: a cell joins when all that it drives, or all that
+# drives it, is in the group already
+proc group_side_full { inst group outputs } {
+  set found 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != $outputs } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { [$other getInst] eq $inst || [$other isOutputSignal] == $outputs } {
+        continue
+      }
+      set owner [[$other getInst] getGroup]
+      if { $owner eq "NULL" || [$owner getName] ne [$group getName] } {
+        return 0
+      }
+      incr found
+    }
+  }
+  return [expr { $found > 0 }]
+}
+
+set free {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$inst getGroup] eq "NULL" && ![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE" } {
+    lappend free $inst
+  }
+}
+for { set pass 0 } { $pass < 16 } { incr pass } {
+  set left {}
+  foreach inst $free {
+    if { [group_side_full $inst $group 1] || [group_side_full $inst $group 0] } {
+      $group addInst $inst
+      incr members
+    } else {
+      lappend left $inst
+    }
+  }
+  if { [llength $left] == [llength $free] } {
+    break
+  }
+  set free $left
+}
+utl::info FLW 36 "east column region [format {%.2f %.2f %.2f %.2f} {*}[lmap value $column { expr { double($value) / $dbu } }]]: $members instances"

@@ -85,6 +85,7 @@ foreach inst [$block getInsts] {
 # half for the second; chains without a slice take the east column. The registers, sorted by x,
 # are dealt out in equal strips to the chains sorted by their anchors.
 set inputs [port_bits scan_in*]
+set outputs [port_bits scan_out*]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]
 set anchors {}
@@ -161,6 +162,32 @@ for { set chain 0 } { $chain <= $last_chain } { incr chain } {
   }
   foreach bterm $sink_bterms {
     $bterm connect $previous
+  }
+
+  # a chain without a slice ends on its own scan output, which leaves its tie cell
+  if { [llength $sink_iterms] == 0 && [llength $sink_bterms] == 0 } {
+    set scan_out [$block findBTerm [lindex $outputs $chain]]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if { $tied ne "NULL" && [llength [$tied getBTerms]] == 0 } {
+      set sinks 0
+      foreach iterm [$tied getITerms] {
+        if { [$iterm isInputSignal] } {
+          incr sinks
+        }
+      }
+      if { $sinks == 0 } {
+        foreach iterm [$tied getITerms] {
+          if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if { [llength [$tied getITerms]] == 0 } {
+          odb::dbNet_destroy $tied
+        }
+      }
+    }
   }
   utl::info FLW 41 "scan chain $chain: $count top registers ahead of [llength $sink_iterms] pins and [llength $sink_bterms] ports"
 }

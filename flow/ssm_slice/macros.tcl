@@ -156,3 +156,27 @@ foreach inst [block_macros] {
   utl::info FLW 6 [format "%-40s %-16s %-4s %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
     [$inst getOrient] [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]]
 }
+
+# Cells packed against a pin face crowd its pin access and the wires that come over the memory to
+# reach it, which overflowed M6 at the mouth of the transmit channel. A soft blockage keeps the first
+# 2.16 um past the halo free in global placement; repair and hold buffers may still use it.
+set face_depth [expr { round(($halo_x + 2.16) * $dbu) }]
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {R0 MX} } {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr { [$box xMin] - $face_depth }] [$box yMin] \
+      [$box xMin] [$box yMax]]
+  } else {
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [$box xMax] [$box yMin] \
+      [expr { [$box xMax] + $face_depth }] [$box yMax]]
+  }
+  $blockage setSoft
+}
+
+# The rows over the receive calendar lie between memories whose pins face away from them, so their
+# cells reach the receive banks only over the bank column, where M6 overflowed. A soft blockage sends
+# that logic into the receive channel or the strip above the memories.
+set notch [list [expr { round($x_rx_calendar * $dbu) }] \
+  [expr { round(($bottom + [snap_up $calendar_height $step_y]) * $dbu) }] \
+  [expr { round($x_rx_inner * $dbu) }] [expr { round(($bottom + $bank_stack) * $dbu) }]]
+[odb::dbBlockage_create [ord::get_db_block] {*}$notch] setSoft
