@@ -26,6 +26,7 @@ build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$
 
 build/$(1)/floorplan.odb: build/$(1)/results/asap7/$(1)/base/1_2_yosys.v flow/$(1)/config.mk \
 		$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)
+	rm -f $(call layout_results,$(1))/1_synth.* $(call layout_results,$(1))/2_*
 	$$(call layout_make,$(1)) floorplan
 	cp $(call layout_results,$(1))/2_floorplan.odb $$@
 	$$(call layout_def,$(1),$$@,build/$(1)/floorplan.def)
@@ -40,11 +41,12 @@ build/$(1)/placed.def: build/$(1)/placed.odb ;
 
 # timing at the slow corner, a trial global route and a picture of the placement
 build/$(1)/placed_timing.rpt: build/$(1)/placed.odb flow/common/report_placed.tcl
+	rm -f build/$(1)/reports/asap7/$(1)/base/placed_congestion.rpt build/$(1)/placed_congestion.rpt
 	$$(call layout_make,$(1)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 		RUN_LOG_NAME_STEM=placed_report > build/$(1)/placed_report.log 2>&1
 	cp build/$(1)/reports/asap7/$(1)/base/placed_timing.rpt $$@
 	-cp build/$(1)/reports/asap7/$(1)/base/placed_congestion.rpt build/$(1)/
-	grep -E 'GRT-9038|GRT-0053' build/$(1)/placed_report.log | tail -2 >> $$@
+	sed -n '/GRT-0096/,/GRT-0018/p' build/$(1)/placed_report.log | grep -E '^Total|Tightest' >> $$@
 	klayout -zz -r flow/common/picture.py -rd design=build/$(1)/placed.def \
 		-rd lefs="$$(LAYOUT_PICTURE_LEFS_$(1))" -rd image=build/$(1)/placed.png
 
@@ -67,7 +69,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 LAYOUT_VIEWS = build/ssm_slice/views
 $(LAYOUT_VIEWS)/ssm_slice.lef: build/ssm_slice/placed.odb flow/common/views.tcl
 	mkdir -p $(LAYOUT_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 		$(call layout_make,ssm_slice) run CORNERS=$$corner ABSTRACT_SOURCE=3_place SDC_FILE=$(CURDIR)/constraints/ssm_slice_views.sdc \
 			RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 		cp $(call layout_results,ssm_slice)/ssm_slice_$$corner.lib $(LAYOUT_VIEWS)/; \
