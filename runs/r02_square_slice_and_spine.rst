@@ -34,3 +34,6 @@ six slices the west four fifths of the top have about 70 um of width to spare, s
 wider and lower at the same area (about 147 x 105.5 um), and the spine takes the height this frees.
 The scan paths were a constraint fault: mission mode held ``scan_en`` low but still timed the scan
 inputs of the flops against the long top-level chain hops.
+
+Until a later fix to the layout make include, the flow kept its imported netlist and constraints across
+make calls, so these figures may rest on an earlier netlist or SDC than the run names.
