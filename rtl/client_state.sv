@@ -4,16 +4,16 @@ module client_state #(
   input  logic             clk,
   input  logic             rst,
 
-  // table requesters 1 to 6
-  input  logic [6:1]       open_req,
-  input  logic [6:1][6:0]  open_client,
-  output logic [6:1]       open_gnt,
+  // table requesters 1 to 7
+  input  logic [7:1]       open_req,
+  input  logic [7:1][6:0]  open_client,
+  output logic [7:1]       open_gnt,
   output logic [63:0]      word,
-  output logic [6:1]       word_valid,
-  input  logic [6:1]       close_req,
-  input  logic [6:1]       close_write,
-  input  logic [6:1][63:0] close_word,
-  output logic [6:1]       close_gnt,
+  output logic [7:1]       word_valid,
+  input  logic [7:1]       close_req,
+  input  logic [7:1]       close_write,
+  input  logic [7:1][63:0] close_word,
+  output logic [7:1]       close_gnt,
 
   // calendar port 2, read only
   output logic             tx_cal_req,
@@ -66,11 +66,11 @@ module client_state #(
   logic [6:0]       clear_row;
 
   // arbiter view of all requesters
-  logic [6:0]       all_open_req;
-  logic [6:0][6:0]  all_open_client;
-  logic [6:0]       all_close_req;
-  logic [6:0]       all_close_write;
-  logic [6:0][63:0] all_close_word;
+  logic [7:0]       all_open_req;
+  logic [7:0][6:0]  all_open_client;
+  logic [7:0]       all_close_req;
+  logic [7:0]       all_close_write;
+  logic [7:0][63:0] all_close_word;
 
   assign all_open_req    = {open_req, walk_open_req};
   assign all_open_client = {open_client, walk_open_client};
@@ -79,25 +79,25 @@ module client_state #(
   assign all_close_word  = {close_word, walk_close_word};
 
   // ownership
-  logic [6:0]       owned;
-  logic [6:0][6:0]  owned_client;
-  logic [6:0]       open_delivered;
+  logic [7:0]       owned;
+  logic [7:0][6:0]  owned_client;
+  logic [7:0]       open_delivered;
 
   logic             clear_active;
-  logic [6:0]       locked;
-  logic [6:0]       open_allowed;
-  logic [6:0]       write_grant;
-  logic [6:0]       open_grant;
-  logic [6:0]       close_grant;
+  logic [7:0]       locked;
+  logic [7:0]       open_allowed;
+  logic [7:0]       write_grant;
+  logic [7:0]       open_grant;
+  logic [7:0]       close_grant;
   logic             write_found;
   logic             open_found;
 
   assign clear_active = (state == CLEAR);
 
   always_comb begin
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       locked[i] = 1'b0;
-      for (int j = 0; j < 7; j++) begin
+      for (int j = 0; j < 8; j++) begin
         if (owned[j] && owned_client[j] == all_open_client[i]) begin
           locked[i] = 1'b1;
         end
@@ -106,18 +106,18 @@ module client_state #(
   end
 
   always_comb begin
-    open_allowed = all_open_req & ~locked & {{6{init_done}}, 1'b1};
+    open_allowed = all_open_req & ~locked & {{7{init_done}}, 1'b1};
     write_grant  = '0;
     open_grant   = '0;
     write_found  = 1'b0;
     open_found   = 1'b0;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (all_close_req[i] && all_close_write[i] && !write_found && !clear_active) begin
         write_grant[i] = 1'b1;
         write_found    = 1'b1;
       end
     end
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (open_allowed[i] && !open_found && !write_found && !clear_active) begin
         open_grant[i] = 1'b1;
         open_found    = 1'b1;
@@ -126,9 +126,9 @@ module client_state #(
     close_grant = write_grant | (all_close_req & ~all_close_write);
   end
 
-  assign open_gnt   = open_grant[6:1];
-  assign close_gnt  = close_grant[6:1];
-  assign word_valid = open_delivered[6:1];
+  assign open_gnt   = open_grant[7:1];
+  assign close_gnt  = close_grant[7:1];
+  assign word_valid = open_delivered[7:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -137,7 +137,7 @@ module client_state #(
       open_delivered <= '0;
     end else begin
       open_delivered <= open_grant;
-      for (int i = 0; i < 7; i++) begin
+      for (int i = 0; i < 8; i++) begin
         if (open_grant[i]) begin
           owned[i]        <= 1'b1;
           owned_client[i] <= all_open_client[i];
@@ -159,7 +159,7 @@ module client_state #(
     table_we    = clear_active | write_found;
     table_addr  = clear_active ? clear_row : '0;
     table_wdata = '0;
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       table_addr  = table_addr
                   | ({7{write_grant[i]}} & owned_client[i])
                   | ({7{open_grant[i]}} & all_open_client[i]);

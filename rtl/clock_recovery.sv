@@ -12,6 +12,12 @@ module clock_recovery (
   input  logic [6:0]  meas_client,
   input  logic [31:0] meas_delay,
 
+  // client blocks written by the extractor, and re-init
+  input  logic [1:0]      block_written,
+  input  logic [1:0][6:0] block_client,
+  input  logic            reinit_valid,
+  input  logic [6:0]      reinit_client,
+
   input  logic [63:0] word,
 
   // table requester 1
@@ -47,7 +53,7 @@ module clock_recovery (
 
   // sweep pace, one client every 8 cycles
   logic [2:0] sweep_timer;
-  logic [2:0] sweep_owed;
+  logic [3:0] sweep_owed;
   logic       sweep_tick;
   logic       sweep_start;
 
@@ -62,10 +68,27 @@ module clock_recovery (
         sweep_timer <= sweep_timer + 3'd1;
       end
       // a visit held by a lock is made up later, so the period stays 1024 on average
-      if (sweep_tick && !sweep_start && sweep_owed != 3'd7) begin
-        sweep_owed <= sweep_owed + 3'd1;
+      if (sweep_tick && !sweep_start && sweep_owed != 4'd15) begin
+        sweep_owed <= sweep_owed + 4'd1;
       end else if (!sweep_tick && sweep_start) begin
-        sweep_owed <= sweep_owed - 3'd1;
+        sweep_owed <= sweep_owed - 4'd1;
+      end
+    end
+  end
+
+  // clients whose first block was written since their initialization
+  logic [127:0] started;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= '0;
+    end else begin
+      for (int c = 0; c < 128; c++) begin
+        if ((block_written[0] && block_client[0] == 7'(c)) || (block_written[1] && block_client[1] == 7'(c))) begin
+          started[c] <= 1'b1;
+        end else if (reinit_valid && reinit_client == 7'(c)) begin
+          started[c] <= 1'b0;
+        end
       end
     end
   end
@@ -87,8 +110,11 @@ module clock_recovery (
   logic [8:0]   sweep_pending_sum;
   logic [7:0]   sweep_pending;
   logic [13:0]  sweep_phase;
+  logic         sweep_started;
+  logic         sweep_running;
 
-  assign sweep_start = sweep_state == SWEEP_IDLE && (sweep_owed != 3'd0 || sweep_tick);
+  assign sweep_running = sweep_word[62] && sweep_word[19];
+  assign sweep_start = sweep_state == SWEEP_IDLE && (sweep_owed != 4'd0 || sweep_tick);
 
   // a negative total keeps its phase and adds nothing
   always_comb begin
@@ -108,6 +134,7 @@ module clock_recovery (
       sweep_close_word  <= '0;
       sweep_word        <= '0;
       sweep_total       <= '0;
+      sweep_started     <= 1'b0;
       pend_set_valid    <= 1'b0;
       pend_set_client   <= '0;
     end else begin
@@ -121,6 +148,7 @@ module clock_recovery (
         end
 
         SWEEP_OPEN: begin
+          sweep_started <= started[sweep_open_client];
           if (sweep_open_gnt) begin
             sweep_open_req <= 1'b0;
             sweep_state    <= SWEEP_WORD;
@@ -134,24 +162,38 @@ module clock_recovery (
           end
         end
 
+        // a client with nothing to update is closed at once, so that visits held by locks are made up
         SWEEP_SUM: begin
           sweep_total <= {{8{sweep_word[61]}}, sweep_word[61:48]} + {2'b00, sweep_word[47:28]};
           sweep_state <= SWEEP_UPDATE;
+          if (!sweep_running && !(sweep_word[19] && sweep_started)) begin
+            sweep_close_req   <= 1'b1;
+            sweep_close_write <= 1'b0;
+            sweep_close_word  <= sweep_word;
+            sweep_state       <= SWEEP_CLOSE;
+          end
         end
 
+        // no pending before the first block, then one visit more before the readout starts,
+        // so that it starts one to two sweep periods behind the extractor
         SWEEP_UPDATE: begin
-          sweep_close_req   <= 1'b1;
-          sweep_close_write <= 1'b1;
-          sweep_close_word  <= {sweep_word[63:62], sweep_phase, sweep_word[47:28],
-                                sweep_pending, sweep_word[19:0]};
-          sweep_state       <= SWEEP_CLOSE;
+          sweep_close_req <= 1'b1;
+          if (sweep_running) begin
+            sweep_close_write <= 1'b1;
+            sweep_close_word  <= {sweep_word[63:62], sweep_phase, sweep_word[47:28],
+                                  sweep_pending, sweep_word[19:0]};
+          end else begin
+            sweep_close_write <= sweep_word[19] && sweep_started;
+            sweep_close_word  <= {sweep_word[63], sweep_word[19] && sweep_started, sweep_word[61:0]};
+          end
+          sweep_state <= SWEEP_CLOSE;
         end
 
         SWEEP_CLOSE: begin
           if (sweep_close_gnt) begin
             sweep_close_req   <= 1'b0;
             sweep_close_write <= 1'b0;
-            pend_set_valid    <= sweep_close_word[27:20] != 8'd0;
+            pend_set_valid    <= sweep_running && sweep_close_word[27:20] != 8'd0;
             pend_set_client   <= sweep_open_client;
             sweep_open_client <= sweep_open_client + 7'd1;
             sweep_state       <= SWEEP_IDLE;
@@ -204,6 +246,7 @@ module clock_recovery (
     MEAS_WAIT,
     MEAS_LEAD,
     MEAS_SHIFT,
+    MEAS_LIMIT,
     MEAS_UPDATE,
     MEAS_CLOSE
   } meas_state_t;
@@ -221,6 +264,7 @@ module clock_recovery (
   logic [4:0]         rate_lead;
   logic signed [26:0] step_p;
   logic signed [26:0] step_i;
+  logic signed [26:0] rate_limit;
   logic signed [43:0] scaled_p;
   logic signed [43:0] scaled_i;
   logic signed [27:0] phase_sum;
@@ -283,6 +327,7 @@ module clock_recovery (
       rate_lead        <= '0;
       step_p           <= '0;
       step_i           <= '0;
+      rate_limit       <= '0;
       measurement_done <= 1'b0;
     end else begin
       measurement_done <= 1'b0;
@@ -359,6 +404,24 @@ module clock_recovery (
         MEAS_SHIFT: begin
           step_p     <= 27'(scaled_p >>> NORM_SHIFT);
           step_i     <= 27'(scaled_i >>> NORM_SHIFT);
+          rate_limit <= 27'(meas_word[47:35]);
+          meas_state <= MEAS_LIMIT;
+        end
+
+        // one measurement moves the rate by at most 1/128 and the phase by at most a quarter
+        // sub-slot, because a target that the queues cannot meet would otherwise push the
+        // receive residence past a round within a few measurements
+        MEAS_LIMIT: begin
+          if (step_i > rate_limit) begin
+            step_i <= rate_limit;
+          end else if (step_i < -rate_limit) begin
+            step_i <= -rate_limit;
+          end
+          if (step_p > 27'sd1024) begin
+            step_p <= 27'sd1024;
+          end else if (step_p < -27'sd1024) begin
+            step_p <= -27'sd1024;
+          end
           meas_state <= MEAS_UPDATE;
         end
 

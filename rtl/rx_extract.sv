@@ -21,6 +21,10 @@ module rx_extract (
 
   output logic [7:0]        next_pair,
 
+  // client blocks written, for the readout start
+  output logic [1:0]        block_written,
+  output logic [1:0][6:0]   block_client,
+
   // mark lookup from the readout
   input  logic              mark_lookup_valid,
   input  logic [8:0]        mark_lookup_subslot,
@@ -267,6 +271,8 @@ module rx_extract (
       bank_wdata     <= '0;
       stamp_received <= 1'b0;
       mark_drop      <= 1'b0;
+      block_written  <= '0;
+      block_client   <= '0;
     end else begin
       bank_req       <= {2{beat_valid}};
       bank_addr      <= {2{beat_pair}};
@@ -276,6 +282,10 @@ module rx_extract (
         end else begin
           bank_wdata[h] <= '0;
         end
+      end
+      for (int h = 0; h < 2; h++) begin
+        block_written[h] <= beat_valid && is_client[h] && block_valid[h];
+        block_client[h]  <= beat_entries[16*h+9 +: 7];
       end
       stamp_received <= beat_valid && new_stamp;
       mark_drop      <= beat_valid && new_stamp && (new_second || !new_in_range

@@ -7,6 +7,15 @@ module rx_readout (
   input  logic              pend_set_valid,
   input  logic [6:0]        pend_set_client,
 
+  // extractor's next pair
+  input  logic [7:0]        extract_pair,
+
+  // clients the transmit writer works on
+  input  logic              writer_valid,
+  input  logic [6:0]        writer_client,
+  input  logic              next_valid,
+  input  logic [6:0]        next_client,
+
   // table requester 4
   output logic              open_req,
   output logic [6:0]        open_client,
@@ -76,6 +85,26 @@ module rx_readout (
     end
   end
 
+  // clients the writer holds or opens next are passed over while another client is due, because
+  // the readout and the writer wait for each other's word otherwise
+  logic [127:0] writer_mask;
+  logic [127:0] pick_map;
+  logic         others_due;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writer_mask <= '0;
+      others_due  <= 1'b0;
+    end else begin
+      for (int c = 0; c < 128; c++) begin
+        writer_mask[c] <= (writer_valid && writer_client == 7'(c)) || (next_valid && next_client == 7'(c));
+      end
+      others_due <= |(pending_map & ~writer_mask);
+    end
+  end
+
+  assign pick_map = others_due ? pending_map & ~writer_mask : pending_map;
+
   // round robin pick, stage one per group of 16
   logic [6:0]      last_pick;
   logic [7:0]      group_above_any;
@@ -94,7 +123,7 @@ module rx_readout (
       next_any[g]         = 1'b0;
       next_first[g]       = '0;
       for (int j = 15; j >= 0; j--) begin
-        if (pending_map[16*g + j]) begin
+        if (pick_map[16*g + j]) begin
           next_any[g]   = 1'b1;
           next_first[g] = 4'(j);
           if (3'(g) > last_pick[6:4] || (3'(g) == last_pick[6:4] && 4'(j) > last_pick[3:0])) begin
@@ -163,7 +192,8 @@ module rx_readout (
   logic             egress_room;
 
   assign out_free    = !rx_out_valid || rx_out_ready;
-  assign egress_room = ({1'b0, queue_count} + {2'b00, rx_out_valid}) < 3'd4;
+  // a claim sends at most two beats
+  assign egress_room = ({1'b0, queue_count} + {2'b00, rx_out_valid}) < 3'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,20 +228,26 @@ module rx_readout (
     end
   end
 
-  // claim sequence
+  // claim sequence, up to CLAIM_ENTRIES entries of one client
   typedef enum logic [2:0] {
     IDLE,
     OPEN,
     WORD,
     DECIDE,
-    FETCH_FIRST,
-    FETCH_SECOND,
+    FETCH,
     CLOSE
   } claim_state_t;
 
+  localparam int CLAIM_ENTRIES = 4;
+
+  // the readout keeps off the pairs next to the extractor's write position, where a read could
+  // take an entry before its write; a client starts on a block at least SYNC_PAIRS old
+  localparam int YOUNG_PAIRS = 4;
+  localparam int AHEAD_PAIRS = 8;
+  localparam int SYNC_PAIRS  = 81;
+
   claim_state_t state;
   logic [63:0]  claim_word;
-  logic         take_two;
   logic [8:0]   fetch_subslot;
   logic         cal_arrive;
   logic         cal_have;
@@ -220,14 +256,49 @@ module rx_readout (
   logic [1:0]   bank_arrive;
   logic         bank_have;
   logic [67:0]  entry_word;
-  logic [66:0]  first_entry;
+  logic         half_valid;
+  logic [65:0]  half_block;
   logic [8:0]   fetched_link;
   logic         fetched;
+  logic [7:0]   pair_now;
+  logic         synced;
+  logic [7:0]   pending;
+  logic [1:0]   fetches;
+  logic         entry_valid;
+  logic         entry_aged;
+  logic         entry_wait;
+  logic         entry_counts;
+  logic         entry_sends;
+  logic         synced_next;
   logic [7:0]   pending_next;
-  logic [8:0]   rpos_next;
+  logic [7:0]   pending_less;
+  logic         take_next;
+  logic         close_clear;
+  logic         rpos_blocked;
+  logic         link_blocked;
   logic         loaded_next;
-  logic         first_sends;
-  logic         second_sends;
+  logic         spec_ready;
+  logic [8:0]   spec_link;
+  logic         spec_issue;
+  logic         spec_out;
+  logic         claim_next;
+  logic         recent_valid;
+  logic [1:0]   recent_age;
+  logic [6:0]   recent_client;
+
+  // pairs written since an entry's pair, 0 for the pair written next
+  function automatic logic [7:0] age(input logic [7:0] now_pair, input logic [7:0] pair);
+    logic [8:0] back;
+    back = {1'b0, now_pair} - {1'b0, pair};
+    if (back[8]) back = back + 9'd240;
+    return back[7:0];
+  endfunction
+
+  function automatic logic blocked(input logic [7:0] now_pair, input logic [7:0] pair);
+    logic [7:0] back;
+    back = age(now_pair, pair);
+    return back <= 8'(YOUNG_PAIRS) || back >= 8'(240 - AHEAD_PAIRS);
+  endfunction
 
   assign cal_we     = 1'b0;
   assign cal_wdata  = '0;
@@ -237,39 +308,65 @@ module rx_readout (
   assign fetched      = cal_have && bank_have;
   assign fetched_link = cal_entries[fetch_subslot[0]][8:0];
   assign owner_ok     = cal_entries[fetch_subslot[0]][15:9] == open_client;
-  assign first_sends  = first_entry[66];
-  assign second_sends = entry_word[67] && owner_ok;
+  assign entry_valid  = entry_word[67] && owner_ok;
+  assign rpos_blocked = blocked(pair_now, claim_word[18:11]);
+  assign link_blocked = blocked(pair_now, fetched_link[8:1]);
+  assign entry_aged   = age(pair_now, fetch_subslot[8:1]) >= 8'(SYNC_PAIRS);
 
   // a link outside the round, or a sub-slot of another client, loses the position
   // until the next re-init
   assign loaded_next  = fetched_link < 9'd480 && owner_ok;
-  assign rpos_next    = fetched_link;
-  assign pending_next = claim_word[27:20] - (take_two ? 8'd2 : 8'd1);
 
+  // until its first block is read, a client passes empty entries without using its pending count
+  // and waits on a recent block, so that it starts on a block about one sweep period old
+  assign entry_wait   = !synced && entry_valid && !entry_aged;
+  assign entry_counts = synced || (entry_valid && entry_aged);
+  assign entry_sends  = entry_valid && entry_counts;
+  assign synced_next  = synced || entry_counts;
+  // the start keeps at most one sweep period of pending count, so a small client does not read a round ahead
+  assign pending_less = pending - 8'd1;
+  assign pending_next = (synced || !entry_counts) ? pending - {7'd0, entry_counts}
+                      : (pending_less > claim_word[47:40]) ? claim_word[47:40] : pending_less;
+  assign take_next    = loaded_next && !link_blocked && fetches != 2'(CLAIM_ENTRIES - 1)
+                     && (!synced_next || pending_next != 8'd0);
+
+  // the next entry is requested as soon as the link arrives, and dropped if the claim ends
+  assign spec_ready = (cal_have || cal_arrive) && (bank_have || bank_arrive != 2'b00) && !fetched;
+  assign spec_link  = cal_arrive ? cal_rdata[16*fetch_subslot[0] +: 9] : cal_entries[fetch_subslot[0]][8:0];
+  assign spec_issue = state == FETCH && spec_ready && !spec_out && spec_link < 9'd480
+                   && fetches != 2'(CLAIM_ENTRIES - 1);
+
+  // a beat is sent when it holds two blocks, and a half beat at the end of the claim
   always_comb begin
     push_valid  = 1'b0;
     push_two    = 1'b0;
     push_client = open_client;
-    push_data   = '0;
-    if (fetched && (state == FETCH_SECOND || (state == FETCH_FIRST && !take_two))) begin
-      if (state == FETCH_FIRST) begin
-        push_valid = entry_word[67] && owner_ok;
-        push_data  = {66'd0, entry_word[65:0]};
-      end else begin
-        push_valid = first_sends || second_sends;
-        push_two   = first_sends && second_sends;
-        if (first_sends && second_sends) begin
-          push_data = {entry_word[65:0], first_entry[65:0]};
-        end else if (first_sends) begin
-          push_data = {66'd0, first_entry[65:0]};
-        end else begin
-          push_data = {66'd0, entry_word[65:0]};
-        end
+    push_data   = {66'd0, half_block};
+    if (fetched && state == FETCH) begin
+      if (entry_sends && half_valid) begin
+        push_valid = 1'b1;
+        push_two   = 1'b1;
+        push_data  = {entry_word[65:0], half_block};
+      end else if (entry_wait || !take_next) begin
+        push_valid = half_valid || (entry_sends && !entry_wait);
+        push_data  = half_valid ? {66'd0, half_block} : {66'd0, entry_word[65:0]};
       end
     end
   end
 
+  // next claim, right after a close; a client just cleared is left out until its bitmap bit has settled
+  assign claim_next = init_done && pick_valid && egress_room
+                   && !(recent_valid && recent_client == pick_client);
+
   logic [67:0] bank_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_now <= '0;
+    end else begin
+      pair_now <= extract_pair;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,8 +377,14 @@ module rx_readout (
       close_req      <= 1'b0;
       close_write    <= 1'b0;
       close_word     <= '0;
+      close_clear    <= 1'b0;
       claim_word     <= '0;
-      take_two       <= 1'b0;
+      synced         <= 1'b0;
+      pending        <= '0;
+      fetches        <= '0;
+      spec_out       <= 1'b0;
+      half_valid     <= 1'b0;
+      half_block     <= '0;
       fetch_subslot  <= '0;
       cal_req        <= 1'b0;
       cal_addr       <= '0;
@@ -293,11 +396,18 @@ module rx_readout (
       bank_have      <= 1'b0;
       cal_entries    <= '0;
       entry_word     <= '0;
-      first_entry    <= '0;
       clear_valid    <= 1'b0;
       clear_client   <= '0;
+      recent_valid   <= 1'b0;
+      recent_age     <= '0;
+      recent_client  <= '0;
     end else begin
       clear_valid <= 1'b0;
+      if (recent_age != 2'd0) begin
+        recent_age <= recent_age - 2'd1;
+      end else begin
+        recent_valid <= 1'b0;
+      end
 
       // queue and calendar reads
       cal_arrive  <= cal_req & cal_gnt;
@@ -324,7 +434,7 @@ module rx_readout (
 
       case (state)
         IDLE: begin
-          if (init_done && pick_valid && egress_room) begin
+          if (claim_next) begin
             open_req    <= 1'b1;
             open_client <= pick_client;
             last_pick   <= pick_client;
@@ -338,63 +448,101 @@ module rx_readout (
           end
         end
 
+        // the first entry is requested with the word and dropped if the claim ends at once
         WORD: begin
           if (word_valid) begin
-            claim_word <= word;
-            state      <= DECIDE;
+            claim_word          <= word;
+            synced              <= word[63];
+            pending             <= word[27:20];
+            fetch_subslot       <= word[18:10];
+            cal_req             <= 1'b1;
+            cal_addr            <= word[18:11];
+            bank_req[word[10]]  <= 1'b1;
+            bank_addr[word[10]] <= word[18:11];
+            cal_have            <= 1'b0;
+            bank_have           <= 1'b0;
+            state               <= DECIDE;
           end
         end
 
-        // nothing due, or no position: close and clear the bit
+        // nothing due or no position: close and clear the bit; an entry next to the write position:
+        // close and try again later
         DECIDE: begin
-          if (!claim_word[19] || claim_word[27:20] == 8'd0) begin
+          fetches    <= '0;
+          spec_out   <= 1'b0;
+          half_valid <= 1'b0;
+          if (!claim_word[19] || pending == 8'd0) begin
+            cal_req     <= 1'b0;
+            bank_req    <= '0;
             close_req   <= 1'b1;
-            close_write <= claim_word[27:20] != 8'd0;
+            close_write <= pending != 8'd0;
             close_word  <= {claim_word[63:28], 8'd0, claim_word[19:0]};
+            close_clear <= 1'b1;
+            state       <= CLOSE;
+          end else if (rpos_blocked) begin
+            cal_req     <= 1'b0;
+            bank_req    <= '0;
+            close_req   <= 1'b1;
+            close_write <= 1'b0;
+            close_word  <= claim_word;
+            close_clear <= 1'b0;
             state       <= CLOSE;
           end else begin
-            take_two                        <= claim_word[27:21] != 7'd0;
-            fetch_subslot                   <= claim_word[18:10];
-            cal_req                         <= 1'b1;
-            cal_addr                        <= claim_word[18:11];
-            bank_req[claim_word[10]]        <= 1'b1;
-            bank_addr[claim_word[10]]       <= claim_word[18:11];
-            cal_have                        <= 1'b0;
-            bank_have                       <= 1'b0;
-            state                           <= FETCH_FIRST;
+            state <= FETCH;
           end
         end
 
-        FETCH_FIRST: begin
+        // a recent block of a client not yet started: keep the position and wait for the next sweep visit
+        FETCH: begin
+          if (spec_issue) begin
+            spec_out                <= 1'b1;
+            cal_req                 <= 1'b1;
+            cal_addr                <= spec_link[8:1];
+            bank_req[spec_link[0]]  <= 1'b1;
+            bank_addr[spec_link[0]] <= spec_link[8:1];
+          end
           if (fetched) begin
-            first_entry <= {entry_word[67] && owner_ok, entry_word[65:0]};
-            if (take_two && loaded_next) begin
-              fetch_subslot             <= fetched_link;
-              cal_req                   <= 1'b1;
-              cal_addr                  <= fetched_link[8:1];
-              bank_req[fetched_link[0]] <= 1'b1;
-              bank_addr[fetched_link[0]] <= fetched_link[8:1];
-              cal_have                  <= 1'b0;
-              bank_have                 <= 1'b0;
-              state                     <= FETCH_SECOND;
-            end else begin
+            spec_out <= 1'b0;
+            if (entry_wait) begin
+              cal_req     <= 1'b0;
+              bank_req    <= '0;
               close_req   <= 1'b1;
               close_write <= 1'b1;
-              close_word  <= {claim_word[63:28],
-                              loaded_next ? claim_word[27:20] - 8'd1 : 8'd0,
-                              loaded_next, rpos_next, claim_word[9:0]};
+              close_word  <= {synced, claim_word[62:28], pending, 1'b1, fetch_subslot, claim_word[9:0]};
+              close_clear <= 1'b1;
               state       <= CLOSE;
+            end else begin
+              synced  <= synced_next;
+              pending <= pending_next;
+              fetches <= fetches + 2'd1;
+              if (entry_sends && !half_valid) begin
+                half_valid <= 1'b1;
+                half_block <= entry_word[65:0];
+              end else if (entry_sends) begin
+                half_valid <= 1'b0;
+              end
+              if (take_next) begin
+                fetch_subslot <= fetched_link;
+                cal_have      <= 1'b0;
+                bank_have     <= 1'b0;
+                if (!spec_out) begin
+                  cal_req                    <= 1'b1;
+                  cal_addr                   <= fetched_link[8:1];
+                  bank_req[fetched_link[0]]  <= 1'b1;
+                  bank_addr[fetched_link[0]] <= fetched_link[8:1];
+                end
+              end else begin
+                cal_req     <= 1'b0;
+                bank_req    <= '0;
+                close_req   <= 1'b1;
+                close_write <= 1'b1;
+                close_word  <= {synced_next, claim_word[62:28],
+                                loaded_next ? pending_next : 8'd0,
+                                loaded_next, fetched_link, claim_word[9:0]};
+                close_clear <= !loaded_next || pending_next == 8'd0;
+                state       <= CLOSE;
+              end
             end
-          end
-        end
-
-        FETCH_SECOND: begin
-          if (fetched) begin
-            close_req   <= 1'b1;
-            close_write <= 1'b1;
-            close_word  <= {claim_word[63:28], loaded_next ? pending_next : 8'd0,
-                            loaded_next, rpos_next, claim_word[9:0]};
-            state       <= CLOSE;
           end
         end
 
@@ -402,9 +550,21 @@ module rx_readout (
           if (close_gnt) begin
             close_req    <= 1'b0;
             close_write  <= 1'b0;
-            clear_valid  <= close_word[27:20] == 8'd0;
+            clear_valid  <= close_clear;
             clear_client <= open_client;
+            if (close_clear) begin
+              recent_valid  <= 1'b1;
+              recent_age    <= 2'd3;
+              recent_client <= open_client;
+            end
             state        <= IDLE;
+            // the same client waits a cycle, so that the writer and the sweep can take its word between claims
+            if (claim_next && pick_client != open_client) begin
+              open_req    <= 1'b1;
+              open_client <= pick_client;
+              last_pick   <= pick_client;
+              state       <= OPEN;
+            end
           end
         end
 
@@ -441,8 +601,7 @@ module rx_readout (
       last_client    <= '0;
       last_valid     <= 1'b0;
     end else begin
-      lookup_pending <= fetched && (state == FETCH_FIRST || state == FETCH_SECOND)
-                     && entry_word[67] && entry_word[66] && owner_ok;
+      lookup_pending <= fetched && state == FETCH && entry_sends && entry_word[66];
       lookup_subslot <= fetch_subslot;
       lookup_client  <= open_client;
 

@@ -159,11 +159,12 @@ module ssm_slice (
     .rdata (rx_cal_rdata)
   );
 
-  // table requesters: 1 sweep, 2 dry move, 3 measurement, 4 readout, 5 writer, 6 configuration
-  logic [6:1]       open_req, open_gnt, word_valid;
-  logic [6:1][6:0]  open_client;
-  logic [6:1]       close_req, close_write, close_gnt;
-  logic [6:1][63:0] close_word;
+  // table requesters: 1 sweep, 2 dry move, 3 measurement, 4 readout, 5 writer, 6 configuration,
+  // 7 writer's next beat
+  logic [7:1]       open_req, open_gnt, word_valid;
+  logic [7:1][6:0]  open_client;
+  logic [7:1]       close_req, close_write, close_gnt;
+  logic [7:1][63:0] close_word;
   logic [63:0]      word;
 
   logic [8:0]  read_ptr;
@@ -250,6 +251,10 @@ module ssm_slice (
   logic [6:0]  wrote_client;
   logic        drop_full;
   logic        drop_unloaded;
+  logic        writer_valid;
+  logic [6:0]  writer_client;
+  logic        writer_next_valid;
+  logic [6:0]  writer_next_client;
 
   tx_writer #(.GUARD(GUARD), .BEHIND(BEHIND)) u_tx_writer (
     .clk              (core_clk),
@@ -277,15 +282,15 @@ module ssm_slice (
     .cal_wdata        (tx_cal_wdata[1]),
     .cal_gnt          (tx_cal_gnt[1]),
     .cal_rdata        (tx_cal_rdata),
-    .open_req         (open_req[5]),
-    .open_client      (open_client[5]),
-    .open_gnt         (open_gnt[5]),
+    .open_req         ({open_req[7], open_req[5]}),
+    .open_client      ({open_client[7], open_client[5]}),
+    .open_gnt         ({open_gnt[7], open_gnt[5]}),
     .word             (word),
-    .word_valid       (word_valid[5]),
-    .close_req        (close_req[5]),
-    .close_write      (close_write[5]),
-    .close_word       (close_word[5]),
-    .close_gnt        (close_gnt[5]),
+    .word_valid       ({word_valid[7], word_valid[5]}),
+    .close_req        ({close_req[7], close_req[5]}),
+    .close_write      ({close_write[7], close_write[5]}),
+    .close_word       ({close_word[7], close_word[5]}),
+    .close_gnt        ({close_gnt[7], close_gnt[5]}),
     .read_ptr         (read_ptr),
     .full_slot        (full_slot),
     .full_hit         (full_hit),
@@ -302,7 +307,11 @@ module ssm_slice (
     .wrote_close      (wrote_close),
     .wrote_client     (wrote_client),
     .drop_full        (drop_full),
-    .drop_unloaded    (drop_unloaded)
+    .drop_unloaded    (drop_unloaded),
+    .busy             (writer_valid),
+    .busy_client      (writer_client),
+    .next_valid       (writer_next_valid),
+    .next_client      (writer_next_client)
   );
 
   logic stamp_sent;
@@ -364,6 +373,8 @@ module ssm_slice (
   logic [31:0] mark_lookup_stamp;
   logic        stamp_received;
   logic        mark_drop;
+  logic [1:0]      block_written;
+  logic [1:0][6:0] block_client;
 
   rx_extract u_rx_extract (
     .clk                 (core_clk),
@@ -381,6 +392,8 @@ module ssm_slice (
     .bank_addr           (extract_addr),
     .bank_wdata          (extract_wdata),
     .next_pair           (rx_next_pair),
+    .block_written       (block_written),
+    .block_client        (block_client),
     .mark_lookup_valid   (mark_lookup_valid),
     .mark_lookup_subslot (mark_lookup_subslot),
     .mark_lookup_hit     (mark_lookup_hit),
@@ -406,6 +419,11 @@ module ssm_slice (
     .tb_time             (tb_time_q),
     .pend_set_valid      (pend_set_valid),
     .pend_set_client     (pend_set_client),
+    .extract_pair        (rx_next_pair),
+    .writer_valid        (writer_valid),
+    .writer_client       (writer_client),
+    .next_valid          (writer_next_valid),
+    .next_client         (writer_next_client),
     .open_req            (open_req[4]),
     .open_client         (open_client[4]),
     .open_gnt            (open_gnt[4]),
@@ -462,6 +480,10 @@ module ssm_slice (
     .meas_valid        (meas_valid),
     .meas_client       (meas_client),
     .meas_delay        (meas_delay),
+    .block_written     (block_written),
+    .block_client      (block_client),
+    .reinit_valid      (reinit_valid),
+    .reinit_client     (reinit_client),
     .word              (word),
     .sweep_open_req    (open_req[1]),
     .sweep_open_client (open_client[1]),

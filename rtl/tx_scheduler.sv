@@ -95,7 +95,10 @@ module tx_scheduler #(
   // stamp state
   logic         armed;
   logic [6:0]   armed_client;
-  logic [6:0]   last_client;
+  logic [127:0] seen_now;
+  logic [127:0] seen_last;
+  logic [127:0] arm_done;
+  logic         arm_remaining;
   logic         held;
   logic [8:0]   held_k;
   logic [8:0]   held_slot;
@@ -119,8 +122,8 @@ module tx_scheduler #(
   logic [8:0]   stamp_next;
 
   // written closes seen between a pair's full-bit sample and its compose
-  logic [3:0]      window_valid;
-  logic [3:0][6:0] window_client;
+  logic [7:0]      window_valid;
+  logic [7:0][6:0] window_client;
   logic [1:0]      pair_void;
 
   // dry moves
@@ -231,17 +234,17 @@ module tx_scheduler #(
     end
   end
 
-  // the writer closes at most once in five cycles, and a pair waits at most
-  // about 20 cycles for its reads behind staging bursts, so four entries serve
+  // the writer closes at most once in four cycles, and a pair waits at most
+  // about 20 cycles for its reads behind staging bursts, so eight entries serve
   always_ff @(posedge clk) begin
     if (rst) begin
       window_valid <= '0;
     end else if (issue) begin
-      window_valid     <= {3'b000, wrote_close};
+      window_valid     <= {7'd0, wrote_close};
       window_client[0] <= wrote_client;
     end else if (busy && wrote_close) begin
-      window_valid  <= {window_valid[2:0], 1'b1};
-      window_client <= {window_client[2:0], wrote_client};
+      window_valid  <= {window_valid[6:0], 1'b1};
+      window_client <= {window_client[6:0], wrote_client};
     end
   end
 
@@ -257,7 +260,7 @@ module tx_scheduler #(
       is_stamp[b]    = pair_link[b] == 9'd510;
       send_block[b]  = is_client[b] && pair_full[b];
       pair_void[b]   = wrote_close && (wrote_client == pair_client[b]);
-      for (int w = 0; w < 4; w++) begin
+      for (int w = 0; w < 8; w++) begin
         if (window_valid[w] && window_client[w] == pair_client[b]) pair_void[b] = 1'b1;
       end
       dry[b]         = compose && is_client[b] && !pair_full[b] && !pair_void[b];
@@ -285,14 +288,15 @@ module tx_scheduler #(
   assign sent    = compose && armed && |send_stamp;
   assign abandon = compose && armed && !sent && (age >= 8'd239);
 
+  // every client of the calendar is armed once per pass, in calendar order
   always_comb begin
     arm_now  = 1'b0;
     arm_pick = pair_client[0];
     if (compose && !armed) begin
-      if (is_client[0] && (pair_client[0] != last_client || age >= 8'd240)) begin
+      if (is_client[0] && !arm_done[pair_client[0]]) begin
         arm_now  = 1'b1;
         arm_pick = pair_client[0];
-      end else if (is_client[1] && (pair_client[1] != last_client || age >= 8'd240)) begin
+      end else if (is_client[1] && !arm_done[pair_client[1]]) begin
         arm_now  = 1'b1;
         arm_pick = pair_client[1];
       end
@@ -304,7 +308,6 @@ module tx_scheduler #(
       armed           <= 1'b0;
       held            <= 1'b0;
       age             <= '0;
-      last_client     <= '0;
       stamp_sent      <= 1'b0;
       stamp_abandoned <= 1'b0;
     end else begin
@@ -316,15 +319,38 @@ module tx_scheduler #(
         age  <= '0;
       end
       if (sent || abandon) begin
-        armed       <= 1'b0;
-        held        <= 1'b0;
-        age         <= '0;
-        last_client <= armed_client;
+        armed <= 1'b0;
+        held  <= 1'b0;
+        age   <= '0;
       end
       if (arm_now) begin
         armed <= 1'b1;
         age   <= '0;
       end
+    end
+  end
+
+  // clients met in this round and the last, and those armed in this pass; a pass ends
+  // when every client met has been armed
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_now       <= '0;
+      seen_last      <= '0;
+      arm_done       <= '0;
+      arm_remaining  <= 1'b0;
+    end else begin
+      if (compose) begin
+        if (pair_ptr == 9'd0) begin
+          seen_last <= seen_now;
+          seen_now  <= '0;
+        end
+        for (int b = 0; b < 2; b++) begin
+          if (is_client[b]) seen_now[pair_client[b]] <= 1'b1;
+        end
+      end
+      arm_remaining <= |((seen_now | seen_last) & ~arm_done);
+      if (!armed && !arm_remaining) arm_done <= '0;
+      if (arm_now) arm_done[arm_pick] <= 1'b1;
     end
   end
 

@@ -32,15 +32,16 @@ module tx_writer #(
   input  logic                 cal_gnt,
   input  logic [31:0]          cal_rdata,
 
-  output logic                 open_req,
-  output logic [6:0]           open_client,
-  input  logic                 open_gnt,
+  // two table requesters, so that the next beat's word is opened while a beat is written
+  output logic [1:0]           open_req,
+  output logic [1:0][6:0]      open_client,
+  input  logic [1:0]           open_gnt,
   input  logic [63:0]          word,
-  input  logic                 word_valid,
-  output logic                 close_req,
-  output logic                 close_write,
-  output logic [63:0]          close_word,
-  input  logic                 close_gnt,
+  input  logic [1:0]           word_valid,
+  output logic [1:0]           close_req,
+  output logic [1:0]           close_write,
+  output logic [1:0][63:0]     close_word,
+  input  logic [1:0]           close_gnt,
 
   input  logic [8:0]           read_ptr,
   output logic [8:0]           full_slot,
@@ -59,12 +60,15 @@ module tx_writer #(
   output logic [6:0]           wrote_client,
 
   output logic                 drop_full,
-  output logic                 drop_unloaded
+  output logic                 drop_unloaded,
+  output logic                 busy,
+  output logic [6:0]           busy_client,
+  output logic                 next_valid,
+  output logic [6:0]           next_client
 );
 
   typedef enum logic [2:0] {
     IDLE,
-    OPEN,
     LOOKUP,
     LINK,
     ACT,
@@ -77,9 +81,12 @@ module tx_writer #(
   logic [6:0]   client;
   logic         two;
   logic [31:0]  stamp;
-  logic [3:0]   slot;
+  logic [3:0]   n_slot;
   logic         index;
-  logic [2:0]   skips;
+  // a client can hold every sub-slot of the zone, so the skip limit covers all of them
+  localparam int SKIP_LIMIT = GUARD + BEHIND;
+
+  logic [4:0]   skips;
   logic         changed;
   logic         closed;
 
@@ -105,7 +112,6 @@ module tx_writer #(
   logic [65:0]  write_block;
 
   logic         start;
-  logic         ring_idle;
   logic         entry_ok;
   logic         act_ready;
   logic         do_write;
@@ -116,6 +122,27 @@ module tx_writer #(
   logic         last_block;
   logic [8:0]   next_pos;
   logic         capture_ok;
+  logic         spec;
+  logic         spec_issue;
+
+  // next beat: staging read and table open ahead of the write
+  logic         sel;
+  logic         n_valid;
+  logic         n_sel;
+  logic [6:0]   n_client;
+  logic         n_two;
+  logic [31:0]  n_stamp;
+  logic         n_opened;
+  logic [63:0]  n_word;
+  logic [1:0]   n_have;
+  logic [1:0][65:0] n_block;
+  logic         n_ready;
+  logic         n_load;
+  logic         engine_free;
+  logic         close_now;
+  logic [8:0]   n_distance;
+  logic         n_risk;
+  logic         n_release;
 
   function automatic logic [8:0] distance(input logic [8:0] to, input logic [8:0] from);
     logic [9:0] diff;
@@ -128,7 +155,7 @@ module tx_writer #(
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       ring_we[b]     = 1'b0;
-      ring_addr[b]   = {4'hf, slot};
+      ring_addr[b]   = {4'hf, n_slot};
       ring_wdata[b]  = '0;
       write_we[b]    = 1'b1;
       write_wdata[b] = {2'b10, write_block};
@@ -147,13 +174,19 @@ module tx_writer #(
   // a passed position must not leave the behind window while this word is open
   assign start_distance = distance(start_pos, read_ptr);
   assign owned = (state == LOOKUP) || (state == LINK) || (state == ACT);
+  assign n_distance = distance(n_word[8:0], read_ptr);
 
   always_ff @(posedge clk) begin
     if (rst) position_at_risk <= 1'b0;
     else position_at_risk <= owned && loaded &&
       ((slot_distance >= 9'(480 - BEHIND) && slot_distance < 9'(484 - BEHIND)) ||
-       (skips != 3'd0 && start_distance >= 9'(480 - BEHIND) && start_distance < 9'(484 - BEHIND)));
+       (skips != 5'd0 && start_distance >= 9'(480 - BEHIND) && start_distance < 9'(484 - BEHIND)));
   end
+
+  // a waiting next word whose position is about to leave the behind window is given back, so that
+  // a dry move can take it, and opened again; this keeps the scheduler from stalling on it
+  assign n_risk = n_valid && n_opened && !n_release && n_word[9]
+               && n_distance >= 9'(480 - BEHIND) && n_distance < 9'(484 - BEHIND);
 
   always_ff @(posedge clk) begin
     slot_distance_q  <= slot_distance;
@@ -162,7 +195,6 @@ module tx_writer #(
   end
 
   // staging read completion
-  assign ring_idle = (ring_req == 2'b00) && (ring_pending == 2'b00);
   assign head_pop  = |(ring_req & ring_gnt) && ((ring_req & ~ring_gnt) == 2'b00);
 
   // block decision
@@ -180,7 +212,7 @@ module tx_writer #(
     end else if (state == ACT && act_ready) begin
       if (full_hit) do_drop_full = 1'b1;
       else if (!entry_ok) do_drop_unloaded = 1'b1;
-      else if (forbidden_q && skips == 3'd4) do_drop_full = 1'b1;
+      else if (forbidden_q && skips == 5'(SKIP_LIMIT)) do_drop_full = 1'b1;
       else if (forbidden_q) do_skip = 1'b1;
       else do_write = 1'b1;
     end
@@ -189,34 +221,49 @@ module tx_writer #(
   assign block_done = do_write | do_drop_full | do_drop_unloaded;
   // a drop leaves the position where the block started
   assign next_pos   = (do_write | do_skip) ? entry[8:0]
-                    : ((do_drop_full | do_drop_unloaded) && skips != 3'd0) ? start_pos : wpos;
+                    : ((do_drop_full | do_drop_unloaded) && skips != 5'd0) ? start_pos : wpos;
   assign capture_ok = arm_valid && (arm_client == client) && stamp_slot_valid
                    && (stamp_distance_q >= 9'd2) && (slot_distance_q > stamp_distance_q);
 
   // a close after a written block voids the scheduler's earlier dry moves of this client
-  assign wrote_close  = close_req && close_gnt && wrote;
+  assign close_now    = state == CLOSE && close_req[sel] && close_gnt[sel];
+  assign wrote_close  = close_now && wrote;
   assign wrote_client = client;
 
-  assign start = head_valid && ((state == IDLE) ||
-                 (state == CLOSE && (closed || close_gnt) && ring_idle));
+  // the next position's calendar word is read while the block is decided, when the decision cannot stall
+  assign spec_issue = (state == LINK) && (have_block[index] || ring_pending[index])
+                   && ((write_req & ~write_gnt) == 2'b00);
+
+  // the next beat is taken from the ring into the stage as soon as the stage is empty
+  assign start       = head_valid && !n_valid;
+  assign n_ready     = n_valid && n_opened && (n_have == {n_two, 1'b1});
+  assign engine_free = (state == IDLE) || (state == CLOSE && (closed || close_now));
+  assign n_load      = engine_free && n_ready;
 
   // beat sequencing
   always_ff @(posedge clk) begin
     if (rst) begin
       state         <= IDLE;
-      open_req      <= 1'b0;
+      open_req      <= 2'b00;
       ring_req      <= 2'b00;
       ring_pending  <= 2'b00;
       have_block    <= 2'b00;
       cal_req       <= 1'b0;
       write_req     <= 2'b00;
-      close_req     <= 1'b0;
-      close_write   <= 1'b0;
+      close_req     <= 2'b00;
+      close_write   <= 2'b00;
       closed        <= 1'b0;
+      sel           <= 1'b0;
+      n_valid       <= 1'b0;
+      n_sel         <= 1'b0;
+      n_opened      <= 1'b0;
+      n_release     <= 1'b0;
+      n_have        <= 2'b00;
       full_set      <= 1'b0;
       capture_valid <= 1'b0;
       drop_full     <= 1'b0;
       drop_unloaded <= 1'b0;
+      spec          <= 1'b0;
     end else begin
       full_set      <= do_write;
       capture_valid <= do_write & capture_ok;
@@ -225,42 +272,41 @@ module tx_writer #(
 
       ring_pending <= ring_req & ring_gnt;
       ring_req     <= ring_req & ~ring_gnt;
-      have_block   <= have_block | ring_pending;
+      n_have       <= n_have | ring_pending;
       write_req    <= write_req & ~write_gnt;
-      if (open_gnt) open_req <= 1'b0;
+      open_req     <= open_req & ~open_gnt;
       if (cal_gnt) cal_req <= 1'b0;
+      if (word_valid[n_sel] && n_valid) n_opened <= 1'b1;
 
       if (do_write) write_req[wpos[0]] <= 1'b1;
 
       case (state)
         IDLE: ;
 
-        OPEN: begin
-          if (word_valid) begin
-            cal_req <= word[9];
-            state   <= LOOKUP;
-          end
-        end
-
         LOOKUP: begin
           if (cal_gnt) state <= LINK;
         end
 
-        LINK: state <= ACT;
+        LINK: begin
+          spec  <= spec_issue;
+          state <= ACT;
+          if (spec_issue) cal_req <= 1'b1;
+        end
 
         ACT: begin
+          spec <= 1'b0;
           if (do_skip) begin
-            cal_req <= 1'b1;
-            state   <= LOOKUP;
+            cal_req <= !(spec && cal_gnt);
+            state   <= (spec && cal_gnt) ? LINK : LOOKUP;
           end
         end
 
         CLOSE: begin
-          if (close_gnt) begin
-            close_req <= 1'b0;
-            closed    <= 1'b1;
+          if (close_now) begin
+            close_req[sel] <= 1'b0;
+            closed         <= 1'b1;
           end
-          if ((closed || close_gnt) && ring_idle) state <= IDLE;
+          if (closed || close_now) state <= IDLE;
         end
 
         default: state <= IDLE;
@@ -268,21 +314,47 @@ module tx_writer #(
 
       if (block_done) begin
         if (!last_block) begin
-          cal_req <= loaded;
-          state   <= LOOKUP;
+          cal_req <= loaded && !(spec && do_write && cal_gnt);
+          state   <= (spec && do_write && cal_gnt) ? LINK : LOOKUP;
         end else begin
-          close_req   <= 1'b1;
-          close_write <= changed | do_write;
-          closed      <= 1'b0;
-          state       <= CLOSE;
+          cal_req          <= 1'b0;
+          close_req[sel]   <= 1'b1;
+          close_write[sel] <= changed | do_write;
+          closed           <= 1'b0;
+          state            <= CLOSE;
         end
       end
 
+      // the next beat opens on the requester the current beat does not hold
       if (start) begin
-        open_req   <= 1'b1;
-        ring_req   <= {head_two, 1'b1};
-        have_block <= 2'b00;
-        state      <= OPEN;
+        n_valid   <= 1'b1;
+        n_sel     <= (state == IDLE || (state == CLOSE && (closed || close_now))) ? 1'b0 : !sel;
+        n_opened  <= 1'b0;
+        n_have    <= 2'b00;
+        ring_req  <= {head_two, 1'b1};
+        open_req[(state == IDLE || (state == CLOSE && (closed || close_now))) ? 1'b0 : !sel] <= 1'b1;
+      end
+
+      if (n_risk && !n_load) begin
+        close_req[n_sel]   <= 1'b1;
+        close_write[n_sel] <= 1'b0;
+        n_opened           <= 1'b0;
+        n_release          <= 1'b1;
+      end
+      if (n_release && close_gnt[n_sel]) begin
+        close_req[n_sel] <= 1'b0;
+        open_req[n_sel]  <= 1'b1;
+        n_release        <= 1'b0;
+      end
+
+      // hand the opened beat to the write sequence
+      if (n_load) begin
+        n_valid    <= 1'b0;
+        n_opened   <= 1'b0;
+        sel        <= n_sel;
+        have_block <= 2'b11;
+        cal_req    <= n_word[9];
+        state      <= LOOKUP;
       end
     end
   end
@@ -290,31 +362,35 @@ module tx_writer #(
   // beat and word registers
   always_ff @(posedge clk) begin
     if (start) begin
-      client  <= head_client;
-      two     <= head_two;
-      stamp   <= head_stamp;
-      slot    <= head_slot;
-      index   <= 1'b0;
-      skips   <= '0;
-      changed <= 1'b0;
-      wrote   <= 1'b0;
+      n_client <= head_client;
+      n_two    <= head_two;
+      n_stamp  <= head_stamp;
+      n_slot   <= head_slot;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (ring_pending[b]) n_block[b] <= ring_rdata[b][65:0];
+    end
+    if (word_valid[n_sel] && n_valid && !n_opened) n_word <= word;
+
+    if (n_load) begin
+      client    <= n_client;
+      two       <= n_two;
+      stamp     <= n_stamp;
+      block     <= n_block;
+      word_held <= n_word[63:10];
+      wpos      <= n_word[8:0];
+      loaded    <= n_word[9];
+      index     <= 1'b0;
+      skips     <= '0;
+      changed   <= 1'b0;
+      wrote     <= 1'b0;
     end
     if (do_write) wrote <= 1'b1;
 
-    for (int b = 0; b < 2; b++) begin
-      if (ring_pending[b]) block[b] <= ring_rdata[b][65:0];
-    end
-
-    if (state == OPEN && word_valid) begin
-      word_held <= word[63:10];
-      wpos      <= word[8:0];
-      loaded    <= word[9];
-    end
-
     if (state == LINK) entry <= wpos[0] ? cal_rdata[31:16] : cal_rdata[15:0];
 
-    if (do_skip) skips <= skips + 3'd1;
-    if (do_skip && skips == 3'd0) start_pos <= wpos;
+    if (do_skip) skips <= skips + 5'd1;
+    if (do_skip && skips == 5'd0) start_pos <= wpos;
     if (do_skip || block_done) wpos <= next_pos;
     if (do_write) changed <= 1'b1;
     if (block_done) begin
@@ -330,12 +406,17 @@ module tx_writer #(
       capture_stamp       <= stamp;
     end
 
+    if (spec_issue) cal_addr <= wpos[0] ? cal_rdata[24:17] : cal_rdata[8:1];
     if (do_skip || (block_done && !last_block)) cal_addr <= next_pos[8:1];
-    if (state == OPEN && word_valid) cal_addr <= word[8:1];
+    if (n_load) cal_addr <= n_word[8:1];
 
-    if (block_done && last_block) close_word <= {word_held[63:10], loaded, next_pos};
+    if (block_done && last_block) close_word[sel] <= {word_held[63:10], loaded, next_pos};
   end
 
-  assign open_client = client;
+  assign open_client = {n_client, n_client};
+  assign busy        = state != IDLE;
+  assign busy_client = client;
+  assign next_valid  = n_valid;
+  assign next_client = n_client;
 
 endmodule
