@@ -191,7 +191,16 @@ module rx_readout (
   logic             out_free;
   logic             egress_room;
 
-  assign out_free    = !rx_out_valid || rx_out_ready;
+  logic             out_taken;
+
+  // the grant is registered at the pin, so a taken beat is replaced one cycle
+  // later; the collector never grants one slice in two cycles running
+  always_ff @(posedge clk) begin
+    if (rst) out_taken <= 1'b0;
+    else     out_taken <= rx_out_valid && rx_out_ready;
+  end
+
+  assign out_free    = !rx_out_valid || out_taken;
   // a claim sends at most two beats
   assign egress_room = ({1'b0, queue_count} + {2'b00, rx_out_valid}) < 3'd3;
 

@@ -60,9 +60,11 @@ module ssm_slice (
   assign scan_out = 2'b00;
 
   logic [31:0] tb_time_q;
+  logic [2:0]  slice_id_q;
 
   always_ff @(posedge core_clk) begin
-    tb_time_q <= tb_time;
+    tb_time_q  <= tb_time;
+    slice_id_q <= slice_id;
   end
 
   // initialization status
@@ -511,7 +513,7 @@ module ssm_slice (
   slice_config u_slice_config (
     .clk              (core_clk),
     .rst              (rst),
-    .slice_id         (slice_id),
+    .slice_id         (slice_id_q),
     .cfg_valid        (cfg_valid),
     .cfg_write        (cfg_write),
     .cfg_slice        (cfg_slice),

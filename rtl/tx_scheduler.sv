@@ -156,6 +156,7 @@ module tx_scheduler #(
   logic [2:0]   egress_count;
   logic [1:0]   egress_slot;
   logic         egress_pop;
+  logic         egress_taken;
 
   // constant port fields
   always_comb begin
@@ -485,7 +486,14 @@ module tx_scheduler #(
   end
 
   // egress buffer, head in entry 0
-  assign egress_pop  = egress_valid[0] && tx_out_ready;
+  // the grant is registered at the pin, so a taken beat leaves the buffer one
+  // cycle later; the collector never grants one slice in two cycles running
+  always_ff @(posedge clk) begin
+    if (rst) egress_taken <= 1'b0;
+    else     egress_taken <= egress_valid[0] && tx_out_ready;
+  end
+
+  assign egress_pop  = egress_taken;
   assign egress_slot = 2'(egress_count - {2'b00, egress_pop});
 
   always_ff @(posedge clk) begin
