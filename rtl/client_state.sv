@@ -51,6 +51,7 @@ module client_state #(
     IDLE,
     REINIT_OPEN,
     REINIT_CLEAR,
+    REINIT_WAIT,
     REINIT_SCAN,
     REINIT_FINAL_OPEN,
     REINIT_FINAL_CLOSE
@@ -276,6 +277,7 @@ module client_state #(
   logic        reinit_rx_found;
   logic [8:0]  reinit_rx_pos;
   logic [19:0] reinit_rate;
+  logic [11:0] reinit_wait;
   logic        tx_match_low;
   logic        tx_match_high;
   logic        rx_match_low;
@@ -288,8 +290,12 @@ module client_state #(
   assign rx_match_low  = rx_cal_word[15:9]  == reinit_target && rx_cal_word[8:0]   < 9'd480;
   assign rx_match_high = rx_cal_word[31:25] == reinit_target && rx_cal_word[24:16] < 9'd480;
 
-  // first whole word at or past read_ptr + GUARD
-  assign guard_word    = 9'(({1'b0, read_ptr} + 10'(GUARD + 1)) >> 1);
+  // The walk starts WALK_LEAD sub-slots past the guard, so the position it finds
+  // is still ahead of the scheduler when it is loaded (the walk takes about
+  // 1,200 cycles, 176 sub-slots), and a client's next sub-slot, at most 160
+  // further, stays clear of the behind window.
+  localparam int WALK_LEAD = 280;
+  assign guard_word    = 9'(({1'b0, read_ptr} + 10'(GUARD + WALK_LEAD + 1)) >> 1);
   assign tx_start_word = (guard_word >= 9'd240) ? 8'(guard_word - 9'd240) : guard_word[7:0];
 
   function automatic logic [7:0] next_word(input logic [7:0] index);
@@ -319,6 +325,7 @@ module client_state #(
       reinit_rx_found  <= 1'b0;
       reinit_rx_pos    <= '0;
       reinit_rate      <= '0;
+      reinit_wait      <= '0;
     end else begin
       fetch_start <= 1'b0;
       if (open_grant[0]) begin
@@ -415,8 +422,18 @@ module client_state #(
           end
         end
 
+        // queued blocks of the client leave within a round, before its walk
         REINIT_CLEAR: begin
           if (close_grant[0]) begin
+            reinit_wait <= 12'd3264;
+            state       <= REINIT_WAIT;
+          end
+        end
+
+        REINIT_WAIT: begin
+          if (reinit_wait != 12'd0) begin
+            reinit_wait <= reinit_wait - 12'd1;
+          end else begin
             walk_index      <= '0;
             tx_word_index   <= tx_start_word;
             rx_word_index   <= rx_next_pair;
