@@ -4,10 +4,13 @@ Dalry-SSM design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
-its budgets and reported only faults they could show. Each finding below gives
-the failing case, its severity, the fix now in *Dalry-SSM specification*, and
-the run that covers it. Bench runs are named by their ``+test=`` argument, and
-``make model`` runs the protocol model.
+its budgets and reported only faults they could show (R1 to R15). Faults found
+later in the plan by the specification's derivations, the protocol models, the
+testbench and the layout runs follow in the same form (R16 to R22). Each gives
+the failing case, its severity, the fix now in *Dalry-SSM specification* or
+the reason for none, and the run that covers it. Testbench runs are named by
+their ``+test=`` argument, model runs by the switch that ``make model`` sets,
+and layout runs by their record in runs/.
 
 The recomputed budgets that closed were macro and cell area against both
 outlines, pins on every edge, the spine's wiring (about 890 wires against about
@@ -31,7 +34,7 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - The writer never writes inside or just behind the scheduler's window,
        both updates of a write position go through the table in grant order,
        and the protocol is model-checked.
-     - ``make model``, ``+test=dry``
+     - ``make model`` (``NO_ZONE``, ``NO_OWNERSHIP``), ``+test=order``
    * - R2
      - With one stamp sub-slot at 479, a block leaving in sub-slot 2 has been
        read out long before its stamp arrives, and its pending mark is never
@@ -40,7 +43,7 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - A stamp is captured only for a block that leaves after the next stamp
        sub-slot, and the extractor sets the mark in its write of that
        sub-slot.
-     - ``+test=stamp``
+     - ``+test=stamps``
    * - R3
      - A client of one sub-slot drifts through a whole round of transmit
        residence while its receive entry lives one round, so no target
@@ -49,14 +52,14 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - Every client holds at least 3 sub-slots with no gap over 160 and an
        even spread, and the receive window is derived from that rule, the
        sweep period and the readout grouping.
-     - ``+test=edge``
+     - ``+test=ppm``
    * - R4
      - A provisioned client that never sends keeps the arming forever, so no
        client gets stamps and every loop runs open.
      - high
      - An arming that gives no stamp within one round is abandoned and
        counted.
-     - ``+test=stamp``
+     - ``+test=stamps``
    * - R5
      - After the reset clear every position points at sub-slot 0 and every
        integrator is 0, so clients write into other clients' sub-slots and no
@@ -65,14 +68,14 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - An initialization walk after each core reset, and for one client on
        command, loads positions and the nominal integrator, and an unloaded
        client's blocks are dropped and counted.
-     - ``+test=reset``, ``+test=reinit``
+     - ``+test=reset``, ``+test=order``
    * - R6
      - The target delay must include the channel transit, which nothing
        measures, and the usable window is narrow.
      - high
      - One programmed target per slice, with the last measured delay and
        client readable for calibration.
-     - ``+test=stamp``
+     - ``+test=stamps``
    * - R7
      - With four credits and an 11-cycle credit loop, a burst to one slice
        passes at 0.53 beats per cycle and the shared ``ready`` stalls every
@@ -80,7 +83,7 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - medium
      - A 16-beat staging ring in the transmit banks' spare rows and 16
        credits per slice.
-     - ``+test=burst``
+     - ``+test=workload`` (16-beat bursts, ready duty 0.999)
    * - R8
      - A ``ready`` register with a synchronous reset stays high until the
        next edge after ``core_rst_n`` falls, so the fabric hands over a beat
@@ -95,7 +98,7 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - medium
      - Fillers carry sync header 00, and the extractor writes every data
        sub-slot's entry in every round.
-     - ``+test=underrun``
+     - ``+test=order``
    * - R10
      - At about 3 W/mm2 the top alone drops about 2.4% with bumps 50 um
        apart, above a 2% share.
@@ -113,31 +116,97 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - With single-block beats only, eight slices need 1.18 beats per cycle
        on a bus that carries one.
      - medium
-     - None in hardware. The interface states that full load needs at least
-       18% two-block beats.
-     - ``+test=workload``, ``+test=singles``
+     - None in hardware. At six slices single-block beats fit, and the
+       interface states that eight would need at least 18% two-block beats.
+     - ``+test=workload`` (single-block phase)
    * - R13
      - One gain pair gives a loop gain that varies 150:1 between clients of 3
        and 470 sub-slots, and the largest client overshoots its window.
      - medium
      - The products are scaled by the integrator's highest set bit, so the gain
        varies by less than a factor of two.
-     - ``+test=workload``, ``+test=edge``
+     - ``+test=workload``, ``+test=ppm``
    * - R14
      - A sweep on the table's leftover cycles slows under load and changes
        every client's readout rate.
      - medium
      - A timer-paced sweep with its own table requester and a fixed period
        of 1,024 cycles derived from the table budget.
-     - table budget in the specification, sweep period assertion in every
-       bench run
+     - table budget in the specification, and the delivery checks of every
+       bench run, since a sweep period off its value moves every client's
+       readout rate
    * - R15
      - The readout's clear of an entry lands after the extractor has written
        the next round's block there and erases it.
      - low
      - As R9, the readout never clears an entry.
-     - ``+test=underrun``
+     - ``+test=order``
+   * - R16
+     - The calendar rule of at least 3 sub-slots and no gap over 160 does
+       not bound the transmit residence for uneven calendars. A client of 38
+       to 48 sub-slots packed into one run with a few long gaps swings by
+       about 410 sub-slots (2,790 cycles), beyond the receive entry's life.
+     - high
+     - An added spacing condition, under which any m consecutive gaps of a
+       client of n sub-slots sum to at most m x 480/n + 20. A calendar spread
+       by rounding meets it.
+     - derivation in the specification. Every bench calendar is spread by
+       rounding, and no run uses a calendar at the spacing limit.
+   * - R17
+     - The 30 um spine overflowed on every horizontal layer with about 800
+       bus wires (8,059 overflowing gcell edges).
+     - high
+     - The slice is wider and lower (147.312 um, three per row) and the
+       spine is the height the two rows leave, about 50.5 um, with 30 um
+       kept as a minimum.
+     - r02 (found), and the floorplan check of every placed top
+   * - R18
+     - A client's sub-slot is read empty and its dry move waits for the
+       word. The writer skips that sub-slot and the next one inside GUARD,
+       writes a later one and closes with the position back on the first
+       sub-slot, now of the next round. The dry move then moves the position
+       to the skipped sub-slot, which leaves before the written block.
+     - high
+     - The link's full bit is tested when the move applies, and a writer's
+       close after a written block voids the client's earlier dry moves in
+       the pair window, the queue and the move not yet granted.
+     - ``make model`` (``NO_DRY_CANCEL``, ``REQUEST_TIME_LINK_CHECK``),
+       ``+test=order``
+   * - R19
+     - A readout that starts with the extractor's first write reads entries
+       in phase with it, repeating some blocks and losing others.
+     - high
+     - The sweep adds pending only from the visit after the client's first
+       block, the readout starts on a block at least 81 pairs old, and it
+       keeps off the pairs next to the extractor's write position.
+     - ``+test=workload``, ``+test=ppm``, ``+test=stamps``, ``+test=order``.
+       The ``workload`` run still loses one receive block.
+   * - R20
+     - A writer that reads and opens a beat only after closing the previous
+       one stays below the channel rate (6.557 Gb/s of 10.0 in the
+       ``workload`` run).
+     - high
+     - The writer stages and opens the next beat on a second table
+       requester while it writes the current one, and reads the next link
+       during each decision.
+     - ``+test=workload`` (``slice_gbps`` 10.207)
+   * - R21
+     - Arming the client of the next data sub-slot after each stamp passed
+       over a small client, and the ``stamps`` run found a client of four
+       sub-slots never measured.
+     - medium
+     - Every client met in the last two rounds is armed once per pass, in
+       calendar order.
+     - ``+test=stamps``
+   * - R22
+     - The 16 x 9 loop-gain product missed the 941 ps period by 48 ps at
+       the slow corner.
+     - medium
+     - Each product is two nibble products in one cycle and their sum in
+       the next.
+     - r01 (found), r02 (placed, +40 ps on the product path)
 
-The acquisition runs for clients of 3, 16 and 470 sub-slots named in R13 set
-the final gains, and the runs ``+test=apb`` and ``+test=backpressure`` cover
-the register and bus rules of *Dalry-SSM interface* rather than a finding.
+The acquisition runs for clients of 3, 16 and 470 sub-slots named in R13 have
+not been made, so the gains are still the plan's. The ``apb`` run covers the
+register and bus rules of *Dalry-SSM interface* rather than a finding, and the
+``order`` run covers back-pressure on both output ports.

@@ -2,8 +2,8 @@
 Dalry-SSM integration notes
 =============================
 
-Dalry-SSM is delivered as one hard block, ``dalry_ssm``, which contains eight
-instances of the hard slice ``ssm_slice``. The chip places two of them. Ports
+Dalry-SSM is delivered as one hard block, ``dalry_ssm``, which contains six
+instances of the hard slice ``ssm_slice`` (``NUM_SLICES`` = 6). The chip places two of them. Ports
 and registers are specified in *Dalry-SSM interface* and the floorplan in
 *Dalry-SSM specification*.
 
@@ -25,7 +25,8 @@ the top.
    * - LEF
      - abstract with pins, obstructions and the keep-out
    * - Liberty
-     - timing model of each level at SS and FF
+     - timing model of each level at SS and FF, and of the slice also at the
+       typical corner
    * - Netlist
      - Verilog netlist after routing, and after the ECO once it is applied
    * - SPEF
@@ -57,16 +58,20 @@ Clocks and constraints
 Both modes use 28 ps of setup and 8 ps of hold uncertainty at SS and FF. The
 crossings between the two clocks pass only through the ``synchronizer`` and
 ``reset_synchronizer`` wrappers and the configuration handshake, and the
-constraints treat the clocks as asynchronous groups. ``tb_time`` must be
-synchronous to ``core_clk`` and count once per core cycle.
+constraints bound each direction to one core period with no hold check. The
+other exceptions (the reset pin and reset tree, and the scan inputs and
+outputs in mission mode) are listed with their reasons in *Dalry-SSM
+specification*, section *Timing exceptions*. ``tb_time`` must be synchronous
+to ``core_clk`` and count once per core cycle.
 
 
 Scan
 ====
 
 The top has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain k
-passes through chain k mod 2 of slice k/2 and a share of the top's core-domain
-registers, and chain 15 begins with the APB-domain registers behind a lockup
+(0 to 11) passes through a share of the top's core-domain registers and chain
+k mod 2 of slice k/2. Chains 12 to 15 have no slice and hold top registers
+only, and chain 15 begins with the APB-domain registers behind a lockup
 latch. ``test_mode`` at 1 passes the reset pins straight to the functional
 flops and must stay at 0 in functional use. Clock gates take their test enable
 from ``scan_en``.
@@ -82,16 +87,19 @@ Pins and keep-out
    * - Edge
      - Pins
    * - West
-     - ``mtn_rx_*`` and ``mtn_tx_*``, at the spine's west end
+     - ``mtn_rx_*`` and ``mtn_tx_*`` on M4, across the spine
    * - East
-     - ``cli_tx_*`` and ``cli_rx_*``, between y = 100 and 185 um
+     - ``cli_tx_*`` and ``cli_rx_*`` on M4, between y = 100 and 185 um
    * - South
      - ``core_clk``, ``core_rst_n``, ``tb_time``, ``apb_*``, ``scan_en``,
-       ``test_mode``, ``scan_in`` and ``scan_out``, under the east column
+       ``test_mode``, ``scan_in`` and ``scan_out`` on M5, under the east
+       column
    * - North
      - none
 
-The block is 570 x 285 um. Its northeast corner, 114 x 95 um (x from 456 to
+The block is 570 x 285 um. The spine between the slice rows lies at about
+y = 117 to 168 um with the current slice outline, which is fixed at RTL
+freeze. Its northeast corner, 114 x 95 um (x from 456 to
 570 um, y from 190 to 285 um), is kept out for the chip's process monitor and
 fuse bank. The block places no cells there and routes no signals there on M1
 to M5.

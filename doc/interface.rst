@@ -267,12 +267,14 @@ On ``cli_rx`` the block sends each client's blocks in order, one or two per
 beat, with ``cli_rx_two`` at 1 for two and bits 131:66 at 0 otherwise. The
 order between clients, and between slices, is free.
 
-A single-block beat is legal, but it uses a whole beat slot. Eight slices carry
-up to 8 x 480 blocks per round, 1.18 blocks per cycle, against one beat per
-cycle, so the client bus carries full load only if at least 18% of the beats on
-``cli_tx`` hold two blocks (1.18/(1 + 0.18) < 1). With fewer two-block beats
-``cli_tx_ready`` falls more often and the clients' transmit queues fill, but no
-block is lost unless a client's queue is full.
+A single-block beat is legal, but it uses a whole beat slot. Six slices carry
+up to 6 x 480 blocks per round, 0.88 blocks per cycle, against one beat per
+cycle, so the client bus carries full load even with single-block beats only
+(the ``workload`` bench run measures 10.186 Gb/s on the slowest slice's
+``mtn_tx`` with them). At eight slices, 1.18 blocks per cycle, at least 18% of
+the beats on ``cli_tx`` would have to hold two blocks. With too few two-block
+beats ``cli_tx_ready`` falls more often and the clients' transmit queues fill,
+but no block is lost unless a client's queue is full.
 
 MTN bus
 -------
@@ -292,7 +294,8 @@ Stamp blocks
 
 A stamp sub-slot carries a stamp block or a filler. The stamp block has sync
 header 10 and the fields below. It always leaves in a stamp sub-slot of the
-same round before the block it stamps.
+same round before the block it stamps. The receiver takes a block in a stamp
+sub-slot as a stamp only when its sync header is 10 and its type 0xD5.
 
 .. list-table::
    :header-rows: 1
@@ -339,6 +342,11 @@ K stamp sub-slots take K/480 of the channel, at most 1.7%, so the clients carry
 (480 - K)/480 x 10 Gb/s of payload. With K at 0 no stamps are sent and every
 client reads out at its nominal rate.
 
+A calendar entry may change owner only while both the old and the new client
+are idle and hold no queued block. Software stops both clients' traffic, waits
+one round, writes the calendar words of both calendars, and then writes
+``REINIT`` for each client. The ``order`` bench run moves a client this way.
+
 When software breaks the rule, the outcome stays inside the slice. A client
 with too few sub-slots, too long a gap or too uneven a spread can lose or
 repeat blocks at the receiving end. A link that points into another client's
@@ -356,9 +364,11 @@ The APB port is an APB3 slave. Bits 1:0 of ``apb_paddr`` are ignored. With
 ``apb_paddr[11:2]`` is the register's word offset. Slice k's register at word
 offset r therefore has the byte address 0x8000 + 0x1000 x k + 4 x r.
 
-An access to an undefined address, to a slice numbered NUM_SLICES or more, or
-to a core-domain register while the core domain is in reset ends with
-``apb_pslverr`` and ``apb_pready`` at 1 in its first access cycle. The APB
+An access to an undefined top address, to a slice numbered NUM_SLICES or
+more, or to a core-domain register while the core domain is not ready (in
+reset or initializing) ends with ``apb_pslverr`` and ``apb_pready`` at 1 in
+its first access cycle. An undefined offset inside a slice's space completes
+without error, reads 0 and ignores a write. The APB
 domain registers complete without wait states. A core-domain access holds
 ``apb_pready`` at 0 until the core domain has answered, about 6 ``apb_pclk``
 cycles (a plan value). A write to a read-only register and a read of a
@@ -417,105 +427,133 @@ numbered NUM_SLICES or more read 0.
 Slice registers
 ---------------
 
-Every slice register is in the core domain. The counters are 32 bits, saturate
-at 0xFFFF_FFFF and are cleared only by a core reset.
+Every slice register is in the core domain. The byte offset is four times the
+word offset that the slice decodes. The counters are 32 bits, saturate at
+0xFFFF_FFFF and are cleared only by a core reset.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 22 8 14 46
+   :widths: 8 8 22 7 13 42
 
-   * - Offset
+   * - Word
+     - Byte
      - Name
      - Access
      - Reset
      - Fields
    * - 0x000
+     - 0x000
      - ``STATUS``
      - ro
-     - 0
-     - [0] initialization done, [1] re-initialization busy, [2] memory
-       access busy
-   * - 0x004
+     - 0x0000_0004
+     - [0] initialization and reset clear done, [1] re-initialization
+       busy, [2] memory access busy
+   * - 0x001
+     - 0x004
      - ``TARGET_DELAY``
      - rw
      - 0
      - target delay in ``tb_time`` units
-   * - 0x008
+   * - 0x002
+     - 0x008
      - ``LOOP_GAIN``
      - rw
      - 0x0000_0210
      - [7:0] kp, [15:8] ki, both unsigned
-   * - 0x00C
+   * - 0x003
+     - 0x00C
      - ``REINIT``
      - wo
      -
      - [6:0] client, whose re-initialization a write starts
-   * - 0x010
+   * - 0x004
+     - 0x010
      - ``LAST_DELAY``
      - ro
      - 0
      - last measured delay in ``tb_time`` units
-   * - 0x014
+   * - 0x005
+     - 0x014
      - ``LAST_CLIENT``
      - ro
      - 0
      - [6:0] client of ``LAST_DELAY``, [31] a measurement has been made
-   * - 0x018
+   * - 0x006
+     - 0x018
      - ``TX_FULL_DROPS``
      - ro
      - 0
-     - blocks dropped at a full entry or after four skips
-   * - 0x01C
+     - blocks dropped at a full entry or at the skip limit
+   * - 0x007
+     - 0x01C
      - ``TX_UNLOADED_DROPS``
      - ro
      - 0
-     - blocks dropped for a client without a loaded write position
-   * - 0x020
+     - blocks dropped for a client without a loaded write position, or
+       at a position that is not the client's sub-slot
+   * - 0x008
+     - 0x020
      - ``STAMPS_SENT``
      - ro
      - 0
      - stamp blocks sent
-   * - 0x024
+   * - 0x009
+     - 0x024
      - ``STAMPS_ABANDONED``
      - ro
      - 0
      - armings abandoned after one round
-   * - 0x028
+   * - 0x00A
+     - 0x028
      - ``STAMPS_RECEIVED``
      - ro
      - 0
      - stamp blocks received
-   * - 0x02C
+   * - 0x00B
+     - 0x02C
      - ``MEASUREMENTS``
      - ro
      - 0
      - delays applied to the loop
-   * - 0x030
+   * - 0x00C
+     - 0x030
      - ``MARK_DROPS``
      - ro
      - 0
-     - received stamps dropped for want of a mark slot
-   * - 0x034
+     - received stamps dropped for want of a mark slot, as the second
+       stamp of a beat, or for a departure sub-slot of 480 or more
+   * - 0x00D
+     - 0x034
      - ``RING_OVERFLOWS``
      - ro
      - 0
      - beats that found the staging ring full
-   * - 0x040
+   * - 0x00E
+     - 0x038
+     - ``MEASUREMENT_DROPS``
+     - ro
+     - 0
+     - measurements dropped because two were already waiting
+   * - 0x010
+     - 0x040
      - ``MEM_CTRL``
      - rw
-     - 0
+     - 0x8000_0000
      - [2:0] memory, [15:8] row, [16] write, [31] busy (read only)
-   * - 0x044
+   * - 0x011
+     - 0x044
      - ``MEM_DATA0``
      - rw
      - 0
      - data bits 31:0
-   * - 0x048
+   * - 0x012
+     - 0x048
      - ``MEM_DATA1``
      - rw
      - 0
      - data bits 63:32
-   * - 0x04C
+   * - 0x013
+     - 0x04C
      - ``MEM_DATA2``
      - rw
      - 0
@@ -530,7 +568,8 @@ Indirect memory access
 ----------------------
 
 ``MEM_CTRL`` reaches every memory of the slice by row. A write of ``MEM_CTRL``
-starts an access and sets ``busy``. A write access stores ``MEM_DATA0`` to
+starts an access and sets ``busy``. ``busy`` is also 1 while the banks are
+cleared after a core reset, so a ``MEM_CTRL`` write then is ignored. A write access stores ``MEM_DATA0`` to
 ``MEM_DATA2`` in the row, and a read access loads the row into them. Software
 polls ``MEM_CTRL[31]`` (or ``STATUS[2]``) until it is 0. Writes to
 ``MEM_CTRL`` and ``MEM_DATA0`` to ``MEM_DATA2`` while ``busy`` is 1 are ignored.
@@ -574,12 +613,12 @@ polls ``MEM_CTRL[31]`` (or ``STATUS[2]``) until it is 0. Writes to
    * - 7
      - none
      -
-     - the access completes at once and reads 0
+     - no access, ``MEM_DATA0`` to ``MEM_DATA2`` keep their contents
 
-The access waits while the memory is cleared after a core reset and while
-traffic holds the memory's port, because configuration has the lowest
-priority. A table access goes through the table's open and close, so it never
-lands inside another requester's update of the same word.
+The access waits while traffic holds the memory's port, because
+configuration has the lowest priority. A table access goes through the
+table's open and close, so it never lands inside another requester's update
+of the same word.
 
 
 Outcomes of meeting requests
@@ -596,8 +635,10 @@ Outcomes of meeting requests
        close. Updates apply in grant order, and no requester sees a
        half-updated word.
    * - Writer and scheduler dry move on one client's write position
-     - Applied in grant order. A dry move finds the position already
-       advanced and changes nothing.
+     - Applied in grant order. A dry move changes the position only if it
+       still equals its sub-slot, the link's entry is empty and the writer
+       has not closed the word after a write since the sub-slot was read.
+       Otherwise it changes nothing.
    * - Writer and scheduler on one transmit entry
      - Never in the same cycle. The writer writes only outside the
        scheduler's window, and the scheduler reads only entries marked full.
@@ -608,11 +649,15 @@ Outcomes of meeting requests
      - The block's entry is marked in the same write.
    * - Readout lookup of a mark slot and the extractor's write of the same
        sub-slot in one cycle
-     - The extractor's update applies first, the lookup misses, and no
-       measurement is made.
-   * - Two marked entries in one readout claim
-     - The first gives the measurement, and the second mark is freed without
-       one.
+     - Cannot occur, because the readout reads no entry within four pairs
+       behind or eight pairs ahead of the extractor's write position.
+   * - Several marked entries in one readout claim
+     - Each is looked up and freed. Each of the client's own gives a
+       measurement, and one that finds two measurements waiting is dropped
+       and counted in ``MEASUREMENT_DROPS``.
+   * - Readout and writer due on one client
+     - The readout passes over a client that the writer holds or opens next
+       while another client is due, else it waits for the word.
    * - Measurement and sweep or readout on one client
      - Applied in grant order through the table.
    * - Configuration write of ``TARGET_DELAY`` or ``LOOP_GAIN`` during a
@@ -635,14 +680,17 @@ Outcomes of meeting requests
    * - ``REINIT`` of a client while its traffic runs
      - Its transmit blocks are dropped and counted until its write position
        is loaded, and its readout stops until its read position is loaded.
-       Other clients are not affected.
+       The walk waits one round after clearing the word, then finds the
+       write position from ``read_ptr`` + 8 + 280 and the read position from
+       the extractor's next pair, and loads both about 1,200 cycles later,
+       some 4,500 cycles after the write in all. Other clients are not
+       affected. A write to ``REINIT`` during a walk is
+       ignored.
    * - Beats of different clients or slices on ``cli_rx`` or ``mtn_tx``
      - The order is free. Each client's blocks keep their order.
 
-To move sub-slots between clients, software sets them unassigned, re-initializes
-the client that lost them, then assigns them to the new client and
-re-initializes it. The scheduler frees the entry of every sub-slot it passes,
-whatever its calendar entry says, so an entry left full by the change is freed
+The scheduler frees the entry of every sub-slot it passes, whatever its
+calendar entry says, so an entry left full by a calendar change is freed
 within one round.
 
 
@@ -651,7 +699,8 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset or
 initializing. ``cli_tx_ready`` and ``mtn_rx_ready`` are 0 from the assertion of
-``core_rst_n`` until every slice has finished initialization.
+``core_rst_n`` until every slice has finished initialization, and core-domain
+APB accesses end with ``apb_pslverr`` over the same time.
 
 .. list-table::
    :header-rows: 1
@@ -665,17 +714,17 @@ initializing. ``cli_tx_ready`` and ``mtn_rx_ready`` are 0 from the assertion of
        edge, and a beat in flight is abandoned. Every queue entry and table
        word is cleared, every beat held inside is lost, and the slice
        registers return to their reset values. The calendars keep their
-       contents. Two edges after the release the clear and the
-       initialization walk run, and the ``ready`` outputs rise when every
-       slice has finished, about 2,500 cycles later (a plan value). The APB
+       contents. After the release the clear and the initialization walk
+       run, and the ``ready`` outputs rise when every slice has finished,
+       5,900 cycles after the release in the ``reset`` bench run. The APB
        domain keeps running. Core-domain accesses end with ``apb_pslverr``
-       while the core is in reset, and an access that was waiting for the
-       core domain when the reset was asserted ends the same way. Accesses
-       during initialization complete normally.
+       until the ``ready`` outputs rise, and an access that was waiting for
+       the core domain when the reset was asserted ends the same way.
    * - ``apb_presetn`` alone
-     - ``apb_pready`` is 0 from the assertion until two ``apb_pclk`` edges
-       after the release, and ``SCRATCH`` returns to 0. An access presented
-       during the reset waits and completes after the release. An access in
+     - ``apb_pready`` is 0 from the assertion, and ``SCRATCH`` returns to 0.
+       An access presented during the reset waits and is served once the
+       domain is out of reset, two ``apb_pclk`` edges through the
+       synchronizer and three more while the synchronized status settles. An access in
        progress when the reset is asserted is abandoned, and a write of it
        may or may not take effect in the core domain. Traffic and every
        core-domain register are unaffected.
@@ -691,8 +740,8 @@ Slice ports
 ===========
 
 Every slice input goes straight into a register and every output comes straight
-from a register. The top's distributors and collectors are the only
-connections.
+from a register. The top's distributors, collectors, configuration taps,
+timebase taps and reset tree are the only connections.
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +766,7 @@ connections.
    * - ``slice_id``
      - in
      - 3
-     - slice index, static
+     - slice index, static, registered at the pin
    * - ``tx_in_valid``, ``tx_in_data``, ``tx_in_client``, ``tx_in_two``
      - in
      - 1, 132, 7, 1
@@ -733,7 +782,8 @@ connections.
    * - ``tx_out_ready``
      - in
      - 1
-     - registered grant from the collector, independent of valid
+     - grant from the collector's column register, independent of valid,
+       registered at the pin
    * - ``rx_in_valid``, ``rx_in_data``, ``rx_in_sor``
      - in
      - 1, 132, 1
@@ -745,7 +795,7 @@ connections.
    * - ``rx_out_ready``
      - in
      - 1
-     - registered grant from the collector
+     - as ``tx_out_ready``
    * - ``cfg_valid``, ``cfg_write``, ``cfg_slice``, ``cfg_addr``,
        ``cfg_wdata``
      - in
@@ -769,5 +819,12 @@ connections.
      - scan chains, stitched in layout
 
 A transfer on ``tx_out`` or ``rx_out`` happens in a cycle in which valid and
-ready are both 1. Only the slice whose ``slice_id`` equals ``cfg_slice``
-answers a configuration request, and at most one request is outstanding.
+ready are both 1. Because ready is registered at the pin, the slice replaces
+the taken beat one cycle later, and ``valid`` and data still show it in that
+cycle. The collector must therefore never grant one slice in two cycles
+running, which its rotation over the slices ensures.
+
+A configuration request is a one-cycle ``cfg_valid`` pulse. Every slice
+registers it, and only the slice whose registered ``slice_id`` equals
+``cfg_slice`` answers, with ``cfg_done`` two cycles after ``cfg_valid``. A
+write takes effect at the edge that raises ``cfg_done``. At most one request is outstanding.

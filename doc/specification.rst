@@ -3,16 +3,16 @@ Dalry-SSM specification
 =========================
 
 Dalry-SSM is a fine-grain sub-slot multiplexer with timestamp clock recovery.
-It terminates up to eight 10 Gb/s fine-grain channels, one in each of its
-identical slices, and carries up to 128 clients of 66b blocks in every channel.
-On transmit, a slice stamps each client block with the common timebase as the
+It terminates six 10 Gb/s fine-grain channels, one in each of its identical
+slices, and carries up to 128 clients of 66b blocks in every channel. On
+transmit, a slice stamps each client block with the common timebase as the
 block reaches the block's pins and places the block in the client's sub-slots
 from a calendar. On receive, a slice extracts blocks and stamps by calendar,
 and a time-shared digital PLL turns each client's stamp delays into a readout
 rate that paces the client's queue and holds it at its target fill.
 
 The block is built in the ASAP7 PDK at 1.0625 GHz. The slice (``ssm_slice``)
-is hardened once and placed eight times unchanged under the top
+is hardened once and placed six times unchanged under the top
 (``dalry_ssm``), which holds the timebase, the bus distributors and collectors
 and the APB3 register file. The ports, bus protocols and registers are
 specified in *Dalry-SSM interface*, and the hand-off in *Dalry-SSM integration
@@ -44,18 +44,21 @@ Rates and sizes
    * - Clients
      - up to 128 per slice, client 0 to 127
    * - Bus capacity
-     - 2 blocks per cycle on each of the four buses, loaded to 59% by eight
+     - 2 blocks per cycle on each of the four buses, loaded to 44% by six
        slices
    * - Slices
-     - NUM_SLICES, 6 to 8, planned at 8
+     - ``NUM_SLICES`` = 6 (the parameter accepts 6 to 8)
    * - Planned cells
-     - 24,000 per slice and 14,000 in the top, 206,000 placed in total
-       (estimates until the first synthesis)
+     - 24,000 per slice and 14,000 in the top, 206,000 placed in total (plan
+       values)
+   * - Synthesized cells
+     - 30,047 per slice and 19,627 in the top at eight slices (r01); 34,420
+       per slice and 16,608 in the top at six slices with the current RTL
 
-Eight channels carry 8 x 156.25 = 1,250 Mblock/s against the 2,125 Mblock/s
-of one bus, which is the 59% load quoted above. Client payload is
-(480 - K)/480 of the channel, because the K stamp sub-slots carry no client
-data.
+Six channels carry 6 x 156.25 = 937.5 Mblock/s against the 2,125 Mblock/s of
+one bus, which is the 44% load quoted above (59% at eight slices). Client
+payload is (480 - K)/480 of the channel, because the K stamp sub-slots carry
+no client data.
 
 
 Levels, clocks, modes and resets
@@ -68,7 +71,7 @@ Levels, clocks, modes and resets
    * - Kind
      - Names and values
    * - Levels
-     - ``ssm_slice`` (hardened, instances ``u_slice0`` to ``u_slice7``) and
+     - ``ssm_slice`` (hardened, instances ``u_slice0`` to ``u_slice5``) and
        ``dalry_ssm`` (top)
    * - Clocks
      - ``core_clk`` at both levels and ``apb_pclk`` at the top only,
@@ -92,7 +95,9 @@ scan, so a ``ready`` output falls as soon as its reset is asserted. With
 ``test_mode`` at 1 the synchronizers pass the reset pin straight through, so
 scan controls the reset of every functional flop.
 
-What a reset of one domain alone does at the ports is specified in *Dalry-SSM
+The core reset reaches each slice through one more synchronizer stage per
+slice in the top's reset tree, and each slice synchronizes it again. What a
+reset of one domain alone does at the ports is specified in *Dalry-SSM
 interface*, section *Resets*.
 
 
@@ -133,14 +138,20 @@ the ``tb_time`` value that was at the pins in the cycle the beat was taken.
 Behind the stamp register each beat is written at once into a 16-beat staging
 ring in rows 240 to 255 of the two transmit banks, the first block in bank 0
 and the second in bank 1. Its client, ``two`` bit and stamp go into a 16-entry
-register FIFO beside the ring. The top holds 16 credits for each slice at the
-east edge. The credit loop is about 11 cycles (five edges to the stamp
-register, the ring, three registers back and the ``ready`` register), so 16
-credits let a burst of 16 beats to one slice pass at one beat per cycle, well
-above the 0.59 beats per cycle that eight slices need at full load.
-``cli_tx_ready`` is high only while the core domain is out of reset, every
-slice has finished initialization, and every slice has a credit left after the
-beat taken in the same cycle.
+register FIFO beside the ring. A beat that finds the ring full is dropped and
+counted in ``RING_OVERFLOWS``. The slot is freed, and a credit pulse returned
+on ``tx_in_credit``, when the writer's staging read of the beat is granted.
+
+The top holds 16 credits for each slice at the east edge. The counters follow
+the registered take, that is the client input register, so a beat taken in
+the current cycle is not yet counted. ``cli_tx_ready`` is therefore registered
+high only while the core domain is out of reset, every slice has finished
+initialization, and every slice's counter, updated with the take and the
+returns of this cycle, holds at least two credits. The credit loop is about
+11 cycles (a plan value), so 16 credits let a burst of 16 beats to one slice
+pass at one beat per cycle. The ``workload`` bench run measures a
+``cli_tx_ready`` duty of 0.999 with 16-beat bursts to slice 0 among traffic to
+the others.
 
 
 Queues and entry ownership
@@ -174,107 +185,253 @@ of sub-slots 2w (bits 15 to 0) and 2w+1 (bits 31 to 16). An entry is
    * - 511
      - unassigned sub-slot
 
-On transmit, the writer takes beats from the staging ring and places each
-block at the client's write position, which the client-state table holds, if
-that entry is free and lies outside the scheduler's window. It then advances
-the position along the links. The scheduler reads one calendar word per pair
-of sub-slots a few cycles before the pair leaves, sends each full entry and
-frees it, and sends a filler where the entry is empty. When a client's entry
-is empty, the scheduler moves that client's write position from this sub-slot
-to the next one, so a queue that ran dry restarts in order. The sub-slot pace
-is 5 blocks per 34 cycles from a local rate generator (an accumulator that
-adds 5 each cycle and starts a pair at every wrap of 68), and ``mtn_tx_ready``
-can only delay it.
-
-The transmit bank keeps no valid bit of its own that the scheduler uses. A
-480-bit register vector ``full`` in the scheduler records which entries hold a
-block, and the writer sets a bit in the cycle its write is granted while the
-scheduler clears it in the cycle its read is granted.
+The transmit bank keeps no valid bit that the scheduler uses. A 480-bit
+register vector ``full`` in the scheduler records which entries hold a block.
+The writer sets a bit at the end of the cycle in which it requests the write,
+and the scheduler clears the bits of a pair in the cycle it starts the pair,
+whatever the calendar says, so a full entry of a sub-slot that is no longer a
+client sub-slot is freed without being sent.
 
 On receive, the extractor writes every data sub-slot's entry once per round,
 with the block or, for a filler, an entry with the valid bit at 0. The readout
 therefore never clears an entry, and an entry always holds the current round.
 
-The writer never writes an entry inside the scheduler's window. With
-``read_ptr`` the scheduler's next sub-slot to read and
-d = (s - ``read_ptr``) mod 480, sub-slot s is in the window when
-d < GUARD or d >= 480 - BEHIND, with GUARD = 8 and BEHIND = 16. A block whose
-position is in the window skips to the next sub-slot along the links, and
-after four skips it is dropped and counted. The derivation of both values is
-given under `Queue protocol`_.
+
+Transmit queue protocol
+=======================
+
+Normal operation
+----------------
+
+The scheduler starts one pair of sub-slots per pace tick. The pace is 5 blocks
+per 34 cycles from a local rate generator, an accumulator that adds 5 each
+cycle and ticks at every wrap of 68. Ticks are counted, and the pace holds
+while three pairs are pending or in process, while the four-beat egress
+buffer lacks room for them, or while the dry move queue lacks room for two
+moves per such pair plus one pair, so ``mtn_tx_ready`` can only delay it. A
+pair start advances ``read_ptr`` (the scheduler's next sub-slot, always even)
+by two, samples and clears the pair's ``full`` bits, and requests the calendar
+word and the bank reads of the full entries. When both are in, the pair is
+composed. A full client entry is sent. An empty client sub-slot gets a filler
+and pushes a dry move (client, sub-slot, link) onto an 8-entry queue. A stamp
+sub-slot carries the captured stamp or a filler, and an unassigned sub-slot a
+filler. ``sor`` marks the beat of pair 0.
+
+The writer takes beats from the staging ring. For each block it reads the
+calendar entry of the client's write position s and decides in this order:
+
+#. If ``full[s]`` is set, the block is dropped and counted in
+   ``TX_FULL_DROPS``.
+#. If the entry of s is not a client sub-slot of this client, the block is
+   dropped and counted in ``TX_UNLOADED_DROPS``.
+#. If s lies in the forbidden zone after 24 skips, the block is dropped and
+   counted in ``TX_FULL_DROPS``.
+#. If s lies in the forbidden zone, the block skips and the position moves to
+   the link of s.
+#. Otherwise the block is written to s with the valid bit set, ``full[s]`` is
+   set, and the position moves to the link of s.
+
+A client whose transmit loaded bit is 0 has its whole beat dropped and counted
+in ``TX_UNLOADED_DROPS``. The position is written back when the beat's last
+block is done, with a write only if a block was written.
+
+With d = (s - ``read_ptr``) mod 480, sub-slot s is in the forbidden zone when
+d < GUARD or d >= 480 - BEHIND, with GUARD = 8 and BEHIND = 16. The skip
+limit is GUARD + BEHIND = 24, because one client can hold every sub-slot of
+the zone, so a block is never dropped at the limit while its queue has room.
+A skip takes effect only when the block is written. A block dropped after
+skipping leaves the write position where it was before its first skip.
+
+Dry moves
+---------
+
+When the scheduler finds a client sub-slot empty, the client's queue has run
+dry, and its write position must move from that sub-slot to the next one, so
+a restarted queue keeps its order. The dry move owns the client's table word
+while it decides, and it writes the position only if all of the following
+hold when it decides:
+
+* the transmit loaded bit is set and the position equals the move's sub-slot,
+* ``full`` of the link is clear, read while the move owns the word (a bit
+  taken when the sub-slot was read is stale by then),
+* the move is not void.
+
+A writer's close after at least one written block leaves the position after
+the last block written, so no earlier dry move of that client is needed. Such
+a close voids every dry move of the client whose sub-slot was sampled before
+it: the empty sub-slots of that client in a pair between its start and its
+compose (a window of 8 entries records these closes, and the close in the
+compose cycle is tested directly), the moves waiting in the queue (a void bit
+per entry), and the move in process until its open is granted.
+
+Stale-position stall
+--------------------
+
+A position that falls more than BEHIND sub-slots behind ``read_ptr`` looks a
+round ahead, and a block written there would leave after later blocks. The
+scheduler therefore starts no pair while ``stale`` is set. ``stale`` is a
+register, set while the oldest dry move (in process or at the head of the
+queue) lies 12 to 16 sub-slots behind ``read_ptr``, or while the writer
+reports its position at risk. The writer reports it while it owns a loaded
+word and its position, or its position before its first skip, lies 13 to 16
+sub-slots behind ``read_ptr``. A stall is absorbed by the pending pace ticks
+up to three pairs, after which the pace holds.
+
+Writer overlap
+--------------
+
+A writer that read and opened each beat only after closing the previous one
+stayed below the channel rate (6.557 Gb/s in an early ``workload`` bench run),
+so the writer works on two beats. While it writes the current beat, it reads the next beat from the staging ring and opens that
+client's word on its other table requester (requesters 5 and 7 alternate). The
+next beat is handed to the write sequence in the cycle the current beat's
+close is granted. While deciding a block, the writer also reads the calendar
+word of the next position, so a written block is followed by the next block
+without another calendar round trip.
+
+The waiting word is owned for as long as the current beat takes. If its
+position comes within four sub-slots of leaving the BEHIND window (13 to 16
+sub-slots behind ``read_ptr``), the writer closes it without a write and opens
+it again, so that a dry move of that client can take the word and the
+scheduler is not held by the stall above.
 
 
 Stamps and clock recovery
 =========================
 
-Stamps travel in the K stamp sub-slots. Transmit arms one client at a time, in
-calendar order, beginning with the client of the next data sub-slot that the
-scheduler reads after the previous stamp was sent or abandoned. The writer
-captures the stamp of the armed client's next written block at sub-slot s when
-no capture is held and the next stamp sub-slot k satisfies d(k) >= 2 and
-d(s) > d(k). The scheduler sends client, stamp and departure sub-slot in
-sub-slot k, so a stamp always precedes its block on the channel. An arming that
-has produced no stamp within 3,264 cycles is abandoned and counted, and the
-next client is armed. A stamp sub-slot without a captured stamp carries a
-filler.
+Stamps travel in the K stamp sub-slots. The scheduler arms one client at a
+time. When no client is armed, it arms the first client sub-slot's client of
+the pair being composed that has not yet been armed in the current pass. A
+pass ends when every client seen in the calendar in this round or the last
+has been armed, so every client of the calendar is armed once per pass, in
+calendar order, whatever its sub-slot count. The scheduler keeps the positions
+of up to eight stamp sub-slots from the calendar reads of the last round and
+gives the writer the next one, k.
+
+The writer captures the stamp of the armed client's next written block at
+sub-slot s when no capture is held, d(k) >= 2 and d(s) > d(k). The scheduler
+sends client, stamp and departure sub-slot in sub-slot k, so a stamp always
+precedes its block on the channel. An arming that has not sent its stamp when
+240 pairs (one round) have been composed since the arming or the capture is
+abandoned and counted in ``STAMPS_ABANDONED``. A stamp sub-slot without a
+captured stamp carries a filler.
 
 The stamp block has sync header 10. Its payload carries the type 0xD5 in bits
 9 to 2, the client in bits 16 to 10, the departure sub-slot in bits 25 to 17,
-the stamp in bits 57 to 26 and zero in bits 65 to 58. The receiver recognises
-a stamp by its calendar entry, not by its type.
+the stamp in bits 57 to 26 and zero in bits 65 to 58. The receiver takes a
+block as a stamp when its sub-slot is a stamp sub-slot in the receive calendar
+and the block has sync header 10 and type 0xD5.
 
-Receive takes a stamp block aside into one of eight mark slots, which waits for
-its sub-slot. When the extractor writes that sub-slot with a client block, it
-sets the entry's mark bit in the same write and the slot becomes queued. A
-filler written to that sub-slot frees the slot instead. When the readout
-reaches a marked entry, it looks up the slot, frees it, and hands the measured
-delay (the readout's ``tb_time`` less the stamp) to clock recovery. A stamp that
-finds no free slot is dropped and counted.
+Receive takes a stamp into one of eight mark slots, which waits for its
+departure sub-slot. When the extractor writes that sub-slot with a client
+block, it sets the entry's mark bit in the same write and the slot becomes
+queued. A filler written to that sub-slot frees the slot, and so does the next
+write of a sub-slot whose slot is still queued from an older round. A stamp
+that names the other sub-slot of its own beat is queued at once, or dropped if
+that block is a filler. A stamp is dropped and counted in ``MARK_DROPS`` when
+no slot is free, when it is the second stamp of one beat, or when its
+departure sub-slot is 480 or more.
+
+The readout looks up every marked entry it sends in the cycle after it takes
+the entry, and frees the slot. A slot of the same client gives a measurement,
+the readout's registered ``tb_time`` less the stamp, and a slot of another
+client is freed without one. Clock recovery queues two measurements, and a
+third that finds the queue full is dropped and counted in
+``MEASUREMENT_DROPS``.
 
 All clients of a channel share its transit, so each slice has one programmed
 target delay. The last measured delay and its client can be read back to
 calibrate that target. Clock recovery is one pipeline shared by every client.
-For a measurement it reads the client's word, forms the error as measured delay
-less target delay, multiplies it by the proportional and by the integral gain,
-adds the integral product to the integrator and the proportional product to
-the phase, and writes the word back. The products are scaled by the client's
-rate, so the loop gain varies by less than a factor of two between the smallest
-and the largest client. Widths and gains are derived under `Loop widths and
-gains`_.
+For a measurement it opens the client's word, forms the error as measured
+delay less target delay, multiplies it by the proportional and by the integral
+gain, scales both products by the client's rate, limits them, adds the
+integral step to the integrator and the proportional step to the phase, and
+writes the word back. Widths, gains and limits are derived under `Loop widths
+and gains`_.
+
+
+Receive readout
+===============
 
 A timer-paced sweep visits one client every 8 cycles through its own table
-requester, so it visits every client once per 1,024 cycles. At each visit it
-adds the integrator to the phase, moves the whole sub-slots of the sum into the
-client's pending readout count, and sets the client's bit in the readout's
-128-bit pending bitmap. The readout picks clients with pending sub-slots in
-round-robin order while its egress buffer has room for a beat, takes up to two
-sub-slots of the client per claim, and sends their valid blocks as one beat.
+requester, so it visits every client once per 1,024 cycles. A visit held by a
+lock is owed and made up later, so the period holds on average. A visit to a
+running client adds the integrator to the phase, moves the whole sub-slots of
+the sum into the client's pending count, and sets the client's bit in the
+readout's 128-bit pending bitmap.
+
+A client starts in three steps, so that its readout begins about one sweep
+period behind the extractor, never in phase with it:
+
+#. The extractor's writes of client blocks set the client's bit in a 128-bit
+   ``started`` vector, which a core reset or the client's ``REINIT`` clears.
+#. The first sweep visit that finds the receive loaded bit and the
+   ``started`` bit sets the word's running bit (bit 62) and adds nothing. Only
+   later visits add pending sub-slots.
+#. Until its synced bit (bit 63) is set, the readout passes empty entries
+   without using the pending count, and it stops at a valid entry younger
+   than 81 pairs (1,102 cycles, about one sweep period) and keeps its position
+   there. The first valid entry at least 81 pairs old is sent, sets the synced
+   bit, and cuts the pending count to at most the integrator's whole part,
+   one sweep period of sub-slots.
+
+The readout picks clients with a pending bit in round-robin order while its
+egress buffer (output register and three beats) has room for two beats. A
+client that the writer holds or opens next is passed over while another
+client is due, because each would wait for the other's word. A claim opens the
+client's word, takes up to four entries from the read position along the
+links (the calendar word and the bank entry of each are read together, and the
+next pair of reads is issued as soon as the link arrives), and sends the valid
+blocks in beats of two, with a single-block beat at the end of the claim. The
+close writes the read position and the pending count, and the bitmap bit is
+cleared when the count reaches 0.
+
+The readout never reads an entry in the pair the extractor writes next, in the
+eight pairs after it (the oldest entries, about to be replaced) or in the four
+pairs it wrote last, whose writes may still be in the pipeline. A claim whose
+read position lies there closes without a write and is tried again, and a
+claim stops before a link that lies there. A link outside the round, or an
+entry of another client, clears the receive loaded bit, which only
+``REINIT`` or a core reset restores.
 
 
 Initialization
 ==============
 
 A core reset starts a clear of every queue entry (rows 0 to 255 of the four
-banks) and every table word. The calendars keep their contents. The
-initialization walk then reads every word of both calendars. At the first
-transmit occurrence of a client it loads the write position and sets the
-transmit loaded bit, and at the first receive occurrence it loads the read
-position and sets the receive loaded bit. Each receive occurrence adds 1,285 to
-the client's integrator, which gives the nominal rate. When the walk ends,
-``cfg_init_done`` rises in every slice and the top's ``ready`` outputs follow.
-The whole sequence takes about 2,500 cycles after the reset is released, which
-is a plan value until the testbench measures it.
+banks, one row per cycle) and of the 128 table words. The calendars keep
+their contents. The initialization walk then reads every word of both
+calendars. At the first transmit occurrence of a client it loads the write
+position and sets the transmit loaded bit, and at the first receive
+occurrence it loads the read position and sets the receive loaded bit. Each
+receive occurrence adds 1,285 to the client's integrator, which gives the
+nominal rate. When the walk ends, ``cfg_init_done`` rises in every slice and
+the top's ``ready`` outputs follow. The ``reset`` bench run measures 5,900
+cycles from the release of ``core_rst_n`` to ``cli_tx_ready``.
 
 A write of a client number to a slice's ``REINIT`` register re-initializes
-that client alone while the others run. The walk clears the client's word,
-searches the transmit calendar for the client's first sub-slot at or after
-``read_ptr`` + GUARD + 32 and loads the write position as soon as it finds it,
-which keeps that sub-slot ahead of the scheduler by more than GUARD. It then
-makes one lap of the receive calendar from the extractor's next pair, loads the
-read position with the first receive occurrence and the integrator with 1,285
-per occurrence, and sets the loaded bits. While a client's loaded bit is 0 its
-transmit blocks are dropped and counted, and the sweep gives it no pending
-sub-slots.
+that client alone while the others run. The walk first writes the client's
+word to 0, which clears both loaded bits and the running and synced bits and
+clears the client's ``started`` bit. It then waits one round (3,264 cycles),
+so that every block the client still had queued has left. It then reads all
+240 words of both calendars, the transmit calendar from the first whole word
+at or after ``read_ptr`` + GUARD + 280 and the receive calendar from the
+extractor's next pair, as both stood when the reading began. The lead of 280
+sub-slots is larger than the scheduler's advance during the walk (about 176
+sub-slots in 1,200 cycles), so the position is still ahead of the guard when
+it is loaded, and with a gap of at most 160 sub-slots it never reaches the
+behind window. In one final write it loads the first
+transmit occurrence found as the write position, the first receive occurrence
+as the read position, 1,285 per receive occurrence as the integrator, zero
+phase and pending count, and the loaded bits of the positions found. The
+reading takes about 1,200 cycles. While a client's loaded bit is 0 its transmit blocks
+are dropped and counted, and the sweep gives it no pending sub-slots.
+
+A calendar entry may change owner only while both the old and the new client
+are idle and hold no queued block, because a writer that holds a position in
+the entry would write one client's block into the other's sub-slot. Software
+stops both clients' traffic, waits one round, writes the calendar words, and
+then writes ``REINIT`` for each client.
 
 
 Queue protocol
@@ -286,22 +443,27 @@ Access timing
 Every single-ported macro sits behind a fixed-priority arbiter. A requester
 registers its request in cycle t, and the grant, which is combinational, comes
 in t. The macro is clocked at the end of t, its read data is valid during t+1,
-and the requester's register holds it from t+2. The client-state table is
-accessed through an open and a close. An open granted in t returns the word in
-t+1, and from that grant until its close is granted the requester owns the
-client's word. A close with a write takes a port cycle, and a close without a
-write is granted at once and takes none. A requester holds at most one open
-word. No open is granted for a client whose word is owned, or whose open is
-granted in the same cycle.
+and the requester's register holds it from t+2.
 
-.. list-table:: Arbiter priorities (first row wins)
+The client-state table is accessed through an open and a close. An open
+granted in t returns the word in t+1, and from that grant until its close is
+granted the requester owns the client's word. A close with a write takes a
+port cycle, and a close without a write is granted at once and takes none. A
+requester holds at most one open word. In each cycle the arbiter grants one
+close with a write, lowest requester first, or else one open in requester
+order. An open is not granted while any requester owns that client's word,
+which the arbiter finds by comparing the open's client with the client of
+every owning requester. Opens of requesters 1 to 7 wait until the
+initialization walk has ended.
+
+.. list-table:: Arbiter priorities (first wins)
    :header-rows: 1
    :widths: 20 80
 
    * - Macro
      - Requesters in priority order
    * - Transmit bank
-     - staging write, writer queue write, scheduler read, writer ring read,
+     - staging write, writer queue write, scheduler read, writer staging read,
        configuration and clear
    * - Receive bank
      - extractor write, readout read, configuration and clear
@@ -310,161 +472,172 @@ granted in the same cycle.
    * - Receive calendar
      - extractor, readout link read, initialization walk, configuration
    * - Client-state table
-     - closes with a write (lowest requester first), then opens in the order
-       initialization walk and clear, sweep, scheduler dry move, measurement,
-       readout, writer, configuration
+     - 0 initialization walk and clear, 1 sweep, 2 dry move, 3 measurement,
+       4 readout, 5 writer, 6 configuration, 7 writer's next beat
 
-Staging writes and extractor writes never wait. Configuration always has the
-lowest priority.
+Staging writes and extractor writes never wait. Configuration has the lowest
+priority everywhere but the table, where requester 7 comes after it.
 
 Sequences
 ---------
 
-The tables give each unit's sequence at its earliest cycles, counted from its
-first grant. A step that waits for a grant delays every later step by the same
-number of cycles, and the order of the steps never changes.
+The tables give each unit's steps in order. A step that waits for a grant
+delays every later step, and the order of the steps never changes.
 
 .. list-table:: Writer, one beat of client c
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
+   * - N
+     - While the previous beat is written, staging read of the head slot
+       (one bank per block) and open of c on the free requester. The credit
+       returns when the read is granted.
+     - writer owns word c
    * - W0
-     - ring read of the head slot (both banks), open of c
+     - The previous beat's close is granted and the beat is handed over. An
+       unloaded word drops the beat and closes without a write. Otherwise
+       the calendar word of the write position s is read.
      - writer owns word c
    * - W1
-     - ring data and word valid
+     - The entry of s is registered, and the calendar word of its link is
+       read.
      - writer owns word c
    * - W2
-     - Ring data and word are registered and the credit is returned. An
-       unloaded client has its beat dropped and its word closed without a
-       write. Otherwise s0 is the write position, a block for a full s0 is
-       dropped, a block for an s0 in the window skips, and else the calendar
-       word of s0 is read.
-     - writer owns word c and the right to write s0
-   * - W4
-     - Link1 is registered, entry s0 is written and ``full[s0]`` is set. For
-       a second block, s1 = link1 is checked as s0 was and its calendar word
-       is read.
-     - scheduler owns s0
-   * - W6
-     - Link2 is registered, entry s1 is written and ``full[s1]`` is set.
-     - scheduler owns s1
-   * - W4 or W6
-     - close of c with write position link1 or link2
+     - Decision on the block with ``full[s]`` and the zone sampled one cycle
+       earlier: drop, skip (back to W1 with the link) or write. A write is
+       requested in the next cycle, and ``full[s]`` is set at the end of
+       that cycle.
+     - writer owns word c and the right to write s, then the scheduler owns s
+   * - W3
+     - After the last block, close of c, with a write if a block was written.
      - word c free
 
 .. list-table:: Scheduler, one pair w (sub-slots 2w and 2w+1)
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
    * - T0
-     - pace tick, calendar read of word w, ``read_ptr`` advances by 2
-     - entries of the pair are inside the window
-   * - T2
-     - The entries are registered. A client sub-slot with ``full[s]`` set
-       is read from its bank and ``full[s]`` is cleared. An empty client
-       sub-slot gets a filler and a dry move request (c, s, link). A stamp
-       sub-slot gets the captured stamp or a filler, and an unassigned
-       sub-slot a filler.
-     - entries free, not writable until they leave the window
-   * - T4
-     - bank data registered, beat into the egress buffer, ``sor`` on pair 0
-     - none
+     - A tick is pending, no pair is in process and ``stale`` is clear.
+       ``read_ptr`` advances by 2, the pair's ``full`` bits are sampled and
+       cleared, and the calendar word and the bank reads of the full entries
+       are requested.
+     - entries of the pair are inside the zone
+   * - T1
+     - The calendar word and the bank data are registered (two cycles after
+       T0 at the earliest). The pair is composed into the egress buffer, dry
+       moves are pushed unless void, and the arming and the stamp are
+       updated.
+     - entries free, not writable until they leave the zone
 
 .. list-table:: Dry move of client c at sub-slot s
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
    * - D0
-     - open of c (waits while another requester owns word c)
+     - head of the queue taken, open of c (waits while another requester
+       owns word c)
+     - dry move owns word c
+   * - D1
+     - word registered, ``full`` of the link registered
      - dry move owns word c
    * - D2
-     - if the write position equals s, close with write position link(s),
-       else close without a write
+     - close with write position link(s) if the conditions under `Dry
+       moves`_ hold, else close without a write
      - word c free
 
 .. list-table:: Extractor, one MTN beat of pair w
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
    * - R0
-     - beat registered (``sor`` sets w to 0), calendar read of word w
+     - beat in the input register, ``sor`` sets w to 0
      - none
-   * - R2
-     - The entries are registered and both entries of the pair are written
-       in one cycle. A stamp sub-slot is written with valid 0 and its stamp
-       goes to a free mark slot. An unassigned sub-slot is written with valid
-       0. A client sub-slot is written with valid set unless the sync header
-       is 00, and with the mark set when a waiting slot holds s and the block
-       is valid.
-     - extractor owns both entries for this cycle only, then the readout
-       may read them
+   * - R1
+     - calendar read of word w, granted at once
+     - none
+   * - R3
+     - Beat and calendar word registered. Sub-slot kinds, stamps and marks
+       are decided, and the mark slots are updated.
+     - none
+   * - R4
+     - Both entries written in one cycle. A stamp or unassigned sub-slot is
+       written with valid 0. A client sub-slot is written with valid set
+       unless the sync header is 00, and with the mark set when a waiting
+       slot holds the sub-slot and the block is valid.
+     - extractor owns both entries for this cycle only
 
 .. list-table:: Readout, one claim of client c
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
    * - Q0
-     - client picked, open of c
+     - client picked (two pipeline stages), open of c
+     - readout owns word c
+   * - Q1
+     - Word registered. Calendar word and bank entry of the read position
+       are requested. A client without a loaded position or pending count
+       closes and has its bitmap bit cleared, and a read position next to the
+       extractor's write position closes without a write.
      - readout owns word c
    * - Q2
-     - The word is registered, p = min(pending, 2) and s0 is the read
-       position. Entry s0 and its calendar word are read.
+     - For each entry, up to four: entry and link registered, the next
+       entry's reads issued as soon as the link arrives, valid blocks sent in
+       beats of two, marked entries looked up one cycle later.
      - readout owns word c
-   * - Q4
-     - Entry s0 and link1 are registered. For p = 2, entry s1 = link1 and
-       its calendar word are read.
-     - readout owns word c
-   * - Q6
-     - The valid blocks go out as one beat, and the first marked entry is
-       looked up and its delay reported. The close writes the read position
-       (link1 or link2) and pending less p, and the bitmap bit is cleared
-       when pending reaches 0.
+   * - Q3
+     - close with the read position, the pending count and the synced bit
      - word c free
 
 .. list-table:: Sweep and measurement
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
-   * - Cycle
+   * - Step
      - Action
-     - Owner after the cycle
+     - Owner after the step
    * - S0
-     - every 8 cycles, open of the next client
+     - every 8 cycles, or for an owed visit, open of the next client
      - sweep owns the word
-   * - S3
-     - phase and integrator added, whole sub-slots moved to pending,
-       close with write, bitmap bit set
+   * - S1
+     - Word registered. A client neither running nor ready to run closes
+       without a write.
+     - sweep owns the word
+   * - S2
+     - A client ready to run gets its running bit. A running client has
+       phase and integrator added. Close with write, and the bitmap bit is
+       set when the pending count is not 0.
      - word free
    * - M0
-     - delay reported, error formed with the current target and gains
-     - none
-   * - M2
-     - both products formed (one stage each), open of the client
+     - measurement taken from the queue, open of the client
+     - measurement owns the word from the grant
+   * - M1
+     - error formed with the current target and saturated (two cycles),
+       then each product formed as two nibble products and their sum (four
+       cycles)
      - measurement owns the word
-   * - M5
-     - products scaled by the integrator's highest set bit, integrator and
-       phase updated, close with write
+   * - M2
+     - products scaled by the integrator's highest set bit, limited, added,
+       close with write
      - word free
 
 .. list-table:: Initialization walk after a core reset
    :header-rows: 1
-   :widths: 8 62 30
+   :widths: 12 58 30
 
    * - Step
      - Action
@@ -476,9 +649,9 @@ number of cycles, and the order of the steps never changes.
      - for w = 0 to 239, read of word w of both calendars
      - walk port of each calendar
    * - I2
-     - for each of the four entries, read-modify-write of the client's word
-       (first occurrences load positions and loaded bits, receive occurrences
-       add 1,285)
+     - for each of the four entries, open, update and close of the client's
+       word (first occurrences load positions and loaded bits, receive
+       occurrences add 1,285)
      - walk owns the word for each update
    * - I3
      - ``cfg_init_done`` set
@@ -495,23 +668,24 @@ Ownership
      - State
      - Owner
    * - Transmit entry s
-     - ``full[s]`` = 0, s outside the window
+     - ``full[s]`` = 0, s outside the zone
      - the writer of the client that owns s, which alone may write it
    * - Transmit entry s
-     - ``full[s]`` = 0, s inside the window
+     - ``full[s]`` = 0, s inside the zone
      - nobody (a block skips it)
    * - Transmit entry s
      - ``full[s]`` = 1
      - the scheduler, which alone reads and frees it
    * - Staging slot i
-     - from the beat's write to the writer's ring read
+     - from the beat's write to the writer's staging read
      - the writer, after which the credit returns to the top
    * - Receive entry s
      - cycle of the extractor's write
      - the extractor
    * - Receive entry s
      - every other cycle
-     - read-only to the readout and to configuration
+     - read-only to the readout (outside the extractor's guard) and to
+       configuration
    * - Table word of client c
      - from an open's grant to its close's grant
      - that requester alone
@@ -525,26 +699,64 @@ Ownership
 Ordering rules
 --------------
 
-Both updates of a client's write position (the writer's advance and the
-scheduler's dry move) pass through the table in grant order, and neither can
-start while the other owns the word. A dry move whose sub-slot the writer has
-already filled or skipped finds a different write position and writes nothing.
+The transmit protocol was model-checked before its RTL by two models, one of
+the messages and one of the table pipeline cycle by cycle, and each removed
+rule is a switch whose counterexample ``make model`` must find (*Transmit
+queue protocol models*, sections *Rules* and *Counterexamples*). The rules
+they forced, and the RTL's values, are these:
 
-GUARD covers the writer's latency from its window check to its write grant.
-That latency is at most about 21 cycles (a calendar read of two cycles with at
-most one cycle of wait, and up to 16 staging writes ahead of the queue write).
-A sub-slot at d = 8 is read by the scheduler three pair ticks later at the
-earliest, after 40.8 cycles, so the write lands first with about 20 cycles to
-spare. BEHIND covers the scheduler's dry move, which can wait for the writer's
-word and lands within about 25 cycles, less than the 109 cycles in which the
-scheduler moves 16 sub-slots.
+.. list-table::
+   :header-rows: 1
+   :widths: 6 60 34
+
+   * - #
+     - Rule
+     - In the RTL
+   * - 1
+     - A block's skips take effect only when it is written.
+     - a drop restores the position from before the first skip
+   * - 2
+     - A dry move tests the link's full bit while it owns the word.
+     - ``full`` of the link registered with the word
+   * - 3
+     - A writer's close after a written block voids the client's earlier
+       dry moves.
+     - pair window of 8 closes, queue void bits, move before its open grant
+   * - 4
+     - Re-initialization sets the write position only when the client has no
+       queued block.
+     - the walk waits one round after clearing the word, and searches from
+       ``read_ptr`` + GUARD + 280
+   * - 5
+     - A calendar entry changes owner only while both clients are idle and
+       empty.
+     - the procedure under `Initialization`_
+   * - 6
+     - The dry move queue never overflows.
+     - the pace holds while the queue lacks room for two moves per pair
+       pending or in process plus one pair
+   * - 7
+     - No pair starts while a position or a dry move is about to leave the
+       BEHIND window.
+     - ``stale``, 12 to 16 sub-slots behind ``read_ptr``
+   * - 8
+     - GUARD exceeds the sub-slots started between the writer's zone sample
+       and its full bit, and between its first write and its close.
+     - GUARD = 8
+   * - 9
+     - The skip limit covers every sub-slot one client can hold in the zone.
+     - 24 = GUARD + BEHIND
+
+Both updates of a client's write position, the writer's advance and the dry
+move, pass through the table in grant order, and neither can start while the
+other owns the word. The zone is sampled one cycle before the writer's
+decision and the full bit is set two cycles after it, within which the
+scheduler starts at most one pair. A dry move that still finds its sub-slot as
+the position after the writer has passed it is caught by rules 2 and 3.
 
 When the extractor takes a stamp and writes its block in the same beat
 (stamp sub-slot 2w and the block in 2w+1), the block's entry is marked in that
 same write.
-
-The protocol of this section, at its smallest colliding size, is model-checked
-by ``make model`` before the RTL is written.
 
 
 Memory access budgets
@@ -566,7 +778,7 @@ one sub-slot parity.
    * - staging write
      - 480 beats per round
      - 0.147
-   * - writer ring read
+   * - writer staging read
      - 480 beats per round
      - 0.147
    * - writer queue write
@@ -613,13 +825,16 @@ overload throttles ``cli_tx_ready`` rather than any other requester.
      - one word per pair
      - 0.074
    * - writer or readout link read
-     - one per sub-slot, plus at most four skips per dry restart
+     - one per sub-slot
      - 0.147
    * - total in traffic
      -
      - 0.221
 
-The initialization walk uses the calendar port left over by traffic, and
+Skips, the writer's early read of the next link when it goes unused, and the
+readout's early read at the end of a claim add to the link reads. The port
+serves one access per cycle, so they fit with a wide margin. The
+initialization walk uses the calendar port left over by traffic, and
 configuration whatever remains after it.
 
 .. list-table:: Client-state table
@@ -648,90 +863,99 @@ configuration whatever remains after it.
 
 The sweep period follows from this table. Traffic takes at most 0.593 of the
 table's port cycles, so a visit every 4 cycles (0.5) would overrun it, while a
-visit every 8 cycles leaves 0.157 for configuration and the re-initialization
-walk. With 128 clients a visit every 8 cycles gives the sweep period of 1,024
-cycles. The sweep's open has priority over every requester but the
-initialization walk, so the period does not depend on the load.
+visit every 8 cycles leaves 0.157 for configuration, the re-initialization
+walk and the writer's give-back and reopen of a waiting word. With 128
+clients a visit every 8 cycles gives the sweep period of 1,024 cycles. The
+sweep's open has priority over every requester but the initialization walk,
+and a visit held by a lock is made up later, so the period does not depend on
+the load. The readout figure is an upper bound, since a claim takes up to four
+entries and a sweep visit to an idle client writes nothing.
 
 
 Receive residence window
 ========================
 
 A receive entry holds its block for one round, 3,264 cycles, from the
-extractor's write to the next round's write. The readout must read each entry
-inside that life. The calendar rule (at least 3 sub-slots per client, no gap
-over 160 sub-slots, and sub-slots spread evenly) bounds the swing of a
-client's transmit residence to 160 sub-slots. The loop holds the end-to-end
-delay, so the receive residence swings by the same amount. The sweep releases
-a sub-slot up to one sweep period after it falls due, and the readout serves a
-released sub-slot within one more period (see `Beat budget of the
-collectors`_).
+extractor's write to the next round's write. The readout reads an entry only
+from five pairs after its write until nine pairs before the next write, which
+leaves 227 pairs (3,087 cycles). The calendar rule (at least 3 sub-slots per
+client, no gap over 160 sub-slots, and the spacing condition below) bounds the
+swing of a client's transmit residence to 160 sub-slots. The loop holds the
+end-to-end delay, so the receive residence swings by the same amount. The
+sweep releases a sub-slot up to one sweep period after it falls due, and the
+readout serves a released sub-slot within a share of a period that depends on
+its beat slots (see `Beat budget of the collectors`_).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
-   * - Term
-     - Sub-slots
-     - Cycles
-   * - entry life, one round
-     - 480
-     - 3,264
+   * - Term (cycles)
+     - Six slices
+     - Eight slices
+     - Source
+   * - readable life of an entry
+     - 3,087
+     - 3,087
+     - RTL guard
    * - transmit residence swing, calendar rule
-     - 160
      - 1,088
+     - 1,088
+     - calendar rule
    * - sweep release
-     -
      - 1,024
-   * - readout grouping and service, eight slices
-     -
      - 1,024
+     - sweep period
+   * - readout grouping and service
+     - 768
+     - 1,024
+     - plan value
    * - extractor and readout pipelines
-     -
      - 16
+     - 16
+     - plan value
    * - left for the loop's error around its target
-     -
-     - 112
+     - 191
+     - -65
+     - 
 
-The window stays positive for every legal calendar, with 112 cycles at eight
-slices and 368 cycles at six, where the readout gets a beat slot every 6
-cycles. The loop's peak error around the target must therefore stay within
-+/-56 cycles at eight slices, and the target must place the middle of the
-window, which calibration through ``LAST_DELAY`` does.
+The window is positive at six slices, so the loop's peak error around the
+target must stay within about +/-95 cycles, and the target must place the
+middle of the window, which calibration through ``LAST_DELAY`` does. At eight
+slices the guard leaves no window under these plan terms. A client starts its
+readout on a block at least 81 pairs (1,102 cycles) old, which is within the
+window from the first claim. One measurement moves the phase by at most a
+quarter sub-slot (1.7 cycles) and the rate by at most 1/128, so a target that
+the queues cannot meet moves the residence slowly rather than past a round.
+The ``workload`` bench run still loses one receive block (client 12 of slice
+3, five sub-slots) after it has measured the throughput, so the margin is not
+yet shown for every client.
 
-The evenness condition is what keeps the swing at 160 sub-slots. Without it a
+The spacing condition is what keeps the swing at 160 sub-slots. Without it a
 client of 38 to 48 sub-slots packed into one run with a few long gaps has a
 transmit residence swing of about 410 sub-slots (2,790 cycles), which no
-choice of target can fit into the entry life. The interface therefore states
-the rule as: for a client of n sub-slots, any m consecutive gaps (1 <= m < n)
-sum to at most m x 480/n + 20 sub-slots. For n = 3 this forces gaps of 160,
-and for n >= 4 it bounds the largest gap plus the deviation from even spacing
-to at most 160 sub-slots. A calendar spread by rounding (positions
-round(j x 480/n + offset)) always meets it.
+choice of target can fit into the entry life. The condition is: for a client
+of n sub-slots, any m consecutive gaps (1 <= m < n) sum to at most
+m x 480/n + 20 sub-slots. For n = 3 this forces gaps of 160, and for n >= 4 it
+bounds the largest gap plus the deviation from even spacing to at most 160
+sub-slots. A calendar spread by rounding (positions round(j x 480/n +
+offset)) always meets it.
 
 
 Beat budget of the collectors
 =============================
 
-A collector gives each slice every NUM_SLICES-th beat slot, which is 3,264/8 =
-408 slots per round at eight slices and 544 at six.
+A collector gives each slice every ``NUM_SLICES``-th beat slot, one slice per
+cycle in rotation, which is 3,264/6 = 544 slots per round at six slices and
+408 at eight. It grants only while its output FIFO of 8 beats has room for
+every beat in flight.
 
 On ``mtn_tx`` a slice sends exactly 240 beats per round, one per pair, fillers
-included. At K = 8 that is 236 beats of client pairs and 4 beats that hold the
-stamp sub-slots. On ``cli_rx`` a slice sends at most 480 - K client blocks per
-round, which is 236 beats at K = 8 when the readout forms pairs. Both fit the
-408 slots.
-
-A readout that sent every block alone would need 472 beats per round at K = 8,
-which exceeds 408, so at eight slices at least 64 claims per round must carry
-two blocks. The readout takes min(pending, 2) sub-slots per claim. When beat
-slots run short, its egress buffer fills, claims wait, pending counts grow to
-2 and above, and the claims become pairs, so the readout settles below the slot
-budget. In one sweep period the readout gets 128 slots at eight slices and the
-sweep releases at most 148 sub-slots, which 74 pair claims carry. A released
-sub-slot is thus read within one sweep period, which is the grouping term of
-the residence window. At six slices the 544 slots cover even an all-single
-readout, while at seven the 466 slots fall just short of 472.
+included. On ``cli_rx`` a slice sends at most 480 - K client blocks per round.
+At six slices the 544 slots cover even a readout that sends every block alone
+(472 beats at K = 8). At eight slices the 408 slots do not, so at least 64
+beats per round must carry two blocks there, which the readout's beats of two
+provide whenever a claim finds two valid entries.
 
 
 Loop widths and gains
@@ -765,9 +989,12 @@ Loop widths and gains
    * - 61:48
      - ``phase``
      - signed 2.12, fraction of a sub-slot
-   * - 63:62
-     -
-     - reserved, 0
+   * - 62
+     - ``running``
+     - set by the sweep, which then adds pending sub-slots
+   * - 63
+     - ``synced``
+     - set by the readout with the client's first block
 
 A client of n sub-slots is due n sub-slots per round, which is
 n x 1,024/3,264 sub-slots per sweep period. In units of 2^-12 sub-slot this is
@@ -783,13 +1010,13 @@ negative sum adds nothing and is kept as the phase. The phase saturates at -2
 and at 2 - 2^-12 sub-slots, which is what its 2 integer bits hold.
 
 The error e = measured delay - target delay is in ``tb_time`` units, which are
-core cycles, and saturates to 16 signed bits (+/-32,767 cycles, about ten
-rounds). A delay above the target means the readout is late, so the phase is
-raised to release sub-slots sooner. The exact phase correction for an error of
-e cycles is e x rate, and the client's rate is integrator/2^22 sub-slots per
-cycle. The loop replaces the integrator by 2^L, where L is the index of
-its highest set bit, so the scaling is a shift and the gain is off by less than a
-factor of two.
+core cycles, and saturates to 16 signed bits. A delay above the target means
+the readout is late, so the phase is raised to release sub-slots sooner. The
+exact phase correction for an error of e cycles is e x rate, and the client's
+rate is integrator/2^22 sub-slots per cycle. The loop replaces the integrator
+by 2^L, where L is the index of its highest set bit, so the scaling is a shift
+and the gain is off by less than a factor of two. Both products are shifted
+left by L and right by 17.
 
 .. list-table::
    :header-rows: 1
@@ -799,34 +1026,61 @@ factor of two.
      - Formula (units of 2^-12 sub-slot)
      - At the reset gains
    * - proportional
-     - phase += (e x kp) x 2^(L-16)
-     - corrects 1/8 to 1/4 of the error per measurement (kp = 16)
+     - phase += (e x kp) x 2^(L-17), limited to +/-1,024 (a quarter
+       sub-slot)
+     - corrects 1/16 to 1/8 of the error per measurement (kp = 16)
    * - integral
-     - integrator += (e x ki) x 2^(L-20)
-     - 0.95 to 1.9 ppm of rate per cycle of error per measurement
+     - integrator += (e x ki) x 2^(L-17), limited to +/- integrator/128
+     - 7.6 to 15.3 ppm of rate per cycle of error per measurement
        (ki = 2)
 
-The proportional fraction is kp x 2^L/(64 x integrator), which lies between
-kp/128 and kp/64 for every integrator. The integral step relative to the rate
-is ki x 2^L/(2^20 x integrator), between ki x 2^-21 and ki x 2^-20. Both
-products are 16 x 8 bits with one pipeline stage each. With L at most 19 the
-proportional shift is at most 3 to the left, and a step beyond the phase range
-saturates, so one measurement moves the readout by at most 2 sub-slots. The
-integrator saturates at 0 and at 2^20 - 1. A measurement for a client whose
-integrator is 0 is discarded. The reset gains kp = 16 and ki = 2 are plan
-values that the acquisition runs for clients of 3, 16 and 470 sub-slots
-confirm or replace.
+The proportional fraction is kp x 2^L/(128 x integrator), which lies between
+kp/256 and kp/128 for every integrator. The integral step relative to the rate
+is ki x 2^L/(2^17 x integrator), between ki x 2^-18 and ki x 2^-17. The
+limits keep a target that the queues cannot meet from pushing the receive
+residence past a round within a few measurements. Each product is 16 x 9 bits
+(the gain with a zero sign bit), formed as two 16 x 5 nibble products in one
+cycle and their sum in the next, because one 16 x 9 product missed the period
+by 48 ps at the slow corner (r01). The integrator saturates at 0 and at
+2^20 - 1, and an integrator below 128 leaves no room for an integral step.
+The reset gains kp = 16 and ki = 2 are plan values. The ``stamps`` and
+``ppm`` bench runs pass with them, and no acquisition run for clients of 3,
+16 and 470 sub-slots has been made.
 
 
 Floorplan
 =========
 
-The slice outline follows from its area. The ten SRAMs take 4,064 um2
-(8 x 375.1 for ``fakeram7_256x34``, 2 x 351.1 for ``fakeram7_256x32`` and
-361.2 for ``fakeram7_128x64``), and the cells about 3,100 um2, an estimate from
-24,000 cells until the first synthesis. At the starting utilization of 54%
-the slice needs (3,100 + 4,064)/0.54 = 13,267 um2, and the outline is
-108 x 123 um (13,284 um2).
+The slice outline follows from its area at a fixed width. Three slices and
+two 4.32 um channels stand in each row of the top's west four fifths (456 um),
+which sets the slice width at 147.312 um, a multiple of the top's 0.432 um
+slice grid. The core keeps margins of 0.216 um at the sides, 2.16 um at the
+bottom and 0.27 um at the top, and takes as many 0.27 um rows as the
+synthesized cells and memories need at the starting utilization of 54%.
+
+.. list-table:: Slice outline from the current netlist
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Value
+   * - Memories (8 x ``fakeram7_256x34``, 2 x ``fakeram7_256x32``,
+       ``fakeram7_128x64``)
+     - 4,064 um2
+   * - Cells (34,420 at their LEF sizes)
+     - 4,998 um2
+   * - Core area at 54%
+     - 9,062/0.54 = 16,782 um2
+   * - Core
+     - 146.880 um wide, 424 rows, 114.480 um high
+   * - Die
+     - 147.312 x 116.910 um
+
+These figures are those of the current netlist and change with it until RTL
+freeze, which has not been declared, fixes the outline. The last placed slice
+came from an earlier netlist and is 147.312 x 116.640 um. The planned
+24,000-cell slice (3,100 um2 of cells, 108 x 123 um) is the plan's figure and
+is replaced by the measured size.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -839,43 +1093,39 @@ the slice needs (3,100 + 4,064)/0.54 = 13,267 um2, and the outline is
    * - Keep-out
      - northeast corner, 114 x 95 um (one fifth of the width, one third of
        the height), x from 456 to 570 um and y from 190 to 285 um
-   * - Slice area
-     - west four fifths, 456 um wide
-   * - Slice rows
-     - south row placed R0, north row placed MX, both with the pin edge toward
-       the spine
+   * - Slice columns
+     - x = 0.432, 152.064 and 303.696 um, ending at 451.008 um
+   * - South row
+     - ``u_slice0`` to ``u_slice2`` at y = 0.27 um, placed R0
+   * - North row
+     - ``u_slice3`` to ``u_slice5`` at y = 167.67 um, placed MX, so both
+       pin edges face the spine
    * - Spine
-     - 30 um high, from the west edge to the east column
+     - the height the rows leave, 50.49 um with the current slice (y from
+       117.18 to 167.67 um), from the west edge to the east column
    * - East column
      - x from 456 to 570 um and y from 0 to 190 um
 
-Four slices and three 4 um channels take 4 x 108 + 3 x 4 = 444 um of the 456
-um, which leaves 6 um at the west edge and 6 um before the east column. Two
-rows and the spine take 2 x 123 + 30 = 276 um of the 285 um height, which
-leaves 4.5 um at the south and at the north edge. Every plain channel is thus
-at most 6 um, inside the 12 um limit. The floorplan script snaps these values
-to the placement grid.
+The plan's 30 um spine overflowed with the bus wiring (r02), so the spine is
+the height that two slice rows leave, and 30 um is kept as its minimum. The
+plain channels are 4.32 um between slices, 0.432 um at the west edge, 4.99 um
+before the east column, 0.27 um at the south edge and 0.42 um at the north
+edge, all inside the 12 um limit.
 
-A slice's pins lie on its north edge on M5. About 680 signal pins share 108 um,
-and at the M5 pitch of 0.048 um that is one pin per three tracks. The macros
-stand against the west, south and east edges with their pins toward the logic,
-which reaches the pin edge. The table sits beside ``clock_recovery``. Channels
-at the macro pins leave room for about five hold buffers per input.
+A slice's 677 port bits lie on its north edge on M5, about one pin per four
+to five tracks. The macros stand against the west, south and east edges with their
+pins toward the logic, the transmit banks west, the receive banks east, the
+calendars back to back and the table beside ``clock_recovery``.
 
-The spine holds the distributor and collector stages and the column taps. The
-MTN ports and their registers sit at the spine's west end. The east column
-holds the client ports, the APB register file, the timebase and reset control.
-The client pins lie on the east edge between y = 100 and 185 um, and the
-timebase, APB, clock, reset and scan pins on the south edge under the east
-column. Horizontal top wiring runs only in the spine and in the east column,
-because over a slice the top has only M7, which is vertical.
-
-The east column is 114 x 190 um (21,660 um2). Its logic is about a third of the
-top's 14,000 cells, about 600 um2 of cells or 1,100 um2 at 54%, so about
-20,000 um2 of the column is whitespace. That whitespace is fixed by the 2:1
-outline and the keep-out width, not by the logic, and it takes the buffers of
-the east hops and the decoupling cells. Both outlines are recomputed from the
-first synthesis and frozen at RTL freeze.
+The spine holds the distributor and collector stages, the configuration bus,
+the timebase chain and the column taps. The MTN ports and their registers sit
+at the spine's west end, with their pins on the west edge across the spine.
+The east column holds the client ports, the APB register file, the timebase
+input and reset control. The client pins lie on the east edge between y = 100
+and 185 um, and the timebase, APB, clock, reset and scan pins on the south
+edge under the east column. Horizontal top wiring runs only in the spine and
+in the east column, because over a slice the top has only M7, which is
+vertical.
 
 
 Power grid
@@ -889,32 +1139,34 @@ points at most 45 um apart.
 
 The SRAMs draw 2.5 mW per ``fakeram7_256x34`` and ``fakeram7_256x32`` and
 3 mW per ``fakeram7_128x64``, 28 mW per slice. With about 12 mW of logic, a
-slice draws about 40 mW over 13,284 um2, about 3 W/mm2. These are plan values
-until the workload run gives the activity.
+slice draws about 40 mW over 17,220 um2, about 2.3 W/mm2. These are plan
+values until the workload run gives the activity.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The slice gets 0.5%, because its grid is short and dense, and
 the top gets 2.5%. The top's drop scales with the power density and with the
-square of the bump pitch. Scaled from the 1.3% at 1.6 W/mm2 and a 50 um
-pitch used in *Dalry-SSM design review* (R10), 3 W/mm2 gives about 2.4% at
-50 um, and the 45 um pitch brings that to about 2.0%, inside the 2.5% share.
-This is a plan value until the drop checks of the first full sign-off pass.
+square of the bump pitch. Scaled from the 1.3% at 1.6 W/mm2 and a 50 um pitch
+used in *Dalry-SSM design review* (R10), 2.3 W/mm2 gives about 1.9% at 50 um,
+and the 45 um pitch brings that to about 1.5%, inside the 2.5% share. This is
+a plan value until the drop checks of the first full sign-off pass.
 
 
 Clocking and scan
 =================
 
 ``core_clk`` enters on the south edge. The top's tree runs along the spine to
-the eight slice clock pins and to the top's registers, and it is balanced
+the six slice clock pins and to the top's registers, and it is balanced
 against the slice's insertion delay taken from the slice's timing view. The
 port registers at both edges lie within 30 ps of the mean arrival. Clock gates
 are ICG cells behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``.
 
-The slice has two scan chains. Top chain k (0 to 15) passes through chain
-k mod 2 of slice k/2 and through a share of the top's core-domain registers.
-The APB-domain registers head chain 15 behind a lockup latch. In ``shift``
-mode both clocks run at 100 MHz.
+The slice has two scan chains. Top chain k (0 to 11) passes through a share
+of the top's core-domain registers near slice k/2 and then through chain
+k mod 2 of that slice. Chains 12 to 15 have no slice and hold top registers
+of the east column only. The APB-domain registers head chain 15 behind a
+lockup latch. The chains are stitched in the layout, and until then the RTL
+ties the slices' scan outputs and the top's outputs of chains 12 to 15 low. In ``shift`` mode both clocks run at 100 MHz.
 
 
 Timing budgets
@@ -943,8 +1195,8 @@ Timing budgets
    * - APB
      - 5 ns input and output delay against ``apb_pclk``
    * - Slice ports
-     - 600 ps input and output delay in the slice's own constraints,
-       leaving 341 ps inside the slice less uncertainty
+     - 565 ps (60% of the period) input and output delay in the slice's own
+       constraints, leaving 376 ps inside the slice less uncertainty
    * - Scan mode
      - 5 ns on every port
 
@@ -952,22 +1204,70 @@ Timing that rests on the typical-only SRAM views is an estimate. An SRAM's
 outputs go straight into a register and its inputs come from registers through
 at most one arbiter multiplexer. Every slice port goes straight to or from a
 register at the slice edge, so a transfer between top and slice is a register,
-a spine wire of at most 230 um and a register. The top's longest transfer is
-the stamp path's first hop, about 390 um from the east input register to the
-spine register, on which the plan's recomputation at SS leaves about 400 ps
-spare. The two multiplies of clock recovery take a pipeline stage each.
+a spine wire of at most 230 um and a register. The slice registers
+``tx_out_ready``, ``rx_out_ready`` and ``slice_id`` at the pin, because the
+grants reached 134 to 140 loads through five or six gates from the pin. A
+taken beat therefore leaves the slice's egress buffer one cycle after the
+transfer, which holds because the collector never grants one slice in two
+cycles running. The top's longest transfer is the stamp path's first hop,
+about 390 um from the east input register to the spine register, on which the
+plan's recomputation at SS leaves about 400 ps spare.
 
 Placed timing at SS must come within 5% of the period (47 ps) before the flow
 goes on. The frozen build closes with 20 ps of setup slack on spine and
 slice-edge paths, which is kept for the 8% rise of wire capacitance in the
 late kit update.
 
+Timing exceptions
+-----------------
+
+Every exception of the ``func`` constraints carries its reason in the
+constraints file. They are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Paths
+     - Exception and reason
+   * - ``core_rst_n`` pin
+     - bounded to one core period from the pin with no hold check, because
+       the pin clears at once and releases through the synchronizers
+   * - Top reset tree to slice ``core_rst_n`` pins
+     - bounded to one core period from the last register of the reset tree
+       with no hold check, because each slice releases through its own
+       synchronizer
+   * - ``core_rst_n`` pin to slice reset pins
+     - false, because with ``test_mode`` low the bypass mux passes only the
+       tree register, and the glitch-free mux that synthesis builds keeps a
+       term that case analysis cannot close
+   * - APB and core crossings
+     - bounded to one core period each way with no hold check, because every
+       crossing passes a two-flop synchronizer and its data is held until
+       the request or acknowledge is seen
+   * - Scan inputs of flops in mission mode
+     - setup false, per clock at the top, because ``scan_en`` is held low and
+       the scan input is never selected. Hold stays timed, and hops between
+       clocks keep the crossing bounds.
+   * - Slice ``scan_in`` pins at the top
+     - setup false, because they reach only the scan input of a slice's
+       first flop
+   * - Top ``scan_out`` ports
+     - setup false, because mission mode reads nothing there and the
+       ``shift`` mode times them
+
+``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and
+at 1 in ``shift``.
+
 
 Number of slices
 ================
 
-NUM_SLICES is the sizing parameter of the top and takes a value from 6 to 8.
-At the first synthesis the cells of one slice and of the top are counted, and
-NUM_SLICES is set to the value whose total placed cell count comes nearest
-206,000. The floorplan above is drawn for eight. The counts and the resulting
-choice are recorded in this section after the first synthesis.
+``NUM_SLICES`` is the sizing parameter of the top and takes a value from 6 to
+8. The first synthesis (r01) gave 30,047 cells per slice and 19,627 in the
+top at eight slices. With about 10% added for taps, repair and clock buffers,
+the placed totals are about 214,500 at six slices, 249,000 at seven and
+285,000 at eight, against the plan's 206,000, so ``NUM_SLICES`` is 6. The
+planned per-slice size was not met by cutting function, and the measured size
+replaces the planned 24,000 cells. The six slices stand in two rows of three,
+and the floorplan above is drawn for six.
