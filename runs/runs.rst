@@ -47,3 +47,23 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - not run
      - 162,450 (die)
      - ``r02_square_slice_and_spine.rst``
+   * - r03
+     - ``ssm_slice``
+     - placement (repaired)
+     - +41.1
+     - 0
+     - not timed
+     - 6
+     - not run
+     - 17,222 (die)
+     - ``r03_wide_slice.rst``
+   * - r03
+     - ``dalry_ssm``
+     - placement (repaired)
+     - -1.4
+     - -1.4
+     - not timed
+     - 2
+     - not run
+     - 162,450 (die)
+     - ``r03_wide_slice.rst``
