@@ -212,6 +212,8 @@ package ssm_model;
     int subslots;
     real allowance;
     real rate;
+    int backlog;
+    real allowance_cap;
     int burst_left;
     longint quiet_until;
     int dry_gap_min;
@@ -241,6 +243,8 @@ package ssm_model;
     longint acquisition_disorder;
     longint stamps_sent;
     longint last_delivery;
+    longint stamped_residence[int unsigned];
+    longint sync_backlog;
 
     function new(int slice, int client);
       this.slice = slice;
@@ -248,6 +252,8 @@ package ssm_model;
       kind = SRC_OFF;
       allowance = 0.0;
       rate = 0.0;
+      backlog = 0;
+      allowance_cap = 2.0;
       burst_left = 0;
       quiet_until = 0;
       dry_gap_min = 100;
@@ -269,14 +275,15 @@ package ssm_model;
       acquisition_disorder = 0;
       stamps_sent = 0;
       last_delivery = 0;
+      sync_backlog = 0;
     endfunction
 
     // pacing
     function void tick(longint now);
       if (kind == SRC_PACED) begin
         allowance += rate;
-        if (allowance > 2.0)
-          allowance = 2.0;
+        if (allowance > allowance_cap)
+          allowance = allowance_cap;
       end else if (kind == SRC_DRY) begin
         if (burst_left == 0 && now >= quiet_until) begin
           burst_left = 1 + $urandom_range(3);
@@ -288,15 +295,21 @@ package ssm_model;
     function int available();
       case (kind)
         SRC_SATURATED: return 2;
-        SRC_PACED: return allowance >= 2.0 ? 2 : allowance >= 1.0 ? 1 : 0;
+        SRC_PACED: return allowance + backlog >= 2.0 ? 2 : allowance + backlog >= 1.0 ? 1 : 0;
         SRC_DRY: return burst_left >= 2 ? 2 : burst_left;
         default: return 0;
       endcase
     endfunction
 
     function void consume(int blocks, longint now);
-      if (kind == SRC_PACED)
-        allowance -= blocks;
+      if (kind == SRC_PACED) begin
+        if (backlog >= blocks)
+          backlog -= blocks;
+        else begin
+          allowance -= blocks - backlog;
+          backlog = 0;
+        end
+      end
       else if (kind == SRC_DRY) begin
         burst_left -= blocks;
         if (burst_left <= 0) begin

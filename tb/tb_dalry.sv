@@ -141,6 +141,12 @@ module tb_dalry;
   stamp_note_t rx_marks[MAX_SLICES][$];
   longint beats_delivered;
   longint blocks_delivered;
+  bit show_residence;
+  bit calibrating;
+  longint calibration_low[MAX_SLICES];
+  longint calibration_high[MAX_SLICES];
+  int calibration_samples[MAX_SLICES];
+  bit calibration_clients[MAX_SLICES][int];
 
   // failure
   function automatic void fail(string reason);
@@ -212,6 +218,7 @@ module tb_dalry;
     st.subslots = tx_cal[slice].count(client);
     st.rate = load * st.subslots / real'(ROUND);
     st.allowance = 0.0;
+    st.backlog = 0;
     if (st.subslots > 0) begin
       st.dry_gap_min = int'(2.5 * ROUND / (0.6 * st.subslots) / 2.0) + 8;
       st.dry_gap_max = 3 * st.dry_gap_min;
@@ -225,6 +232,16 @@ module tb_dalry;
     n = active.size();
     key = -1;
     blocks = 0;
+
+    // a backlog goes first, largest first
+    foreach (active[i])
+      if (streams[active[i]].backlog > 0 && (key < 0 || streams[active[i]].backlog > streams[key].backlog))
+        key = active[i];
+    if (key >= 0) begin
+      blocks = (streams[key].available() >= 2 && $urandom_range(99) < two_pct) ? 2 : 1;
+      return 1;
+    end
+
     for (int i = 0; i < n; i++) begin
       int k;
       client_stream st;
@@ -338,6 +355,7 @@ module tb_dalry;
         if (mon.pending[note].client != owner || longint'(tb_at(st.take_time[seq])) != mon.pending[note].stamp)
           fail($sformatf("slice %0d sub-slot %0d stamp %0d, block %0d.%0d seq %0d was taken at tb_time %0d", slice,
                          subslot, mon.pending[note].stamp, slice, owner, seq, tb_at(st.take_time[seq])));
+        st.stamped_residence[seq] = now - st.take_time[seq];
         mon.pending.delete(note);
       end
       if (st.take_time[seq] > core_release_time)
@@ -439,6 +457,29 @@ module tb_dalry;
     check_rx_block(chan, 2 * rx_mon[chan].pair + 1, data[131:66]);
   endfunction
 
+  // blocks of one client still in the far end, or popped for mtn_rx this cycle
+  bit popped_valid;
+  int popped_chan;
+  logic [131:0] popped_data;
+
+  function automatic int far_blocks(int slice, int client);
+    int count;
+    logic [131:0] beats[$];
+    count = 0;
+    beats = far.data_q[slice];
+    if (popped_valid && popped_chan == slice)
+      beats.push_back(popped_data);
+    foreach (beats[i])
+      for (int half = 0; half < 2; half++) begin
+        int bslice;
+        int bclient;
+        int unsigned seq;
+        if (decode_block(beats[i][66 * half +: 66], bslice, bclient, seq) && bslice == slice && bclient == client)
+          count++;
+      end
+    return count;
+  endfunction
+
   // client delivery
   function automatic void deliver(logic [9:0] id, logic [65:0] block);
     int bslice;
@@ -508,15 +549,33 @@ module tb_dalry;
       last_measure_delay[bslice] = longint'(tb_at(now) - st.rx_stamp[0][31:0]);
       last_measure_residence[bslice] = now - st.rx_arrival[0];
       last_measure_time[bslice] = now;
+      if (calibrating) begin
+        longint offset;
+        offset = st.rx_arrival[0] - (now - last_measure_delay[bslice]);
+        if (calibration_samples[bslice] == 0 || offset < calibration_low[bslice])
+          calibration_low[bslice] = offset;
+        if (calibration_samples[bslice] == 0 || offset > calibration_high[bslice])
+          calibration_high[bslice] = offset;
+        calibration_samples[bslice]++;
+        calibration_clients[bslice][bclient] = 1;
+      end
+      if (show_residence)
+        $display("residence %0d: client %0d.%0d seq %0d transmit %0d receive %0d delay %0d", now, bslice, bclient,
+                 seq, st.stamped_residence.exists(seq) ? st.stamped_residence[seq] : -1,
+                 last_measure_residence[bslice], last_measure_delay[bslice]);
     end
+    if (st.stamped_residence.exists(seq))
+      st.stamped_residence.delete(seq);
     void'(st.rx_seq.pop_front());
     void'(st.rx_arrival.pop_front());
     void'(st.rx_marked.pop_front());
     void'(st.rx_stamp.pop_front());
     if (st.rx_synced)
       st.strict_delivered++;
-    else if (now >= strict_time)
+    else if (now >= strict_time) begin
       st.rx_synced = 1;
+      st.sync_backlog = st.departed - (st.rx_seq.size() + far_blocks(bslice, bclient) + 1);
+    end
     st.rx_any = 1;
     st.rx_last = seq;
     st.delivered++;
@@ -611,12 +670,16 @@ module tb_dalry;
       int chan;
       logic [131:0] data;
       bit sor;
+      popped_valid = 0;
       if (!core_rst_n || awaiting_ready) begin
         mtn_rx_valid <= (now % 5) == 0;
         mtn_rx_data <= '0;
         mtn_rx_chan <= 3'(now % 8);
         mtn_rx_sor <= 0;
       end else if (far.pop(now, chan, data, sor)) begin
+        popped_valid = 1;
+        popped_chan = chan;
+        popped_data = data;
         mtn_rx_valid <= 1;
         mtn_rx_data <= data;
         mtn_rx_chan <= chan[2:0];
@@ -980,6 +1043,32 @@ module tb_dalry;
         end
   endtask
 
+  // every block sent from the first strict delivery on reaches the client port once
+  function automatic void check_delivery_counts();
+    longint sent_total;
+    longint delivered_total;
+    sent_total = 0;
+    delivered_total = 0;
+    foreach (streams[k]) begin
+      client_stream st;
+      longint sent;
+      longint delivered;
+      longint in_flight;
+      st = streams[k];
+      if (!st.rx_synced)
+        continue;
+      sent = st.departed - st.sync_backlog;
+      delivered = st.strict_delivered + 1;
+      in_flight = st.rx_seq.size() + far_blocks(st.slice, st.client);
+      sent_total += sent;
+      delivered_total += delivered;
+      if (sent - delivered != in_flight)
+        fail($sformatf("client %0d.%0d: %0d blocks sent since the first strict delivery, %0d delivered, %0d in flight",
+                       st.slice, st.client, sent, delivered, in_flight));
+    end
+    $display("since the first strict delivery: %0d blocks sent, %0d delivered", sent_total, delivered_total);
+  endfunction
+
   function automatic void report_streams();
     longint skips;
     longint disorder;
@@ -1007,6 +1096,65 @@ module tb_dalry;
     wait_core_cycles(cycles);
   endtask
 
+  // targets from the loop's measurements with the loop running
+  // a measurement less its receive residence is transmit residence plus transit, and that spreads over the
+  // clients of a slice, so the target centres the spread and adds the receive goal; LAST_DELAY must agree
+  task automatic calibrate_targets(ref int target[MAX_SLICES], input longint cycles);
+    int readbacks[MAX_SLICES];
+    longint used[MAX_SLICES];
+    longint stop;
+    for (int s = 0; s < MAX_SLICES; s++) begin
+      readbacks[s] = 0;
+      used[s] = -1;
+      calibration_samples[s] = 0;
+      calibration_clients[s].delete();
+    end
+    calibrating = 1;
+    stop = now + cycles;
+    while (now < stop + 4 * ROUND && !failed) begin
+      bit missing;
+      missing = 0;
+      for (int s = 0; s < MAX_SLICES; s++)
+        if (configured[s] && readbacks[s] == 0)
+          missing = 1;
+      if (now >= stop && !missing)
+        break;
+      for (int s = 0; s < MAX_SLICES; s++)
+        if (configured[s] && (now < stop || readbacks[s] == 0)) begin
+          logic [31:0] delay;
+          logic [31:0] again;
+          logic [31:0] client;
+          reg_read(s, 'h004, delay);
+          reg_read(s, 'h005, client);
+          reg_read(s, 'h004, again);
+          if (!client[31] || delay != again || int'(client[6:0]) != last_measure_client[s]
+              || now - last_measure_time[s] <= 200 || last_measure_time[s] == used[s])
+            continue;
+          if (longint'(delay) > last_measure_delay[s] || longint'(delay) < last_measure_delay[s] - 120)
+            fail($sformatf("slice %0d LAST_DELAY %0d, bench saw %0d at the client port", s, delay,
+                           last_measure_delay[s]));
+          readbacks[s]++;
+          used[s] = last_measure_time[s];
+        end
+    end
+    calibrating = 0;
+    for (int s = 0; s < MAX_SLICES; s++)
+      if (configured[s]) begin
+        int calibrated;
+        if (readbacks[s] == 0 || calibration_samples[s] == 0) begin
+          fail($sformatf("slice %0d: no measurement to calibrate from", s));
+          continue;
+        end
+        calibrated = int'((calibration_low[s] + calibration_high[s]) / 2) + RX_GOAL;
+        $display("slice %0d calibration: %0d measurements of %0d clients (%0d read back), transmit residence and transit %0d to %0d, target %0d -> %0d",
+                 s, calibration_samples[s], calibration_clients[s].num(), readbacks[s], calibration_low[s],
+                 calibration_high[s], target[s], calibrated);
+        reg_write(s, 'h001, calibrated);
+        reg_expect(s, 'h001, 32'hFFFF_FFFF, calibrated, "TARGET_DELAY");
+        target[s] = calibrated;
+      end
+  endtask
+
   // runs
   task automatic test_workload();
     int target[MAX_SLICES];
@@ -1025,18 +1173,33 @@ module tb_dalry;
       target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
     end
     configure(target);
-    // each client offered 3% above its sub-slot rate keeps its queue full
+    strict_time = longint'(1) << 60;
+
+    // a backlog of two queue depths fills every queue, then each client is offered 1% above its sub-slot rate
+    // so that no queue runs dry while the transmit residence stays inside the calendar swing
+    // the allowance may build up so that bus arbitration never costs a client its excess
     for (int s = 0; s < num_slices; s++) begin
       int list[$];
       tx_cal[s].clients(list);
-      foreach (list[j])
-        void'(add_stream(s, list[j], SRC_PACED, 1.03));
+      foreach (list[j]) begin
+        client_stream st;
+        st = add_stream(s, list[j], SRC_PACED, 1.01);
+        st.backlog = 2 * st.subslots;
+        st.allowance_cap = 16.0;
+      end
     end
     allow_tx_drops = 1;
     two_pct = 50;
-    set_strict_after(2 * ROUND);
     traffic_on = 1;
-    wait_core_cycles(ROUND + ROUND / 4);
+    wait_core_cycles(3 * ROUND);
+    foreach (active[i])
+      if (streams[active[i]].backlog > 0)
+        fail($sformatf("client %0d.%0d: backlog not taken within three rounds", streams[active[i]].slice,
+                       streams[active[i]].client));
+    calibrate_targets(target, 2 * ROUND);
+    set_strict_after(ROUND);
+    ready_high_cycles = 0;
+    ready_offered_cycles = 0;
     measuring = 1;
     wait_core_cycles((rounds + 1) * ROUND);
     measuring = 0;
@@ -1090,6 +1253,7 @@ module tb_dalry;
         lowest = tx_mon[s].gbps(period_ns);
     $display("single-block beats only: lowest slice %0.3f Gb/s on mtn_tx (bus limit, not judged)", lowest);
     drain_and_check(1, 1);
+    check_delivery_counts();
     report_streams();
   endtask
 
@@ -1548,6 +1712,7 @@ module tb_dalry;
     ignore_slice = -1;
     if (!$value$plusargs("trace=%d", trace_key))
       trace_key = -1;
+    show_residence = $test$plusargs("residence");
     bad_id_to_send = 0;
     rr_pointer = 0;
     held_key = 0;
@@ -1556,6 +1721,8 @@ module tb_dalry;
     blocks_delivered = 0;
     apb_busy = 0;
     apb_fast = 0;
+    popped_valid = 0;
+    calibrating = 0;
     check_async_ready = 0;
     num_slices = 8;
     far = new(100);
