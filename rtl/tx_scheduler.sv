@@ -392,6 +392,13 @@ module tx_scheduler #(
     stamp_slot <= stamp_next;
   end
 
+  // A pair issued with a move's link read full shows that the queue is not
+  // empty, and the move would land behind the scheduler once that entry has
+  // left, so the move is void (found by the cycle-level model).
+  function automatic logic link_taken(input logic [8:0] link);
+    link_taken = issue && (link[8:1] == read_ptr[8:1]) && full[{read_ptr[8:1], link[0]}];
+  endfunction
+
   // dry move queue
   // two moves per pair at most and the pace stops before the queue can fill, so eight entries are never exceeded
   assign dry_push        = dry;
@@ -413,6 +420,7 @@ module tx_scheduler #(
     end
     for (int i = 0; i < DRY_DEPTH; i++) begin
       if (wrote_close && dry_fifo[i][24:18] == wrote_client) dry_void[i] <= 1'b1;
+      if (link_taken(dry_fifo[i][8:0])) dry_void[i] <= 1'b1;
     end
     if (dry_push != 2'b00) begin
       dry_fifo[dry_wr] <= dry_push_first;
@@ -476,8 +484,11 @@ module tx_scheduler #(
   always_ff @(posedge clk) begin
     if (dry_pop) {open_client, move_slot, move_link} <= dry_fifo[dry_rd];
     if (dry_pop) begin
-      move_void <= dry_void[dry_rd] || (wrote_close && dry_fifo[dry_rd][24:18] == wrote_client);
+      move_void <= dry_void[dry_rd] || (wrote_close && dry_fifo[dry_rd][24:18] == wrote_client)
+                   || link_taken(dry_fifo[dry_rd][8:0]);
     end else if (move_state == 2'd1 && open_req && wrote_close && wrote_client == open_client) begin
+      move_void <= 1'b1;
+    end else if (move_state == 2'd1 && link_taken(move_link)) begin
       move_void <= 1'b1;
     end
     if (move_state == 2'd1 && word_valid) move_word <= word;
