@@ -13,13 +13,14 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include tools/layout.mk
 
-.PHONY: help ci model bench lint early check-floorplan signoff clean
+.PHONY: help ci model bench lint early early-ssm_slice early-dalry_ssm check-floorplan flow-faults signoff clean
 
 help:
 	@echo "make ci               what CI runs on every landing"
 	@echo "make bench            testbench runs on the RTL (both levels' configurations)"
 	@echo "make synth            synthesis of both levels"
 	@echo "make layout-place-ssm_slice   slice through global placement"
+	@echo "make layout-check-ssm_slice   constraints, placement and supplies of the placed slice"
 	@echo "make model            protocol model check (outside CI)"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
 
@@ -31,16 +32,72 @@ model:
 bench:
 	$(SIGNOFF) run signoff/dalry_ssm.toml --only lock,design,bench --out build/signoff/bench_dalry_ssm
 
-# constraints and taps before routing, on what CI placed or synthesized
-early: build/ssm_slice/placed.def build/dalry_ssm/synth.v
+# constraints and taps before routing, on the placed levels
+early: early-ssm_slice early-dalry_ssm
+early-ssm_slice: build/ssm_slice/placed.def
 	$(SIGNOFF) run signoff/ssm_slice.toml --early build/ssm_slice/placed.def
-	$(SIGNOFF) run signoff/dalry_ssm.toml --early build/dalry_ssm/synth.v
+early-dalry_ssm: build/dalry_ssm/placed.def
+	$(SIGNOFF) run signoff/dalry_ssm.toml --early build/dalry_ssm/placed.def
 
-# floorplan and scan targets of the placed slice and its flow settings
-check-floorplan: build/ssm_slice/placed.def
-	python3 checks/floorplan.py ssm_slice build/ssm_slice/placed.def flow/ssm_slice/config.mk
+# floorplan and scan targets of both placed levels and their flow settings
+check-floorplan: build/ssm_slice/placed.def build/dalry_ssm/placed.def
+	python3 checks/floorplan.py ssm_slice build/ssm_slice/placed.def flow/ssm_slice/config.mk \
+		--netlist build/ssm_slice/synth.v
+	python3 checks/floorplan.py dalry_ssm build/dalry_ssm/placed.def flow/dalry_ssm/config.mk \
+		--netlist build/dalry_ssm/synth.v --lef build/ssm_slice/views/ssm_slice.lef
+	python3 tests/floorplan_faults.py
 
-ci: bench layout-place-ssm_slice equiv-ssm_slice synth-dalry_ssm early check-floorplan
+# faults planted in the placed checks of the slice
+flow-faults: build/ssm_slice/placed.odb
+	python3 tests/flow_faults.py
+
+# continuous integration
+# The testbench runs beside the flow. Each step is a make call of its own, timed, and its result
+# goes to build/ci_steps. Synthesis takes 4 threads, like every other step.
+CI_STEPS := ci-bench ci-slice ci-top-synth ci-equiv ci-views ci-faults ci-early-slice ci-top ci-early-top ci-floorplan
+CI_JOBS ?= 4
+.PHONY: $(CI_STEPS)
+
+ci:
+	@rm -rf build/ci_steps && mkdir -p build/ci_steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going --jobs $(CI_JOBS) --output-sync=target $(CI_STEPS) && status=0 || status=$$?; \
+	echo; echo "step             seconds  result"; \
+	for step in $(CI_STEPS); do \
+		[ -f build/ci_steps/$$step ] && cat build/ci_steps/$$step || printf '%-16s %7s  %s\n' $$step - "not run"; \
+	done; \
+	echo "total            $$(printf '%7d' $$(( $$(date +%s) - start )))"; \
+	echo "ci: $$(cat build/ci_steps/ci-* | grep -c ' PASS$$') passed, $$(( $(words $(CI_STEPS)) - $$(cat build/ci_steps/ci-* | grep -c ' PASS$$') )) failed"; \
+	exit $$status
+
+# $(call ci_step,COMMAND)
+ci_step = @start=$$(date +%s); $(1) && status=0 || status=$$?; \
+	printf '%-16s %7d  %s\n' $@ $$(( $$(date +%s) - start )) $$( [ $$status = 0 ] && echo PASS || echo FAIL ) > build/ci_steps/$@; \
+	cat build/ci_steps/$@; exit $$status
+# The layout flow's own make include fails under a shared job server, so each step runs serially.
+ci_make = $(MAKE) --no-print-directory --jobs 1 SYNTH_THREADS=4
+CI_BENCH_CHECKS := lock,design,bench
+
+ci-bench:
+	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml --only $(CI_BENCH_CHECKS) --out build/signoff/ci_bench)
+ci-slice:
+	$(call ci_step,$(ci_make) layout-check-ssm_slice)
+ci-top-synth:
+	$(call ci_step,$(ci_make) synth-dalry_ssm)
+ci-equiv: ci-slice
+	$(call ci_step,$(ci_make) equiv-placed-ssm_slice)
+ci-views: ci-slice
+	$(call ci_step,$(ci_make) layout-views)
+ci-faults: ci-slice
+	$(call ci_step,$(ci_make) flow-faults)
+ci-early-slice: ci-slice
+	$(call ci_step,$(ci_make) early-ssm_slice)
+ci-top: ci-views ci-top-synth
+	$(call ci_step,$(ci_make) layout-check-dalry_ssm)
+ci-early-top: ci-top
+	$(call ci_step,$(ci_make) early-dalry_ssm)
+ci-floorplan: ci-top
+	$(call ci_step,$(ci_make) check-floorplan)
 
 clean:
 	rm -rf build/*
