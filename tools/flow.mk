@@ -15,8 +15,9 @@ comma := ,
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
 
-.PHONY: synth synth-ssm_slice synth-dalry_ssm equiv equiv-ssm_slice equiv-dalry_ssm content-key
-.PRECIOUS: build/%/synth.key build/%/synth.v build/%/equiv.key
+.PHONY: synth synth-ssm_slice synth-dalry_ssm equiv equiv-ssm_slice equiv-dalry_ssm equiv-placed-ssm_slice \
+	equiv-placed-dalry_ssm content-key
+.PRECIOUS: build/%/synth.key build/%/synth.v build/%/equiv.key build/%/equiv_placed.key build/%/placed.v
 
 # A step is redone when the content of its inputs changes, whatever their dates. Its key file
 # holds a hash of the tool versions, the settings and the content of every input, and is
@@ -54,7 +55,7 @@ EQUIV_RESETS_ssm_slice := core_rst_n
 EQUIV_RESETS_dalry_ssm := core_rst_n apb_presetn
 EQUIV_BOXES_dalry_ssm := ssm_slice
 EQUIV_REMOVED_PORTS ?= scan_out
-EQUIV_INPUTS = build/$*/synth.v $(RTL_SOURCES) tools/flow.mk tools/remove_ports.py
+EQUIV_INPUTS = $(RTL_SOURCES) tools/flow.mk tools/remove_ports.py
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
     $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -66,45 +67,59 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
 equiv: equiv-ssm_slice equiv-dalry_ssm
 equiv-ssm_slice: build/ssm_slice/equiv/pass
 equiv-dalry_ssm: build/dalry_ssm/equiv/pass
+equiv-placed-ssm_slice: build/ssm_slice/equiv_placed/pass
+equiv-placed-dalry_ssm: build/dalry_ssm/equiv_placed/pass
 
 build/%/equiv.key: build/%/synth.v content-key
-	$(call content_key,$@,$$(eqcheck --version) $$(gatesyn --version) $(EQUIV_REMOVED_PORTS),$(EQUIV_INPUTS))
+	$(call content_key,$@,$$(eqcheck --version) $$(gatesyn --version) $(EQUIV_REMOVED_PORTS),build/$*/synth.v $(EQUIV_INPUTS))
+
+build/%/equiv_placed.key: build/%/placed.v content-key
+	$(call content_key,$@,$$(eqcheck --version) $$(gatesyn --version) $(EQUIV_REMOVED_PORTS),build/$*/placed.v $(EQUIV_INPUTS))
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the
 # real folder with its inputs one level below. Where the reference holds x, the netlist
 # may take any value there (golden_x: dont_care).
+define equiv_job
+rm -rf $(1)
+mkdir -p $(1)/in
+gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
+    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
+    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_SOURCES) \
+    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+python3 tools/remove_ports.py $* $(2) $(1)/in/net.v $(EQUIV_REMOVED_PORTS)
+cp -r build/$*/stages $(1)/in/stages
+@x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && echo dont_care || echo free); \
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$*'"; \
+  echo "verilog_design2_top: '$*'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: $$x"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$*))]"; \
+  echo "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(addsuffix =0,$(EQUIV_RESETS_$*))))}"; \
+  echo "reset_cycles: 4"; \
+  echo "constants: {scan_en: 0}"; \
+  $(if $(word 2,$(EQUIV_CLOCKS_$*)),echo "control_rule: off";) \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(EQUIV_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+  echo "report_json: report.json"; \
+} > $(1)/job.yaml
+cd "$$(realpath $(1))" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
+@grep -h 'Verdict' $(1)/eqcheck.log
+touch $@
+endef
+
 build/%/equiv/pass: build/%/equiv.key
-	rm -rf build/$*/equiv
-	mkdir -p build/$*/equiv/in
-	gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
-	    $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
-	    -o build/$*/equiv/in/ref.v --findings build/$*/equiv/in/ref.findings $(RTL_SOURCES) \
-	    > build/$*/equiv/ref.log 2>&1 || { tail -20 build/$*/equiv/ref.log; exit 1; }
-	python3 tools/remove_ports.py $* build/$*/synth.v build/$*/equiv/in/net.v $(EQUIV_REMOVED_PORTS)
-	cp -r build/$*/stages build/$*/equiv/in/stages
-	@x=$$(grep -qE '^(x|undriven|full_case|parallel_case) ' build/$*/equiv/in/ref.findings && echo dont_care || echo free); \
-	{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$*'"; \
-	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: $$x"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(subst $(space),$(comma) ,$(EQUIV_CLOCKS_$*))]"; \
-	  echo "reset: {$(subst =,: ,$(subst $(space),$(comma) ,$(addsuffix =0,$(EQUIV_RESETS_$*))))}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "constants: {scan_en: 0}"; \
-	  $(if $(word 2,$(EQUIV_CLOCKS_$*)),echo "control_rule: off";) \
-	  echo "hints: ['in/stages']"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: report.json"; \
-	} > build/$*/equiv/job.yaml
-	cd "$$(realpath build/$*/equiv)" && eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -20 eqcheck.log; exit 1; }
-	@grep -h 'Verdict' build/$*/equiv/eqcheck.log
-	touch $@
+	$(call equiv_job,build/$*/equiv,build/$*/synth.v)
+
+# The placed netlist holds the scan flops, stitched chains and the buffers of placement. Its
+# register names are those of synthesis, so the same hints serve.
+build/%/equiv_placed/pass: build/%/equiv_placed.key
+	$(call equiv_job,build/$*/equiv_placed,build/$*/placed.v)
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)

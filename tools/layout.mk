@@ -17,6 +17,9 @@ layout_def = ODB_FILE=$(CURDIR)/$(2) DEF_FILE=$(CURDIR)/$(3) \
 	$(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) $(FLOW_HOME)/scripts/write_def.tcl \
 	> build/$(1)/$(basename $(notdir $(3))).def.log 2>&1
 
+# scripts that read a placed level and change nothing in it
+LAYOUT_CHECK_SCRIPTS = flow/common/placed_checks.tcl flow/common/placed_netlist.tcl
+
 # netlist and SDC handed to the flow in place of its synthesis
 define layout_level
 build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$(1)_func.sdc
@@ -25,7 +28,7 @@ build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$
 	cp constraints/$(1)_func.sdc $$(dir $$@)1_2_yosys.sdc
 
 build/$(1)/floorplan.odb: build/$(1)/results/asap7/$(1)/base/1_2_yosys.v flow/$(1)/config.mk \
-		$(wildcard flow/$(1)/*.tcl flow/common/*.tcl)
+		$(filter-out $(LAYOUT_CHECK_SCRIPTS),$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))
 	rm -f $(call layout_results,$(1))/1_synth.* $(call layout_results,$(1))/2_*
 	$$(call layout_make,$(1)) floorplan
 	cp $(call layout_results,$(1))/2_floorplan.odb $$@
@@ -79,3 +82,32 @@ $(LAYOUT_VIEWS)/ssm_slice.lef: build/ssm_slice/placed.odb flow/common/views.tcl
 .PHONY: layout-views
 layout-views: $(LAYOUT_VIEWS)/ssm_slice.lef
 build/dalry_ssm/floorplan.odb: $(LAYOUT_VIEWS)/ssm_slice.lef
+
+# checks on a placed level, once for each mode's constraints. The router only warns when an SDC
+# object matches nothing, so the check fails on those warnings in its log.
+PLACED_CHECK_NAME ?= placed_checks
+PLACED_CHECK_EDIT ?=
+PLACED_CHECK_UNMATCHED := \[WARNING STA-[0-9]+\] .*( not found\.|does nothing)
+placed_check_odb = $(abspath $(or $(PLACED_CHECK_ODB),build/$*/placed.odb))
+placed_check_sdc = $(or $(PLACED_CHECK_SDC),constraints/$*_func.sdc constraints/$*_shift.sdc)
+
+layout-check-%: build/%/placed.odb flow/common/placed_checks.tcl FORCE
+	@for sdc in $(placed_check_sdc); do \
+		log=build/$*/$(PLACED_CHECK_NAME)_$$(basename $$sdc .sdc).log; \
+		$(call layout_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_checks.tcl \
+			RUN_LOG_NAME_STEM=$(PLACED_CHECK_NAME)_$$(basename $$sdc .sdc) PLACED_CHECK_ODB=$(placed_check_odb) \
+			PLACED_CHECK_SDC=$$(realpath $$sdc) PLACED_CHECK_EDIT=$(if $(PLACED_CHECK_EDIT),$(abspath $(PLACED_CHECK_EDIT))) \
+			> $$log 2>&1 || { grep -E 'FLW-00(6[0-9]|70)|DPL-|ERROR|Warning: There' $$log | head -40; exit 1; }; \
+		if grep -E '$(PLACED_CHECK_UNMATCHED)' $$log; then \
+			echo "$*: constraints in $$sdc match nothing"; exit 1; \
+		fi; \
+		grep -hE 'FLW-00(65|67|70)' $$log; \
+	done
+
+# netlist of the placed level, scan chains and buffers included, for the equivalence check
+build/%/placed.v: build/%/placed.odb flow/common/placed_netlist.tcl
+	$(call layout_make,$*) run RUN_SCRIPT=$(CURDIR)/flow/common/placed_netlist.tcl RUN_LOG_NAME_STEM=placed_netlist \
+		PLACED_NETLIST=$(CURDIR)/$@ > build/$*/placed_netlist.log 2>&1
+
+.PHONY: FORCE
+FORCE:
