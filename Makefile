@@ -101,3 +101,11 @@ ci-floorplan: ci-top
 
 clean:
 	rm -rf build/*
+
+# the README's picture of the placed top
+doc/images/dalry_ssm_placed.png: build/dalry_ssm/placed.def flow/common/picture.py
+	klayout -zz -r flow/common/picture.py -rd design=build/dalry_ssm/placed.def \
+		-rd lefs="$(LAYOUT_PICTURE_LEFS_dalry_ssm)" -rd image=$@ -rd size=760x380
+
+.PHONY: picture
+picture: doc/images/dalry_ssm_placed.png

@@ -67,3 +67,23 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - not run
      - 162,450 (die)
      - ``r03_wide_slice.rst``
+   * - r04
+     - ``ssm_slice``
+     - placement (repaired)
+     - +24.5
+     - 0
+     - not timed
+     - 17
+     - not run
+     - 17,222 (die)
+     - ``r04_bench_passing_rtl.rst``
+   * - r04
+     - ``dalry_ssm``
+     - placement (repaired)
+     - -23.4
+     - -23.4
+     - not timed
+     - 2
+     - not run
+     - 162,450 (die)
+     - ``r04_bench_passing_rtl.rst``

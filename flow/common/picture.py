@@ -18,6 +18,8 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
 shown = ("OUTLINE", "M5.PIN", "M4.PIN", "BLOCKAGE")
+if "routed" in globals():
+    shown = ("OUTLINE", "M2", "M3", "M4", "M5", "M6", "M7")
 layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
@@ -29,4 +31,5 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(image, 1400, 1400)
+width, height = (int(v) for v in size.split("x")) if "size" in globals() else (1400, 1400)
+view.save_image(image, width, height)
