@@ -12,6 +12,7 @@ SIGNOFF ?= signoff
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/checks.mk
 
 .PHONY: help ci model bench lint early early-ssm_slice early-dalry_ssm check-floorplan flow-faults signoff clean
 
@@ -109,3 +110,15 @@ doc/images/dalry_ssm_placed.png: build/dalry_ssm/placed.def flow/common/picture.
 
 .PHONY: picture
 picture: doc/images/dalry_ssm_placed.png
+
+# the project's own checks of targets that sign-off does not measure
+.PHONY: check-stamp-latency check-vt-share check-faults
+check-stamp-latency: build/dalry_ssm/synth.v build/ssm_slice/synth.v
+	python3 checks/stamp_latency.py build/dalry_ssm/synth.v build/ssm_slice/synth.v
+
+VT_NETLISTS ?= build/ssm_slice/synth.v build/dalry_ssm/synth.v
+check-vt-share: $(VT_NETLISTS)
+	python3 checks/vt_share.py $(VT_NETLISTS)
+
+check-faults: build/ssm_slice/synth.v build/dalry_ssm/synth.v
+	python3 tests/check_faults.py
