@@ -6,7 +6,7 @@ const
   SEQS : 4;
   GUARD : 1;
   BEHIND : 2;
-  SKIPS : 2;
+  SKIPS : GUARD + BEHIND;
   DRYQ : 2;
 
   NO_ZONE : false;
@@ -24,7 +24,7 @@ type
   client : 0..CLIENTS-1;
   seq : 0..SEQS-1;
   slot_kind : enum { DATA, STAMP };
-  requester : enum { NOBODY, WALK, SWEEP, DRY, WRITER };
+  requester : enum { NOBODY, WALK, SWEEP, DRY, WRITER, NEXT };
 
   word : record
     wpos : sub;
@@ -45,7 +45,8 @@ type
     live : boolean;
   end;
 
-  writer_phase : enum { W_IDLE, W_OPEN, W_OWN };
+  writer_phase : enum { W_IDLE, W_OWN };
+  next_phase : enum { N_IDLE, N_OPEN, N_OWN };
   dry_phase : enum { D_IDLE, D_OPEN, D_OWN };
   walk_phase : enum { I_IDLE, I_CLEAR, I_CLEAR_OWN, I_WALK, I_WALK_OWN };
   sweep_phase : enum { S_IDLE, S_OWN };
@@ -63,6 +64,11 @@ var
   w_copy : word;
   w_start : sub;
   w_wrote : boolean;
+
+  n_phase : next_phase;
+  n_client : client;
+  n_left : 1..2;
+  n_copy : word;
 
   dry_fifo : array [0..DRYQ-1] of dry_move;
   dry_count : 0..DRYQ;
@@ -131,6 +137,7 @@ function owns(r : requester; c : client) : boolean;
 begin
   switch r
   case WRITER: return w_phase = W_OWN & w_client = c;
+  case NEXT: return n_phase = N_OWN & n_client = c;
   case DRY: return d_phase = D_OWN & dry_fifo[0].c = c;
   case WALK: return (i_phase = I_CLEAR_OWN | i_phase = I_WALK_OWN) & i_client = c;
   case SWEEP: return s_phase = S_OWN & s_client = c;
@@ -141,7 +148,7 @@ end;
 function word_free(c : client) : boolean;
 begin
   if NO_OWNERSHIP then return true; endif;
-  return !owns(WRITER, c) & !owns(DRY, c) & !owns(WALK, c) & !owns(SWEEP, c);
+  return !owns(WRITER, c) & !owns(NEXT, c) & !owns(DRY, c) & !owns(WALK, c) & !owns(SWEEP, c);
 end;
 
 -- a position passed by the scheduler stays within BEHIND of it until the
@@ -257,25 +264,47 @@ rule "pair tick"
   read_ptr := (read_ptr + 2) % N;
 end;
 
--- writer
+-- writer, requesters 5 and 7: the next beat opens its word while a beat is written
 
 ruleset c : client; two : boolean do
   rule "beat from staging"
-    w_phase = W_IDLE
+    n_phase = N_IDLE
   ==>
-    w_phase := W_OPEN;
-    w_client := c;
-    if two then w_left := 2; else w_left := 1; endif;
+    n_phase := N_OPEN;
+    n_client := c;
+    if two then n_left := 2; else n_left := 1; endif;
   end;
 end;
 
-rule "writer open granted"
-  w_phase = W_OPEN & word_free(w_client)
+rule "next beat open granted"
+  n_phase = N_OPEN & word_free(n_client)
+==>
+  n_phase := N_OWN;
+  n_copy := table[n_client];
+end;
+
+-- a waiting word whose position is about to leave the behind window is closed
+-- without a write and opened again, so that a dry move can take it
+rule "next beat gives back its word"
+  n_phase = N_OWN & n_copy.loaded & at_risk(n_copy.wpos)
+==>
+  undefine n_copy;
+  n_phase := N_OPEN;
+end;
+
+rule "writer takes the next beat"
+  w_phase = W_IDLE & n_phase = N_OWN
 ==>
   w_phase := W_OWN;
-  w_copy := table[w_client];
+  w_client := n_client;
+  w_left := n_left;
+  w_copy := n_copy;
   w_skips := 0;
   w_wrote := false;
+  n_phase := N_IDLE;
+  undefine n_client;
+  undefine n_left;
+  undefine n_copy;
 end;
 
 rule "writer places block"
@@ -466,6 +495,10 @@ begin
   table[1].wpos := 1;
   table[1].loaded := true;
   writer_done();
+  n_phase := N_IDLE;
+  undefine n_client;
+  undefine n_left;
+  undefine n_copy;
   for k : 0..DRYQ-1 do
     undefine dry_fifo[k];
   endfor;
@@ -489,7 +522,7 @@ end;
 invariant "table word owned by at most one requester"
   NO_OWNERSHIP |
   forall c : client do
-    (owns(WRITER, c) ? 1 : 0) + (owns(DRY, c) ? 1 : 0) +
+    (owns(WRITER, c) ? 1 : 0) + (owns(NEXT, c) ? 1 : 0) + (owns(DRY, c) ? 1 : 0) +
     (owns(WALK, c) ? 1 : 0) + (owns(SWEEP, c) ? 1 : 0) <= 1
   end;
 

@@ -20,10 +20,10 @@ check() {
   for s in $switches; do
     sed -i "s/^\(  $s : \)false;/\1true;/" "$src"
   done
-  rumur -q --deadlock-detection stuttering --output "$out/$name.c" "$src" || { echo "FAIL $name: rumur"; status=1; return; }
+  rumur -q --threads 4 --deadlock-detection stuttering --output "$out/$name.c" "$src" || { echo "FAIL $name: rumur"; status=1; return; }
   cc -O2 -mcx16 -pthread -o "$out/$name" "$out/$name.c" || { echo "FAIL $name: cc"; status=1; return; }
   local start=$(date +%s)
-  timeout "$limit" "$out/$name" --threads 4 > "$out/$name.log" 2>&1
+  timeout "$limit" "$out/$name" > "$out/$name.log" 2>&1
   local rc=$? took=$(( $(date +%s) - start ))
   local states=$(grep -oE '[0-9]+ states( explored|,)' "$out/$name.log" | tail -1 | grep -oE '^[0-9]+ states')
   if [ $rc -eq 124 ]; then
@@ -58,9 +58,10 @@ check queue_no_ownership queue_protocol NO_OWNERSHIP "departure order"
 check queue_late_dry queue_protocol LATE_DRY "dry move queue overflow"
 check queue_short_skips queue_protocol SHORT_SKIPS "skip limit"
 check queue_calendar_change queue_protocol CALENDAR_CHANGE "another client"
-check pipeline table_pipeline "NO_STAGING CLIENT1_ONE_BLOCK" pass
-check pipeline_no_dry_cancel table_pipeline NO_DRY_CANCEL "departure order"
-check pipeline_request_time table_pipeline "REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"
+check pipeline table_pipeline "NO_STAGING ONE_BLOCK" pass
+check pipeline_no_link_void table_pipeline "NO_STAGING ONE_BLOCK NO_LINK_VOID" "departure order"
+check pipeline_no_dry_cancel table_pipeline "NO_STAGING ONE_BLOCK NO_DRY_CANCEL" "departure order"
+check pipeline_request_time table_pipeline "NO_STAGING REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"
 check pipeline_no_stale table_pipeline NO_STALE "departure order"
 check pipeline_no_zone table_pipeline NO_ZONE "departure order"
 check pipeline_no_ownership table_pipeline NO_OWNERSHIP "departure order"

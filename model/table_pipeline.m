@@ -8,10 +8,11 @@ const
   GUARD : 2;
   BEHIND : 4;
   MARGIN : 2;
-  SKIPS : 2;
+  SKIPS : GUARD + BEHIND;
   BURST : 2;
   SWEEP_PERIOD : 4;
   DRYQ : 6;
+  WINDOW : 8;
 
   NO_ZONE : false;
   NO_OWNERSHIP : false;
@@ -22,19 +23,22 @@ const
   NO_DRY_CANCEL : false;
   NO_STAGING : false;
   CLIENT1_ONE_BLOCK : false;
+  ONE_BLOCK : false;
+  NO_LINK_VOID : false;
 
 type
   sub : 0..N-1;
   client : 0..CLIENTS-1;
   seq : 0..SEQS-1;
-  user : enum { NOBODY, SWEEP, DRY, WRITER };
+  user : enum { NOBODY, SWEEP, DRY, WRITER, NEXT };
 
   entry : record
     valid : boolean;
     tag : seq;
   end;
 
-  writer_phase : enum { W_IDLE, W_OPEN, W_WORD, W_LOOKUP, W_LINK, W_ACT, W_CLOSE };
+  writer_phase : enum { W_IDLE, W_LOOKUP, W_LINK, W_ACT, W_CLOSE };
+  next_phase : enum { N_IDLE, N_OPEN, N_WORD, N_HELD, N_RELEASE };
   dry_phase : enum { D_IDLE, D_OPEN, D_WORD, D_DECIDE, D_CLOSE };
   sweep_phase : enum { S_IDLE, S_OPEN, S_WORD, S_CLOSE };
   ring_phase : enum { R_NONE, R_REQ, R_PEND, R_HAVE };
@@ -53,7 +57,7 @@ var
   read_ptr : sub;
   pair : 0..N/2-1;
   pair_full : array [0..1] of boolean;
-  window : 0..4;
+  window : 0..WINDOW;
   cal_step : 0..3;
   read_req : array [0..1] of boolean;
   read_pend : array [0..1] of boolean;
@@ -79,12 +83,12 @@ var
   s_turn : client;
   s_pos : sub;
 
-  -- writer, requester 5
+  -- writer, requesters 5 and 7
   w_phase : writer_phase;
   w_client : client;
   w_two : boolean;
   w_index : 0..1;
-  w_ring : array [0..1] of ring_phase;
+  w_spec : boolean;
   w_pos : sub;
   w_start : sub;
   w_skips : 0..SKIPS;
@@ -97,6 +101,13 @@ var
   w_full_set : boolean;
   w_full_slot : sub;
   w_at_risk : boolean;
+
+  -- writer's next beat
+  n_phase : next_phase;
+  n_client : client;
+  n_two : boolean;
+  n_ring : array [0..1] of ring_phase;
+  n_pos : sub;
 
   next_tag : array [client] of seq;
   expect_tag : array [client] of seq;
@@ -193,13 +204,13 @@ begin
   dry_count := dry_count - 1;
 end;
 
-procedure block_done();
+procedure block_done(fast : boolean);
 begin
   w_skips := 0;
   undefine w_start;
   if w_two & w_index = 0 then
     w_index := 1;
-    w_phase := W_LOOKUP;
+    if fast then w_phase := W_LINK; else w_phase := W_LOOKUP; endif;
   else
     w_close_write := w_changed;
     w_phase := W_CLOSE;
@@ -211,10 +222,12 @@ end;
 ruleset stage : boolean; beat : 0..CLIENTS; two : boolean do
 rule "core cycle"
   (!stage | !NO_STAGING & burst < BURST) & (beat < CLIENTS | !two) &
-  (beat = 0 | !two | !CLIENT1_ONE_BLOCK)
+  (beat = 0 | !two | !CLIENT1_ONE_BLOCK) & (!two | !ONE_BLOCK) & (beat = CLIENTS | n_phase = N_IDLE)
 ==>
 var
   wp : writer_phase;
+  np : next_phase;
+  next_ready, next_late, spec_granted : boolean;
   dp : dry_phase;
   sp : sweep_phase;
   held : array [client] of user;
@@ -232,6 +245,7 @@ var
 begin
   -- state seen during this cycle
   wp := w_phase;
+  np := n_phase;
   dp := d_phase;
   sp := s_phase;
   for c : client do held[c] := lock[c]; endfor;
@@ -263,6 +277,13 @@ begin
     link_full := full[link(d_slot)];
   endif;
 
+  next_ready := false;
+  next_late := false;
+  if np = N_HELD then
+    next_ready := n_ring[0] = R_HAVE & (n_ring[1] = R_HAVE | !n_two);
+    next_late := late(n_pos, BEHIND - MARGIN + 1);
+  endif;
+
   -- bank ports: staging write, writer write, scheduler read, staging read
   taken[0] := stage;
   taken[1] := stage;
@@ -291,11 +312,11 @@ begin
   endfor;
 
   for k : 0..1 do
-    if w_ring[k] = R_PEND then
-      w_ring[k] := R_HAVE;
-    elsif w_ring[k] = R_REQ & !taken[k] then
+    if n_ring[k] = R_PEND then
+      n_ring[k] := R_HAVE;
+    elsif n_ring[k] = R_REQ & !taken[k] then
       taken[k] := true;
-      w_ring[k] := R_PEND;
+      n_ring[k] := R_PEND;
     endif;
   endfor;
 
@@ -349,10 +370,10 @@ begin
         if holder(d_slot) = wrote_client then d_live := false; endif;
       endif;
       if busy then
-        if window = 4 & !compose then
+        if window = WINDOW & !compose then
           error "written close window overflow";
         endif;
-        if window < 4 then window := window + 1; endif;
+        if window < WINDOW then window := window + 1; endif;
         for k : 0..1 do
           if holder(pair * 2 + k) = wrote_client then pair_full[k] := true; endif;
         endfor;
@@ -367,8 +388,12 @@ begin
     undefine w_pos;
     undefine w_changed;
     undefine w_close_write;
-    w_ring[0] := R_NONE;
-    w_ring[1] := R_NONE;
+  endif;
+
+  -- the next beat gives back a word at risk without a write
+  if np = N_RELEASE then
+    lock[n_client] := NOBODY;
+    n_phase := N_OPEN;
   endif;
 
   -- word registered by its requester in the cycle after the grant
@@ -386,9 +411,9 @@ begin
   elsif dp = D_DECIDE then
     d_phase := D_CLOSE;
   endif;
-  if wp = W_WORD then
-    w_pos := bus;
-    w_phase := W_LOOKUP;
+  if np = N_WORD then
+    n_pos := bus;
+    n_phase := N_HELD;
   endif;
   undefine bus;
 
@@ -404,11 +429,11 @@ begin
     bus := wpos[holder(d_slot)];
     d_phase := D_WORD;
   endif;
-  if !port_taken & wp = W_OPEN & (NO_OWNERSHIP | held[w_client] = NOBODY) then
+  if !port_taken & np = N_OPEN & (NO_OWNERSHIP | held[n_client] = NOBODY) then
     port_taken := true;
-    lock[w_client] := WRITER;
-    bus := wpos[w_client];
-    w_phase := W_WORD;
+    lock[n_client] := NEXT;
+    bus := wpos[n_client];
+    n_phase := N_WORD;
   endif;
 
   -- dry move queue
@@ -443,6 +468,23 @@ begin
       if wrote & holder(read_ptr + k) = wrote_client then pair_full[k] := true; endif;
     endfor;
     window := wrote ? 1 : 0;
+
+    -- a link read full shows that the position is a round ahead. A move in
+    -- its word cycle tests the same full bit, so it is left to that test.
+    if !NO_LINK_VOID then
+      for k : 0..1 do
+        if full[read_ptr + k] then
+          for j : 0..DRYQ-1 do
+            if j < dry_count then
+              if link(dry_s[j]) = read_ptr + k then dry_live[j] := false; endif;
+            endif;
+          endfor;
+          if d_phase = D_OPEN | d_phase = D_WORD then
+            if link(d_slot) = read_ptr + k then d_live := false; endif;
+          endif;
+        endif;
+      endfor;
+    endif;
   endif;
   if w_full_set then
     full[w_full_slot] := true;
@@ -468,23 +510,27 @@ begin
     cal_taken := true;
     w_phase := W_LINK;
   elsif wp = W_LINK then
+    w_spec := !w_write_req;
     w_phase := W_ACT;
-  elsif wp = W_ACT & w_ring[w_index] = R_HAVE & !w_write_req then
+  elsif wp = W_ACT & !w_write_req then
+    -- calendar read of the link issued in the link cycle
+    spec_granted := w_spec & !cal_taken;
+    if spec_granted then cal_taken := true; endif;
     if w_full_hit then
       if !WRITTEN_POSITION & w_skips > 0 then
         w_pos := w_start;
       endif;
-      block_done();
+      block_done(false);
     elsif w_forbidden & w_skips = SKIPS then
       if !WRITTEN_POSITION then
         w_pos := w_start;
       endif;
-      block_done();
+      block_done(false);
     elsif w_forbidden then
       if w_skips = 0 then w_start := w_pos; endif;
       w_skips := w_skips + 1;
       w_pos := link(w_pos);
-      w_phase := W_LOOKUP;
+      if spec_granted then w_phase := W_LINK; else w_phase := W_LOOKUP; endif;
     else
       if holder(w_pos) != w_client then
         error "write into another client's sub-slot";
@@ -495,19 +541,37 @@ begin
       w_full_slot := w_pos;
       w_changed := true;
       w_pos := link(w_pos);
-      block_done();
+      block_done(spec_granted);
     endif;
   endif;
+  if wp = W_ACT then w_spec := false; endif;
 
-  if beat < CLIENTS & (wp = W_IDLE | writer_closed) then
-    w_phase := W_OPEN;
-    w_client := beat;
-    w_two := two;
+  -- next beat: hand over, give back at risk, or take a new beat
+  if np = N_HELD & next_ready & (wp = W_IDLE | writer_closed) then
+    lock[n_client] := WRITER;
+    w_phase := W_LOOKUP;
+    w_client := n_client;
+    w_two := n_two;
     w_index := 0;
     w_changed := false;
     w_skips := 0;
-    w_ring[0] := R_REQ;
-    w_ring[1] := two ? R_REQ : R_NONE;
+    w_pos := n_pos;
+    n_phase := N_IDLE;
+    undefine n_client;
+    undefine n_two;
+    undefine n_pos;
+    n_ring[0] := R_NONE;
+    n_ring[1] := R_NONE;
+  elsif np = N_HELD & next_late then
+    n_phase := N_RELEASE;
+  endif;
+
+  if beat < CLIENTS then
+    n_phase := N_OPEN;
+    n_client := beat;
+    n_two := two;
+    n_ring[0] := R_REQ;
+    n_ring[1] := two ? R_REQ : R_NONE;
   endif;
 
   -- sweep requests
@@ -562,7 +626,7 @@ begin
   for k : 0..1 do
     read_req[k] := false;
     read_pend[k] := false;
-    w_ring[k] := R_NONE;
+    n_ring[k] := R_NONE;
   endfor;
   for s : sub do
     full[s] := false;
@@ -602,6 +666,11 @@ begin
   w_full_set := false;
   undefine w_full_slot;
   w_at_risk := false;
+  w_spec := false;
+  n_phase := N_IDLE;
+  undefine n_client;
+  undefine n_two;
+  undefine n_pos;
 end;
 
 function queued(c : client) : 0..N;
@@ -641,5 +710,6 @@ invariant "table word owned by at most one requester"
   forall c : client do
     ((s_phase = S_WORD | s_phase = S_CLOSE) & s_client = c ? 1 : 0) +
     (d_phase != D_IDLE & d_phase != D_OPEN & holder(d_slot) = c ? 1 : 0) +
-    (w_phase != W_IDLE & w_phase != W_OPEN & w_client = c ? 1 : 0) <= 1
+    (w_phase != W_IDLE & w_client = c ? 1 : 0) +
+    ((n_phase = N_WORD | n_phase = N_HELD | n_phase = N_RELEASE) & n_client = c ? 1 : 0) <= 1
   end;
