@@ -77,7 +77,7 @@ ci_step = @start=$$(date +%s); $(1) && status=0 || status=$$?; \
 	cat build/ci_steps/$@; exit $$status
 # The layout flow's own make include fails under a shared job server, so each step runs serially.
 ci_make = $(MAKE) --no-print-directory --jobs 1 SYNTH_THREADS=4
-CI_BENCH_CHECKS := lock,design,bench
+CI_BENCH_CHECKS := lock,design,bench,mutants
 
 ci-bench:
 	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml --only $(CI_BENCH_CHECKS) --out build/signoff/ci_bench)
