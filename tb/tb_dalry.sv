@@ -133,6 +133,8 @@ module tb_dalry;
   longint departed_counted[MAX_SLICES];
   longint stamps_received[MAX_SLICES];
   longint measurements_expected[MAX_SLICES];
+  longint unloaded_expected[MAX_SLICES];
+  longint marked_delays[MAX_SLICES][int][$];
   longint measure_anomalies[MAX_SLICES];
   int last_measure_client[MAX_SLICES];
   longint last_measure_delay[MAX_SLICES];
@@ -547,6 +549,7 @@ module tb_dalry;
       measurements_expected[bslice]++;
       last_measure_client[bslice] = bclient;
       last_measure_delay[bslice] = longint'(tb_at(now) - st.rx_stamp[0][31:0]);
+      marked_delays[bslice][bclient].push_back(last_measure_delay[bslice]);
       last_measure_residence[bslice] = now - st.rx_arrival[0];
       last_measure_time[bslice] = now;
       if (calibrating) begin
@@ -860,6 +863,21 @@ module tb_dalry;
         mem_wait(slice);
       previous = rx_word;
     end
+
+    // words 240 and up are not used, so they are given entries of the calendar's own clients
+    begin
+      int list[$];
+      tx_cal[slice].clients(list);
+      for (int w = PAIRS; w < PAIRS + (list.size() + 1) / 2; w++) begin
+        logic [31:0] spare;
+        spare[15:0] = {7'(list[2 * (w - PAIRS)]), 9'(w - PAIRS)};
+        spare[31:16] = 2 * (w - PAIRS) + 1 < list.size() ? {7'(list[2 * (w - PAIRS) + 1]), 9'(w - PAIRS + 1)} :
+                       spare[15:0];
+        reg_write(slice, 'h011, spare);
+        reg_write(slice, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd4});
+        reg_write(slice, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
+      end
+    end
   endtask
 
   task automatic check_calendar_words(int slice, int words[$]);
@@ -885,6 +903,12 @@ module tb_dalry;
     logic [31:0] status;
     longint start;
     start = now;
+    if (core_rst_n && now - core_release_time < 8) begin
+      apb_read(16'h0008, status);
+      if (now - core_release_time < MIN_INIT_CYCLES && status[8:0] != 0)
+        fail($sformatf("STATUS %h %0d cycles after the core reset release, before any slice could initialize",
+                       status, now - core_release_time));
+    end
     while (!(core_rst_n && cli_tx_ready && mtn_rx_ready)) begin
       @(posedge core_clk);
       if (now - start > 20000) begin
@@ -914,6 +938,7 @@ module tb_dalry;
       departed_counted[s] = 0;
       stamps_received[s] = 0;
       measurements_expected[s] = 0;
+      unloaded_expected[s] = 0;
       measure_anomalies[s] = 0;
       tx_mon[s].stamps = 0;
     end
@@ -945,6 +970,10 @@ module tb_dalry;
     wait_core_cycles(8);
     core_rst_n = 1;
     core_release_time = now;
+    apb_read(16'h0008, data);
+    if (data[8:0] != 0)
+      fail($sformatf("STATUS %h %0d cycles after the core reset release, before any slice could initialize", data,
+                     now - core_release_time));
     apb_read(16'h0000, data);
     if (data != 32'h55A1_0001)
       fail($sformatf("ID reads %h", data));
@@ -986,6 +1015,34 @@ module tb_dalry;
       end
   endtask
 
+  // every marked block read out gives one measurement, applied or dropped
+  task automatic check_measurements(int slice);
+    logic [31:0] marks;
+    logic [31:0] applied;
+    logic [31:0] dropped;
+    logic [31:0] client;
+    logic [31:0] delay;
+    reg_read(slice, 'h00C, marks);
+    reg_read(slice, 'h00B, applied);
+    reg_read(slice, 'h00E, dropped);
+    reg_read(slice, 'h005, client);
+    reg_read(slice, 'h004, delay);
+    $display("slice %0d: %0d marked blocks read out, MEASUREMENTS %0d, MEASUREMENT_DROPS %0d, MARK_DROPS %0d, LAST_CLIENT %h, LAST_DELAY %0d (bench %0d)",
+             slice, measurements_expected[slice], applied, dropped, marks, client, delay, last_measure_delay[slice]);
+    // a stamp dropped for want of a mark slot leaves its block unmarked, and the bench cannot tell which one
+    if (longint'(applied) + longint'(dropped) + longint'(marks) != measurements_expected[slice])
+      fail($sformatf("slice %0d MEASUREMENTS %0d, MEASUREMENT_DROPS %0d and MARK_DROPS %0d, bench read out %0d marked blocks",
+                     slice, applied, dropped, marks, measurements_expected[slice]));
+    if (measurements_expected[slice] == 0)
+      return;
+    if (!client[31] || int'(client[6:0]) != last_measure_client[slice])
+      fail($sformatf("slice %0d LAST_CLIENT %h, last marked block read out was client %0d", slice, client,
+                     last_measure_client[slice]));
+    if (longint'(delay) > last_measure_delay[slice] || longint'(delay) < last_measure_delay[slice] - 120)
+      fail($sformatf("slice %0d LAST_DELAY %0d, bench saw %0d at the client port", slice, delay,
+                     last_measure_delay[slice]));
+  endtask
+
   task automatic drain_and_check(bit check_tx_counters, bit check_stamp_counters);
     logic [31:0] value;
     longint drain_start;
@@ -1009,8 +1066,11 @@ module tb_dalry;
           if (offered_counted[s] - departed_counted[s] != longint'(full) + longint'(unloaded))
             fail($sformatf("slice %0d: %0d blocks taken, %0d sent, drop counters say %0d", s, offered_counted[s],
                            departed_counted[s], full + unloaded));
-          if (!allow_tx_drops && (full != 0 || unloaded != 0))
-            fail($sformatf("slice %0d dropped %0d blocks with no overload", s, full + unloaded));
+          if (!allow_tx_drops && full != 0)
+            fail($sformatf("slice %0d dropped %0d blocks at full entries with no overload", s, full));
+          if (longint'(unloaded) != unloaded_expected[s])
+            fail($sformatf("slice %0d TX_UNLOADED_DROPS %0d, bench sent %0d blocks to unloaded clients", s,
+                           unloaded, unloaded_expected[s]));
         end
     while (now - drain_start < far.transit + 2 * ROUND + 1500)
       @(posedge core_clk);
@@ -1040,6 +1100,7 @@ module tb_dalry;
           if (received != stamps_received[s])
             fail($sformatf("slice %0d STAMPS_RECEIVED %0d, stamp blocks taken on mtn_rx %0d", s, received,
                            stamps_received[s]));
+          check_measurements(s);
         end
   endtask
 
@@ -1155,6 +1216,162 @@ module tb_dalry;
       end
   endtask
 
+  // re-initialization
+  function automatic int first_at(ssm_calendar cal, int client, int from);
+    for (int d = 0; d < SUBSLOTS; d++)
+      if (cal.owner[(from + d) % SUBSLOTS] == client)
+        return (from + d) % SUBSLOTS;
+    return -1;
+  endfunction
+
+  // the walk reads the transmit calendar from word read_ptr/2 + 144 and the receive calendar from the extractor's
+  // next pair; both are estimated from the pairs last seen on mtn_tx and mtn_rx when the REINIT write completed
+  localparam int TX_LEAD_LOW = -3;
+  localparam int TX_LEAD_HIGH = 2;
+  localparam int RX_LEAD_LOW = -4;
+  localparam int RX_LEAD_HIGH = 0;
+
+  function automatic void check_reinit_word(int slice, int client, logic [63:0] word, int tx_pair, int rx_pair,
+                                            bit loaded_now, string when);
+    int rx_count;
+    bit tx_ok;
+    bit rx_ok;
+    rx_count = rx_cal[slice].count(client);
+    $display("slice %0d client %0d word %s: %h (tx_wpos %0d rx_rpos %0d), pairs %0d and %0d at the write", slice,
+             client, when, word, word[8:0], word[18:10], tx_pair, rx_pair);
+    if (word[63] || word[62])
+      fail($sformatf("slice %0d client %0d %s: synced %b running %b with no block received", slice, client, when,
+                     word[63], word[62]));
+    if (word[27:20] != 0 || word[61:48] != 0)
+      fail($sformatf("slice %0d client %0d %s: pending %0d phase %h, both must be 0", slice, client, when,
+                     word[27:20], word[61:48]));
+    if (word[47:28] != 20'(1285 * rx_count))
+      fail($sformatf("slice %0d client %0d %s: integrator %0d, %0d receive sub-slots give %0d", slice, client, when,
+                     word[47:28], rx_count, 1285 * rx_count));
+    if (!word[9] || !word[19]) begin
+      fail($sformatf("slice %0d client %0d %s: loaded bits %b %b", slice, client, when, word[9], word[19]));
+      return;
+    end
+    tx_ok = 0;
+    rx_ok = 0;
+    if (loaded_now) begin
+      for (int p = tx_pair + TX_LEAD_LOW; p <= tx_pair + TX_LEAD_HIGH; p++)
+        if (int'(word[8:0]) == first_at(tx_cal[slice], client, 2 * ((p + 144 + PAIRS) % PAIRS)))
+          tx_ok = 1;
+      for (int p = rx_pair + RX_LEAD_LOW; p <= rx_pair + RX_LEAD_HIGH; p++)
+        if (int'(word[18:10]) == first_at(rx_cal[slice], client, 2 * ((p + PAIRS) % PAIRS)))
+          rx_ok = 1;
+    end else begin
+      tx_ok = word[8:0] < SUBSLOTS && tx_cal[slice].owner[word[8:0]] == client;
+      rx_ok = word[18:10] < SUBSLOTS && rx_cal[slice].owner[word[18:10]] == client;
+    end
+    if (!tx_ok)
+      fail($sformatf("slice %0d client %0d %s: write position %0d is not the first transmit sub-slot of the walk",
+                     slice, client, when, word[8:0]));
+    if (!rx_ok)
+      fail($sformatf("slice %0d client %0d %s: read position %0d is not the first receive sub-slot of the walk",
+                     slice, client, when, word[18:10]));
+  endfunction
+
+  // REINIT of an idle, drained client; blocks offered while the walk runs must be dropped and counted
+  task automatic reinit_client(int slice, int client, int trigger_pair, int offered_blocks);
+    client_stream st;
+    source_kind_t kind;
+    real rate;
+    logic [31:0] value;
+    logic [67:0] word;
+    logic [31:0] unloaded;
+    longint written;
+    longint done;
+    longint offered_before;
+    int tx_pair;
+    int rx_pair;
+    st = streams[gid(slice, client)];
+    kind = st.kind;
+    rate = st.rate;
+    reg_read(slice, 'h007, unloaded);
+    while (tx_mon[slice].pair != trigger_pair)
+      @(posedge core_clk);
+    reg_write(slice, 'h003, client);
+    written = now;
+    tx_pair = tx_mon[slice].pair;
+    rx_pair = rx_mon[slice].pair;
+    reg_read(slice, 'h000, value);
+    if (!value[1])
+      fail($sformatf("slice %0d STATUS %h just after REINIT, re-initialization not busy", slice, value));
+
+    // the client's blocks must be dropped until the walk has waited its round and read both calendars
+    wait_core_cycles(1800);
+    offered_before = st.offered;
+    st.kind = SRC_PACED;
+    st.rate = 0.0;
+    st.allowance = 0.0;
+    st.backlog = offered_blocks;
+    while (now < written + ROUND / 2 + 800)
+      @(posedge core_clk);
+    if (st.backlog != 0 || st.offered - offered_before != offered_blocks)
+      fail($sformatf("slice %0d client %0d: %0d blocks offered during its walk, %0d taken", slice, client,
+                     offered_blocks, st.offered - offered_before));
+    st.kind = SRC_OFF;
+    reg_read(slice, 'h000, value);
+    if (now > written + ROUND - 60)
+      fail($sformatf("slice %0d STATUS read late, %0d cycles after REINIT", slice, now - written));
+    else if (!value[1])
+      fail($sformatf("slice %0d STATUS %h %0d cycles after REINIT, before the walk's round could end", slice, value,
+                     now - written));
+
+    // the reading takes about 1,200 cycles after the round
+    while (now < written + ROUND + 900)
+      @(posedge core_clk);
+    do begin
+      reg_read(slice, 'h000, value);
+      if (now - written > 3 * ROUND) begin
+        fail($sformatf("slice %0d REINIT of client %0d never finished", slice, client));
+        break;
+      end
+      if (value[1])
+        wait_core_cycles(40);
+    end while (value[1]);
+    done = now;
+    mem_read(slice, 6, client, word);
+    $display("slice %0d REINIT of client %0d done %0d cycles after the write", slice, client, done - written);
+    check_reinit_word(slice, client, word[63:0], tx_pair, rx_pair, 1, "after REINIT");
+    reg_read(slice, 'h007, value);
+    unloaded_expected[slice] += offered_blocks;
+    if (value - unloaded != offered_blocks)
+      fail($sformatf("slice %0d TX_UNLOADED_DROPS rose by %0d over the walk, %0d blocks were sent", slice,
+                     value - unloaded, offered_blocks));
+
+    // no block has arrived since, so a sweep visit must not start the client's readout
+    while (now < done + 1100)
+      @(posedge core_clk);
+    mem_read(slice, 6, client, word);
+    check_reinit_word(slice, client, word[63:0], tx_pair, rx_pair, 0, "a sweep period later");
+    st.rx_restart();
+    st.tx_any = 0;
+    st.rate = rate;
+    st.allowance = 0.0;
+    st.backlog = 0;
+    st.kind = kind;
+  endtask
+
+  // mtn_tx pair at which to write REINIT so that the walk's transmit start word is start_word (pre-wrap, 144 to 383)
+  localparam int TRIGGER_LEAD = 8;
+
+  function automatic int reinit_trigger(int start_word);
+    return (start_word - 144 - TRIGGER_LEAD + 2 * PAIRS) % PAIRS;
+  endfunction
+
+  // a start word past the client's last transmit sub-slot, so its first sub-slot lies across the wrap
+  function automatic int wrap_start_word(int slice, int client);
+    int last;
+    last = 0;
+    for (int t = 0; t < SUBSLOTS; t++)
+      if (tx_cal[slice].owner[t] == client)
+        last = t;
+    return (last / 2 + 1 + PAIRS - 1) / 2 + PAIRS;
+  endfunction
+
   // runs
   task automatic test_workload();
     int target[MAX_SLICES];
@@ -1163,6 +1380,7 @@ module tb_dalry;
     real lowest;
     real duty;
     int rounds;
+    longint stopped;
     if (!$value$plusargs("rounds=%d", rounds))
       rounds = 3;
     far.transit = 300;
@@ -1223,6 +1441,12 @@ module tb_dalry;
     if (lowest < 10.0)
       fail($sformatf("slice_gbps %0.3f below 10.0", lowest));
 
+    // client 18 of every slice stops here, to be re-initialized once drained
+    foreach (active[i])
+      if (streams[active[i]].client == 18)
+        streams[active[i]].kind = SRC_OFF;
+    stopped = now;
+
     // 16-beat bursts to slice 0 between beats to the others
     burst_mode = 1;
     burst_slice = 0;
@@ -1243,15 +1467,40 @@ module tb_dalry;
       tx_mon[s].window_rounds = 0;
       tx_mon[s].window_cycles = 0;
     end
-    wait_core_cycles(ROUND / 4);
-    measuring = 1;
-    wait_core_cycles(ROUND + ROUND / 2);
-    measuring = 0;
-    lowest = 1.0e9;
-    for (int s = 0; s < num_slices; s++)
-      if (tx_mon[s].gbps(period_ns) < lowest)
-        lowest = tx_mon[s].gbps(period_ns);
-    $display("single-block beats only: lowest slice %0.3f Gb/s on mtn_tx (bus limit, not judged)", lowest);
+    fork
+      begin
+        wait_core_cycles(ROUND / 4);
+        measuring = 1;
+        wait_core_cycles(ROUND + ROUND / 2);
+        measuring = 0;
+        lowest = 1.0e9;
+        for (int s = 0; s < num_slices; s++)
+          if (tx_mon[s].gbps(period_ns) < lowest)
+            lowest = tx_mon[s].gbps(period_ns);
+        $display("single-block beats only: lowest slice %0.3f Gb/s on mtn_tx (bus limit, not judged)", lowest);
+      end
+
+      // re-initialization on every slice, each walk starting at another word (the fifth across the wrap)
+      begin
+        int starts[MAX_SLICES];
+        starts = '{248, 152, 312, 184, -1, 216, 280, 344};
+        while (now < stopped + ROUND + far.transit + 2000)
+          @(posedge core_clk);
+        for (int s = 0; s < num_slices; s++)
+          if (streams[gid(s, 18)].rx_seq.size() != 0 || far_blocks(s, 18) != 0)
+            fail($sformatf("client %0d.18 not drained before its REINIT", s));
+        for (int s = 0; s < num_slices; s++) begin
+          automatic int k = s;
+          automatic int start = starts[s] < 0 ? wrap_start_word(s, 18) : starts[s];
+          fork
+            reinit_client(k, 18, reinit_trigger(start), 6);
+          join_none
+        end
+        wait fork;
+      end
+    join
+    two_pct = 50;
+    run_traffic(ROUND);
     drain_and_check(1, 1);
     check_delivery_counts();
     report_streams();
@@ -1376,6 +1625,19 @@ module tb_dalry;
       reg_read(1, 'h004, again);
       if (client[31])
         seen[int'(client[6:0])] = 1;
+
+      // every value read back must be the delay of a marked block of that client read out at the client port
+      if (client[31] && delay == again) begin
+        bit found;
+        found = 0;
+        if (marked_delays[1].exists(int'(client[6:0])))
+          foreach (marked_delays[1][int'(client[6:0])][i])
+            if (longint'(delay) <= marked_delays[1][int'(client[6:0])][i]
+                && longint'(delay) >= marked_delays[1][int'(client[6:0])][i] - 120)
+              found = 1;
+        if (!found)
+          fail($sformatf("LAST_DELAY %0d of client %0d matches no marked block read out", delay, client[6:0]));
+      end
       if (calibrated == 0 && now > 3 * ROUND + core_release_time && client[31] && delay == again
           && int'(client[6:0]) == last_measure_client[1] && now - last_measure_time[1] > 200) begin
         longint bench_delay;
@@ -1465,9 +1727,7 @@ module tb_dalry;
     int ids[$];
     int counts[$];
     int words[int];
-    int moved;
     int placed;
-    logic [31:0] status;
     client_stream x;
     far.transit = 200;
     counts = '{236, 60, 40, 20, 12, 3, 107};
@@ -1524,16 +1784,7 @@ module tb_dalry;
       reg_write(2, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
       mem_wait(2);
     end
-    reg_write(2, 'h003, 24);
-    moved = 0;
-    do begin
-      reg_read(2, 'h000, status);
-      moved++;
-      if (moved > 400) begin
-        fail("REINIT never finished");
-        break;
-      end
-    end while (status[1]);
+    reinit_client(2, 24, reinit_trigger(wrap_start_word(2, 24)), 6);
     x.rx_restart();
     x.tx_any = 0;
     x.subslots = tx_cal[2].count(24);
@@ -1545,6 +1796,28 @@ module tb_dalry;
       fail("client 24 sent nothing after its move");
     drain_and_check(1, 1);
     report_streams();
+  endtask
+
+  // table words of clients without sub-slots or traffic keep what configuration wrote, every bit
+  task automatic check_table_words();
+    logic [63:0] patterns[3];
+    patterns[0] = {2'b00, 14'h2A5C, 20'hA5C3E, 8'h5A, 1'b1, 9'h1A5, 1'b1, 9'h0C3};
+    patterns[1] = {2'b10, ~patterns[0][61:0]};
+    patterns[2] = {2'b11, 14'h0, 20'h0, 8'h0, 1'b0, 9'h15A, 1'b1, 9'h0A5};
+    apb_fast = 1;
+    for (int s = 0; s < num_slices; s++)
+      foreach (patterns[i])
+        mem_write(s, 6, 77 + 8 * s + i, {4'd0, patterns[i]});
+    wait_core_cycles(1100);
+    for (int s = 0; s < num_slices; s++)
+      foreach (patterns[i]) begin
+        logic [67:0] readback;
+        mem_read(s, 6, 77 + 8 * s + i, readback);
+        if (readback[63:0] != patterns[i])
+          fail($sformatf("slice %0d table word %0d reads %h, written %h", s, 77 + 8 * s + i, readback[63:0],
+                         patterns[i]));
+      end
+    apb_fast = 0;
   endtask
 
   task automatic test_apb();
@@ -1606,6 +1879,7 @@ module tb_dalry;
       reg_expect(s, 'h001, 32'hFFFF_FFFF, 32'h0000_1000 + s * 17, "TARGET_DELAY");
       reg_expect(s, 'h002, 32'hFFFF, 32'h0305 + s, "LOOP_GAIN");
     end
+    check_table_words();
     begin
       logic [15:0] holes[$];
       holes = '{slice_addr(2, 'h00E), slice_addr(2, 'h020), slice_addr(7, 'h3FF)};
@@ -1678,8 +1952,8 @@ module tb_dalry;
         if (data != 32'h55A1_0001)
           fail("ID unreadable during core reset");
         apb_read(16'h0008, data);
-        if (data[8])
-          fail("STATUS shows the core ready during core reset");
+        if (data[8:0] != 0)
+          fail($sformatf("STATUS %h during core reset", data));
       end
     join
     wait_init();
@@ -1736,6 +2010,7 @@ module tb_dalry;
       departed_counted[s] = 0;
       stamps_received[s] = 0;
       measurements_expected[s] = 0;
+      unloaded_expected[s] = 0;
       measure_anomalies[s] = 0;
       last_measure_client[s] = -1;
       last_measure_delay[s] = 0;
