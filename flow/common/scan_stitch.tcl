@@ -43,6 +43,7 @@ proc output_net { iterm } {
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source $::env(DESIGN_DIR)/../common/pins.tcl
+source $::env(DESIGN_DIR)/../common/scan_ports.tcl
 set inputs [port_bits scan_in*]
 set outputs [port_bits scan_out*]
 set chains [llength $inputs]
@@ -79,28 +80,7 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   # the scan output leaves its tie cell for the last flop
-  set scan_out [$block findBTerm [lindex $outputs $chain]]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  if { $tied ne "NULL" && [llength [$tied getBTerms]] == 0 } {
-    set sinks 0
-    foreach iterm [$tied getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr sinks
-      }
-    }
-    if { $sinks == 0 } {
-      foreach iterm [$tied getITerms] {
-        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-      }
-      if { [llength [$tied getITerms]] == 0 } {
-        odb::dbNet_destroy $tied
-      }
-    }
-  }
+  end_chain_on_port [$block findBTerm [lindex $outputs $chain]] $previous
   utl::info FLW 23 "scan chain $chain: [llength $order] flops, [lindex $inputs $chain] to [lindex $outputs $chain]"
 }
 

@@ -1,9 +1,21 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# a view from a routed slice carries its clock tree and extracted wires
+set routed [string match 6_* $::env(ABSTRACT_SOURCE)]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { $routed } {
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/views.spef
+  read_spef $::env(RESULTS_DIR)/views.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # the model carries no source latency of its own
 set_clock_latency -source 0 [all_clocks]

@@ -36,3 +36,21 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Repair waits for the hook, which reads the constraints again once the tree stands, because the
+# port budgets count from the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(DESIGN_DIR)/../common/clock_tree_pre.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/../common/clock_tree_post.tcl
+export FUNC_SDC_FILE = $(DESIGN_DIR)/../../constraints/dalry_ssm_func.sdc
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/global_route_post.tcl
+
+# finishing
+export ADDITIONAL_GDS = $(DESIGN_DIR)/../../build/ssm_slice/final.gds
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../common/final_pre.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/../common/final_post.tcl

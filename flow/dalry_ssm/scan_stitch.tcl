@@ -1,6 +1,7 @@
 # top chain k: a share of the top's core registers near slice k/2, then that slice's chain k mod 2;
 # the APB registers head the last chain behind a lockup latch
 source $::env(DESIGN_DIR)/../common/pins.tcl
+source $::env(DESIGN_DIR)/../common/scan_ports.tcl
 
 set block [ord::get_db_block]
 
@@ -166,28 +167,7 @@ for { set chain 0 } { $chain <= $last_chain } { incr chain } {
 
   # a chain without a slice ends on its own scan output, which leaves its tie cell
   if { [llength $sink_iterms] == 0 && [llength $sink_bterms] == 0 } {
-    set scan_out [$block findBTerm [lindex $outputs $chain]]
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-    if { $tied ne "NULL" && [llength [$tied getBTerms]] == 0 } {
-      set sinks 0
-      foreach iterm [$tied getITerms] {
-        if { [$iterm isInputSignal] } {
-          incr sinks
-        }
-      }
-      if { $sinks == 0 } {
-        foreach iterm [$tied getITerms] {
-          if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-            odb::dbInst_destroy [$iterm getInst]
-          }
-        }
-        if { [llength [$tied getITerms]] == 0 } {
-          odb::dbNet_destroy $tied
-        }
-      }
-    }
+    end_chain_on_port [$block findBTerm [lindex $outputs $chain]] $previous
   }
   utl::info FLW 41 "scan chain $chain: $count top registers ahead of [llength $sink_iterms] pins and [llength $sink_bterms] ports"
 }

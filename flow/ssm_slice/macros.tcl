@@ -76,9 +76,13 @@ lassign [master_size [lindex $tx_pairs 0 0]] bank_width bank_height
 lassign [master_size [dict get $calendars tx]] calendar_width calendar_height
 lassign [master_size $table] table_width table_height
 
+# Memories that stand back to back keep a gap between them. Abutted, their supply bars on M4 came
+# within 10 nm of the neighbour's obstruction, which breaks the spacing rules on M1 to M4.
+set back_gap [expr { 8 * $site_width }]
+
 # columns from west to east: transmit banks, calendars back to back, receive banks;
 # the table stands on the transmit calendar and reaches into the middle channel
-set free [expr { $right - $left - 4 * $bank_width - 2 * $calendar_width }]
+set free [expr { $right - $left - 4 * $bank_width - 2 * $calendar_width - 2 * $back_gap }]
 set side_channel [expr { ($free - ($table_width - $calendar_width)) / 3.0 }]
 set min_channel [expr { 14.0 + 2 * [lindex $::env(MACRO_ROWS_HALO_X) 0] }]
 if { $side_channel < $min_channel } {
@@ -139,10 +143,10 @@ proc on_sites { x rounding } {
   expr { $::left + [$rounding [expr { $x - $::left }] $::site_width] }
 }
 set x_tx_inner [on_sites [expr { $left + $bank_width + $side_channel }] snap_up]
-set x_tx_calendar [on_sites [expr { $x_tx_inner + $bank_width }] snap_up]
+set x_tx_calendar [on_sites [expr { $x_tx_inner + $bank_width + $back_gap }] snap_up]
 set x_rx_outer [on_sites [expr { $right - $bank_width }] snap_down]
 set x_rx_inner [on_sites [expr { $x_rx_outer - $side_channel - $bank_width }] snap_down]
-set x_rx_calendar [on_sites [expr { $x_rx_inner - $calendar_width }] snap_down]
+set x_rx_calendar [on_sites [expr { $x_rx_inner - $back_gap - $calendar_width }] snap_down]
 
 place_column [lindex $tx_pairs 0] $left MY
 place_column [lindex $tx_pairs 1] $x_tx_inner R0
