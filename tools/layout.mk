@@ -20,6 +20,14 @@ layout_def = ODB_FILE=$(CURDIR)/$(2) DEF_FILE=$(CURDIR)/$(3) \
 # scripts that read a placed level and change nothing in it
 LAYOUT_CHECK_SCRIPTS = flow/common/placed_checks.tcl flow/common/placed_netlist.tcl
 
+# hooks of the stages after placement, and the views, which leave the placement as it is
+LAYOUT_STAGE_SCRIPTS = $(addprefix flow/common/,clock_tree_pre.tcl clock_tree_post.tcl stage_figures.tcl \
+	global_route_post.tcl final_pre.tcl final_post.tcl views.tcl)
+
+# The tree builder spends skew on data paths unless a limit bounds it. The port registers must
+# stay within 30 ps of the mean arrival, so that is the limit.
+LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+
 # netlist and SDC handed to the flow in place of its synthesis
 define layout_level
 build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$(1)_func.sdc
@@ -28,7 +36,7 @@ build/$(1)/results/asap7/$(1)/base/1_2_yosys.v: build/$(1)/synth.v constraints/$
 	cp constraints/$(1)_func.sdc $$(dir $$@)1_2_yosys.sdc
 
 build/$(1)/floorplan.odb: build/$(1)/results/asap7/$(1)/base/1_2_yosys.v flow/$(1)/config.mk \
-		$(filter-out $(LAYOUT_CHECK_SCRIPTS),$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))
+		$(filter-out $(LAYOUT_CHECK_SCRIPTS) $(LAYOUT_STAGE_SCRIPTS),$(wildcard flow/$(1)/*.tcl flow/common/*.tcl))
 	rm -f $(call layout_results,$(1))/1_synth.* $(call layout_results,$(1))/2_*
 	$$(call layout_make,$(1)) floorplan
 	cp $(call layout_results,$(1))/2_floorplan.odb $$@
@@ -53,27 +61,69 @@ build/$(1)/placed_timing.rpt: build/$(1)/placed.odb flow/common/report_placed.tc
 	klayout -zz -r flow/common/picture.py -rd design=build/$(1)/placed.def \
 		-rd lefs="$$(LAYOUT_PICTURE_LEFS_$(1))" -rd image=build/$(1)/placed.png
 
+# stages after placement, each saved with its DEF and its figures
+build/$(1)/cts.odb: build/$(1)/placed.odb flow/$(1)/config.mk $(LAYOUT_STAGE_SCRIPTS)
+	rm -f $(call layout_results,$(1))/4_* $(call layout_results,$(1))/5_* $(call layout_results,$(1))/6_*
+	$$(call layout_make,$(1)) do-3_place.sdc do-cts CTS_ARGS="$(LAYOUT_CTS_ARGS)" > build/$(1)/cts.log 2>&1
+	cp build/$(1)/reports/asap7/$(1)/base/4_cts_figures.rpt build/$(1)/cts_figures.rpt
+	cp $(call layout_results,$(1))/4_cts.odb $$@
+	$$(call layout_def,$(1),$$@,build/$(1)/cts.def)
+
+build/$(1)/grt.odb: build/$(1)/cts.odb
+	$$(call layout_make,$(1)) do-grt > build/$(1)/grt.log 2>&1
+	cp build/$(1)/reports/asap7/$(1)/base/5_1_grt_figures.rpt build/$(1)/grt_figures.rpt
+	-cp build/$(1)/reports/asap7/$(1)/base/congestion.rpt build/$(1)/grt_congestion.rpt
+	cp $(call layout_results,$(1))/5_1_grt.odb $$@
+	$$(call layout_def,$(1),$$@,build/$(1)/grt.def)
+
+build/$(1)/route.odb: build/$(1)/grt.odb
+	$$(call layout_make,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > build/$(1)/route.log 2>&1
+	-cp build/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt build/$(1)/route_drc.rpt
+	cp $(call layout_results,$(1))/5_route.odb $$@
+	$$(call layout_def,$(1),$$@,build/$(1)/route.def)
+
+build/$(1)/final.odb: build/$(1)/route.odb $(LAYOUT_FINAL_INPUTS_$(1))
+	$$(call layout_make,$(1)) do-finish do-gds > build/$(1)/final.log 2>&1
+	cp build/$(1)/reports/asap7/$(1)/base/6_final_figures.rpt build/$(1)/final_figures.rpt
+	cp build/$(1)/reports/asap7/$(1)/base/6_final_port_registers.rpt build/$(1)/final_port_registers.rpt
+	cp $(call layout_results,$(1))/6_final.odb $$@
+	for kind in def v gds; do cp $(call layout_results,$(1))/6_final.$$$$kind build/$(1)/final.$$$$kind; done
+	klayout -zz -r flow/common/picture.py -rd design=build/$(1)/final.def -rd routed=1 \
+		-rd lefs="$$(LAYOUT_PICTURE_LEFS_$(1))" -rd image=build/$(1)/final.png
+
+build/$(1)/cts.def: build/$(1)/cts.odb ;
+build/$(1)/grt.def: build/$(1)/grt.odb ;
+build/$(1)/route.def: build/$(1)/route.odb ;
+build/$(1)/final.def build/$(1)/final.gds build/$(1)/final.v: build/$(1)/final.odb ;
+
 .PHONY: layout-floorplan-$(1) layout-place-$(1) layout-report-$(1) layout-clean-$(1)
+.PHONY: layout-cts-$(1) layout-grt-$(1) layout-route-$(1) layout-final-$(1)
 layout-floorplan-$(1): build/$(1)/floorplan.odb
 layout-place-$(1): build/$(1)/placed.odb
 layout-report-$(1): build/$(1)/placed_timing.rpt
+layout-cts-$(1): build/$(1)/cts.odb
+layout-grt-$(1): build/$(1)/grt.odb
+layout-route-$(1): build/$(1)/route.odb
+layout-final-$(1): build/$(1)/final.odb
 layout-clean-$(1):
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects \
-		build/$(1)/floorplan.* build/$(1)/placed.* build/$(1)/placed_*
+		build/$(1)/floorplan.* build/$(1)/placed.* build/$(1)/placed_* \
+		build/$(1)/cts* build/$(1)/grt* build/$(1)/route* build/$(1)/final*
 endef
 
 ASAP7_LEFS = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_PICTURE_LEFS = $(ASAP7_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LAYOUT_PICTURE_LEFS_ssm_slice = $(LAYOUT_PICTURE_LEFS) $(foreach ram,256x34 256x32 128x64,$(ASAP7_LEFS)/fakeram7_$(ram).lef)
 LAYOUT_PICTURE_LEFS_dalry_ssm = $(LAYOUT_PICTURE_LEFS) $(CURDIR)/build/ssm_slice/views/ssm_slice.lef
+LAYOUT_FINAL_INPUTS_dalry_ssm = build/ssm_slice/final.gds
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# slice abstract: one session for each corner, so that no view mixes corners
+# slice abstract from the routed slice: one session for each corner, so that no view mixes corners
 LAYOUT_VIEWS = build/ssm_slice/views
-$(LAYOUT_VIEWS)/ssm_slice.lef: build/ssm_slice/placed.odb flow/common/views.tcl
+$(LAYOUT_VIEWS)/ssm_slice.lef: build/ssm_slice/final.odb flow/common/views.tcl constraints/ssm_slice_views.sdc
 	mkdir -p $(LAYOUT_VIEWS)
 	for corner in slow fast typical; do \
-		$(call layout_make,ssm_slice) run CORNERS=$$corner ABSTRACT_SOURCE=3_place SDC_FILE=$(CURDIR)/constraints/ssm_slice_views.sdc \
+		$(call layout_make,ssm_slice) run CORNERS=$$corner ABSTRACT_SOURCE=6_final SDC_FILE=$(CURDIR)/constraints/ssm_slice_views.sdc \
 			RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 		cp $(call layout_results,ssm_slice)/ssm_slice_$$corner.lib $(LAYOUT_VIEWS)/; \
 	done
