@@ -87,3 +87,23 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - not run
      - 162,450 (die)
      - ``r04_bench_passing_rtl.rst``
+   * - r05
+     - ``ssm_slice``
+     - routed, finished (run 4)
+     - +37.7
+     - 0
+     - +10.4 (FF)
+     - 3 (over adjusted capacity)
+     - 0 router markers; deck 0 on run 2
+     - 17,222 (die)
+     - ``r05_slice_signoff.rst``
+   * - r05
+     - ``dalry_ssm``
+     - routed, finished (run 2)
+     - -16.5
+     - -255.6
+     - +7.7 (FF)
+     - 13 (over adjusted capacity)
+     - 0 router markers; deck not run
+     - 162,450 (die)
+     - ``r05_slice_signoff.rst``
