@@ -41,3 +41,9 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# resets
+# The tester changes the reset pins only while the clocks are stopped, so each pin is bounded to one
+# period and its release gets no removal check against the running clocks.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
+set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]

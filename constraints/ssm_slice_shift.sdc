@@ -32,3 +32,9 @@ set_input_delay {*}$outside -max 5000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# reset
+# The tester changes the reset pin only while the clocks are stopped, so the pin is bounded to one
+# period and its release gets no removal check against the running clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]

@@ -74,7 +74,9 @@ k mod 2 of slice k/2. Chains 12 to 15 have no slice and hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
 latch. ``test_mode`` at 1 passes the reset pins straight to the functional
 flops and must stay at 0 in functional use. Clock gates take their test enable
-from ``scan_en``.
+from ``scan_en``. The tester changes ``core_rst_n`` and ``apb_presetn`` only
+while the clocks are stopped, because the shift constraints bound the reset
+pins to one period and give their release no removal check.
 
 
 Pins and keep-out
