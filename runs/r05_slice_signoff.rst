@@ -90,3 +90,11 @@ Causes and what followed:
 * mutants: 21 of 30 and 13 of 20 control caught; the bench has since gained checks for nine of the
   eleven survivors (see the pending list).
 * record: nothing is recorded until a run is worth recording.
+
+Later re-runs:
+
+* ``signoff run signoff/ssm_slice.toml --only sdc,constrained,exceptions,slack,clocks,electrical`` on
+  the run-4 layout with the shift-mode reset bound found nothing under the removal and scan-port rows,
+  so both left the pending list.
+* ``signoff run signoff/dalry_ssm.toml --only lock,design,bench,mutants`` with the bench's added checks
+  caught 24 of 30 mutants (80%, at least 85) and passed the control draw (at least 70%), in 1,295 s.
