@@ -94,7 +94,8 @@ Causes and what followed:
 Later re-runs:
 
 * ``signoff run signoff/ssm_slice.toml --only sdc,constrained,exceptions,slack,clocks,electrical`` on
-  the run-4 layout with the shift-mode reset bound found nothing under the removal and scan-port rows,
-  so both left the pending list.
+  the run-4 layout with the shift-mode reset bound found nothing under the removal, scan-port and
+  clock-slew rows, so all three left the pending list (slack 42 of 43, clocks 10 of 11 and electrical
+  13 of 14 items passed, the one failing item in each being the stale pending row itself).
 * ``signoff run signoff/dalry_ssm.toml --only lock,design,bench,mutants`` with the bench's added checks
   caught 24 of 30 mutants (80%, at least 85) and passed the control draw (at least 70%), in 1,295 s.
