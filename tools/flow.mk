@@ -14,6 +14,9 @@ comma := ,
 
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RTL_SOURCES = $(sort $(wildcard rtl/*.sv))
+# each level's own sources, as its design file lists them, so that a change in one level's RTL
+# leaves the other level's synthesis and layout as they are
+level_sources = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
 
 .PHONY: synth synth-ssm_slice synth-dalry_ssm equiv equiv-ssm_slice equiv-dalry_ssm equiv-placed-ssm_slice \
 	equiv-placed-dalry_ssm content-key
@@ -32,7 +35,7 @@ endef
 # The top takes the slice as a hardened box, timed once SLICE_LIB names its view.
 SYNTH_BOXES_ssm_slice :=
 SYNTH_BOXES_dalry_ssm = ssm_slice$(if $(SLICE_LIB),=$(SLICE_LIB))
-SYNTH_INPUTS = $(RTL_SOURCES) tools/synth.tcl constraints/$*_func.sdc $(if $(filter dalry_ssm,$*),$(SLICE_LIB))
+SYNTH_INPUTS = $(call level_sources,$*) tools/synth.tcl constraints/$*_func.sdc $(if $(filter dalry_ssm,$*),$(SLICE_LIB))
 
 synth: synth-ssm_slice synth-dalry_ssm
 synth-ssm_slice: build/ssm_slice/synth.v
@@ -43,7 +46,7 @@ build/%/synth.key: content-key
 
 build/%/synth.v: build/%/synth.key
 	rm -rf build/$*/stages
-	printf '%s\n' $(RTL_SOURCES) > build/$*/sources.f
+	printf '%s\n' $(call level_sources,$*) > build/$*/sources.f
 	gatesyn --run-record build/$*/synth.run.json tools/synth.tcl $* build/$* constraints/$*_func.sdc \
 	    build/$*/sources.f $(SYNTH_BOXES_$*) > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 	@grep -h 'FLOW-040' build/$*/synth.log
@@ -55,7 +58,7 @@ EQUIV_RESETS_ssm_slice := core_rst_n
 EQUIV_RESETS_dalry_ssm := core_rst_n apb_presetn
 EQUIV_BOXES_dalry_ssm := ssm_slice
 EQUIV_REMOVED_PORTS ?= scan_out
-EQUIV_INPUTS = $(RTL_SOURCES) tools/flow.mk tools/remove_ports.py
+EQUIV_INPUTS = $(call level_sources,$*) tools/flow.mk tools/remove_ports.py
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,\
     $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -84,7 +87,7 @@ rm -rf $(1)
 mkdir -p $(1)/in
 gatesyn ref --top $* $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(EQUIV_BOXES_$*)) \
     $(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --threads $(EQUIV_THREADS) \
-    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_SOURCES) \
+    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(call level_sources,$*) \
     > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 python3 tools/remove_ports.py $* $(2) $(1)/in/net.v $(EQUIV_REMOVED_PORTS)
 cp -r build/$*/stages $(1)/in/stages
