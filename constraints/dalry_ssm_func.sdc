@@ -41,7 +41,7 @@ set_output_delay {*}$core -max 518 $mtn_outputs
 set_output_delay {*}$core -min 0 $mtn_outputs
 
 # timebase and test, south edge
-set south_inputs [get_ports {tb_time scan_en test_mode scan_in}]
+set south_inputs [delete_from_list [get_ports {tb_time scan_en test_mode scan_in*}] [get_ports {scan_in[15]}]]
 set_input_delay {*}$core -max 470 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set_output_delay {*}$core -max 470 [get_ports scan_out]
@@ -54,14 +54,19 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+# chain 15 begins with the APB-domain registers, so its scan input is timed against their clock
+set_input_delay {*}$apb -max 470 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]
 
 # asynchronous reset
 # The pin clears the core synchronizer and the ready registers at once and is released through the
-# synchronizer, so its paths are bounded to one core period from the pin itself, with no hold check.
-# The release has no timing outside, so the port delay is zero.
-set_input_delay {*}$core -max 0 [get_ports core_rst_n]
+# synchronizer, which holds every synchronous reset for two more edges, so a ready register's D input
+# is still low when its own clear lets go. The release therefore need not land in one cycle, and the
+# pin is bounded to two core periods, with no hold check. The pin reaches the ready registers at both
+# edges of the top, which lie up to 540 um from it.
+set_input_delay {*}$core -max 470 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
-set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay 1882 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # slice resets

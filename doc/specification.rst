@@ -1231,8 +1231,11 @@ constraints file. They are these:
    * - Paths
      - Exception and reason
    * - ``core_rst_n`` pin
-     - bounded to one core period from the pin with no hold check, because
-       the pin clears at once and releases through the synchronizers
+     - bounded to two core periods from the pin with no hold check, because
+       the pin clears at once and releases through the synchronizers, which
+       hold every synchronous reset, and with it the D input of each ready
+       register, for two more edges. The pin reaches ready registers at both
+       edges of the top, up to 540 um away.
    * - Top reset tree to slice ``core_rst_n`` pins
      - bounded to one core period from the last register of the reset tree
        with no hold check, because each slice releases through its own
@@ -1248,7 +1251,8 @@ constraints file. They are these:
    * - Scan inputs of flops in mission mode
      - setup false, per clock at the top, because ``scan_en`` is held low and
        the scan input is never selected. Hold stays timed, and hops between
-       clocks keep the crossing bounds.
+       clocks keep the crossing bounds. ``scan_in[15]`` is timed against
+       ``apb_pclk``, because chain 15 begins with APB-domain registers.
    * - Slice ``scan_in`` pins at the top
      - setup false, because they reach only the scan input of a slice's
        first flop

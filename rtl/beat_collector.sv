@@ -29,25 +29,29 @@ module beat_collector #(
   logic [3:0]     issue_delay;
   logic           release_slot;
   logic           pop;
+  logic           pop_late;
 
   logic             collect_valid;
   logic [2:0]       collect_slice;
   logic [WIDTH-1:0] collect_data;
 
-  // a slot is reserved from issue until its beat reaches the fifo or
-  // turns out empty, so the fifo never overflows
+  // a slot is reserved from issue until its beat leaves the fifo or
+  // turns out empty, so the fifo never overflows. A pop returns its slot
+  // one cycle late, which keeps out_ready off the counter's adder.
   assign issue        = reserved < CNT'(DEPTH);
   assign release_slot = issue_delay[3] && !collect_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reserved    <= '0;
+      pop_late    <= 1'b0;
       slot        <= '0;
       issue_port  <= 1'b0;
       slot_port   <= '0;
       issue_delay <= '0;
     end else begin
-      reserved    <= reserved + CNT'(issue) - CNT'(pop) - CNT'(release_slot);
+      reserved    <= reserved + CNT'(issue) - CNT'(pop_late) - CNT'(release_slot);
+      pop_late    <= pop;
       if (issue) slot <= (slot == 3'(NUM_SLICES - 1)) ? 3'd0 : slot + 3'd1;
       issue_port  <= issue;
       slot_port   <= slot;
