@@ -13,6 +13,18 @@ module reset_synchronizer (
   end
 
   // scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // The select is a kit cell of two AND terms, because synthesis may build a mux with a
+  // redundant term that keeps the pin's path open with test_mode held low.
+  logic mission_mode;
+
+  assign mission_mode = !test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (mission_mode),
+    .B2 (stage[1]),
+    .Y  (rst_n_out)
+  );
 
 endmodule

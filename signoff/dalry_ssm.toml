@@ -43,3 +43,18 @@ scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "both reset pins are asynchronous and each is released through a synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_bridge.request", "u_config_bridge.ack", "u_reset_control.core_ready", "u_reset_control.init_done"]
+reason = "level request and acknowledge of the configuration handshake, and core status bits read over APB, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_bridge.request_addr", "u_config_bridge.request_wdata", "u_config_bridge.request_write"]
+reason = "request payload, loaded before the request rises and held until the acknowledge returns; the core side reads it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_bridge.response"]
+reason = "read data, loaded before the acknowledge rises and held until the request falls; the APB side takes it only once the synchronized acknowledge is seen"

@@ -36,9 +36,11 @@ proc end_chain_on_port { scan_out previous } {
       }
     }
   }
+  # names without brackets, which parasitics would read as a bus bit and leave unannotated
+  set base [string map {[ _ ] {}} [$scan_out getName]]
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [$scan_out getName]_buffer]
-  set port_net [odb::dbNet_create $block [$scan_out getName]_port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${base}_buffer]
+  set port_net [odb::dbNet_create $block ${base}_port]
   $scan_out disconnect
   $scan_out connect $port_net
   [$buffer findITerm Y] connect $port_net
