@@ -73,8 +73,9 @@ ci:
 
 # $(call ci_step,COMMAND)
 ci_step = @start=$$(date +%s); $(1) && status=0 || status=$$?; \
-	printf '%-16s %7d  %s\n' $@ $$(( $$(date +%s) - start )) $$( [ $$status = 0 ] && echo PASS || echo FAIL ) > build/ci_steps/$@; \
-	cat build/ci_steps/$@; exit $$status
+	printf '%-16s %7d  %s\n' $@ $$(( $$(date +%s) - start )) $$( [ $$status = 0 ] && echo PASS || echo FAIL ) > $(STEP_DIR)/$@; \
+	cat $(STEP_DIR)/$@; exit $$status
+STEP_DIR = build/ci_steps
 # The layout flow's own make include fails under a shared job server, so each step runs serially.
 ci_make = $(MAKE) --no-print-directory --jobs 1 SYNTH_THREADS=4
 CI_BENCH_CHECKS := lock,design,bench,mutants
@@ -99,6 +100,61 @@ ci-early-top: ci-top
 	$(call ci_step,$(ci_make) early-dalry_ssm)
 ci-floorplan: ci-top
 	$(call ci_step,$(ci_make) check-floorplan)
+
+# sign-off from a clean checkout: both levels to GDS, sign-off of each level one after the other,
+# then the project's own checks. A failed step stops only the steps that need its output, and the
+# summary lists every step. SIGNOFF_FLAGS passes options such as --record to both sign-off runs.
+SIGNOFF_STEPS := so-layout-slice so-layout-top so-signoff-slice so-signoff-top so-ir-sum so-scan-shift \
+	so-flat-timing so-stamp-latency so-vt-share so-x-reset so-floorplan
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
+.PHONY: $(SIGNOFF_STEPS)
+$(SIGNOFF_STEPS): STEP_DIR = build/signoff_steps
+
+signoff:
+	@rm -rf build/signoff_steps && mkdir -p build/signoff_steps build/signoff
+	@start=$$(date +%s); git rev-parse HEAD > build/signoff_steps/commit; \
+	$(MAKE) --no-print-directory --keep-going --jobs $(SIGNOFF_JOBS) --output-sync=target $(SIGNOFF_STEPS) && status=0 || status=$$?; \
+	echo; echo "commit $$(cat build/signoff_steps/commit)"; echo "step             seconds  result"; \
+	for step in $(SIGNOFF_STEPS); do \
+		[ -f build/signoff_steps/$$step ] && cat build/signoff_steps/$$step || printf '%-16s %7s  %s\n' $$step - "not run"; \
+	done; \
+	for level in $(LEVELS); do cat build/signoff/$$level.verdict 2>/dev/null || echo "$$level: no verdict"; done; \
+	echo "total            $$(printf '%7d' $$(( $$(date +%s) - start )))"; \
+	exit $$status
+
+so-layout-slice:
+	$(call ci_step,$(ci_make) layout-final-ssm_slice layout-views)
+so-layout-top: so-layout-slice
+	$(call ci_step,$(ci_make) layout-final-dalry_ssm)
+so-signoff-slice: so-layout-slice
+	$(call ci_step,$(SIGNOFF) run signoff/ssm_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/ssm_slice \
+		| tee build/signoff/ssm_slice.log | tail -1 | tee build/signoff/ssm_slice.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+so-signoff-top: so-layout-top so-signoff-slice
+	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml $(SIGNOFF_FLAGS) --out build/signoff/dalry_ssm \
+		| tee build/signoff/dalry_ssm.log | tail -1 | tee build/signoff/dalry_ssm.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+so-ir-sum: so-signoff-slice so-signoff-top
+	$(call ci_step,$(ci_make) check-ir-sum)
+so-scan-shift: so-layout-top
+	$(call ci_step,$(ci_make) check-scan-shift)
+so-flat-timing: so-layout-top
+	$(call ci_step,$(ci_make) check-flat-timing)
+so-stamp-latency: so-layout-top
+	$(call ci_step,$(ci_make) check-stamp-latency)
+so-vt-share: so-layout-top
+	$(call ci_step,$(ci_make) check-vt-share VT_NETLISTS="build/ssm_slice/synth.v build/dalry_ssm/synth.v build/ssm_slice/final.v build/dalry_ssm/final.v")
+so-x-reset:
+	$(call ci_step,$(ci_make) check-x-reset)
+so-floorplan: so-layout-top
+	$(call ci_step,$(ci_make) check-floorplan)
+
+# the sum of both levels' static drops against the specification's 3% on each rail
+IR_SUM_REPORTS ?= build/signoff/ssm_slice/report.json build/signoff/dalry_ssm/report.json
+.PHONY: check-ir-sum check-ir-sum-faults
+check-ir-sum:
+	python3 checks/ir_sum.py $(IR_SUM_REPORTS)
+check-ir-sum-faults:
+	python3 tests/ir_sum_faults.py
 
 clean:
 	rm -rf build/*

@@ -47,3 +47,18 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # period and its release gets no removal check against the running clocks.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]
+
+# APB to core crossings
+# While shifting every scan flop takes its scan input, and the synchronizers are in no chain, so
+# nothing that a core register's D input takes from the APB domain is observed. The core tree
+# arrives about 390 ps after the APB tree, so these paths are cut for hold. Hops into scan inputs,
+# the lockup latch's among them, stay timed.
+set core_data_pins {}
+foreach pin [all_registers -clock core_clk -data_pins] {
+    if {[get_property $pin lib_pin_name] ne "SI"} {
+        lappend core_data_pins $pin
+    }
+}
+set_false_path -hold -from [get_clocks apb_pclk] -to $core_data_pins
+# With scan_en high every clock gate passes its clock whatever its enable holds.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_pins */ENA]

@@ -76,7 +76,11 @@ latch. ``test_mode`` at 1 passes the reset pins straight to the functional
 flops and must stay at 0 in functional use. Clock gates take their test enable
 from ``scan_en``. The tester changes ``core_rst_n`` and ``apb_presetn`` only
 while the clocks are stopped, because the shift constraints bound the reset
-pins to one period and give their release no removal check.
+pins to one period and give their release no removal check. While shifting,
+the core tree arrives about 390 ps after the APB tree, so the shift
+constraints leave the hold of APB-to-core paths into D inputs and clock-gate
+enables unchecked. None of these is observed while shifting, and the hops
+into scan inputs, through the lockup latch of chain 15, stay timed.
 
 
 Pins and keep-out

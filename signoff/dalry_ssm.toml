@@ -39,6 +39,13 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn"]
+to = ["u_client_port.tx_ready", "u_mtn_port.rx_ready", "u_apb_regfile.pready"]
+modes = ["func"]
+reason = "each ready register clears with its reset pin, so that no port accepts a transfer while the logic behind it is in reset; its release is safe because the synchronized reset holds its D input low for two more edges (bench run reset)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
