@@ -78,7 +78,8 @@ ci_step = @start=$$(date +%s); $(1) && status=0 || status=$$?; \
 STEP_DIR = build/ci_steps
 # The layout flow's own make include fails under a shared job server, so each step runs serially.
 ci_make = $(MAKE) --no-print-directory --jobs 1 SYNTH_THREADS=4
-CI_BENCH_CHECKS := lock,design,bench,mutants
+# coverage joins at RTL freeze
+CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 ci-bench:
 	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml --only $(CI_BENCH_CHECKS) --out build/signoff/ci_bench)
@@ -142,7 +143,7 @@ so-flat-timing: so-layout-top
 so-stamp-latency: so-layout-top
 	$(call ci_step,$(ci_make) check-stamp-latency)
 so-vt-share: so-layout-top
-	$(call ci_step,$(ci_make) check-vt-share VT_NETLISTS="build/ssm_slice/synth.v build/dalry_ssm/synth.v build/ssm_slice/final.v build/dalry_ssm/final.v")
+	$(call ci_step,$(ci_make) check-vt-share && $(ci_make) check-vt-share VT_NETLISTS="build/ssm_slice/final.v build/dalry_ssm/final.v")
 so-x-reset:
 	$(call ci_step,$(ci_make) check-x-reset)
 so-floorplan: so-layout-top
@@ -159,13 +160,21 @@ check-ir-sum-faults:
 clean:
 	rm -rf build/*
 
-# the README's picture of the placed top
+# pictures: the README's placed top, and each level after routing
+PICTURES := doc/images/dalry_ssm_placed.png doc/images/ssm_slice_routed.png doc/images/dalry_ssm_routed.png
+PICTURE_SIZE_ssm_slice := 700x562
+PICTURE_SIZE_dalry_ssm := 760x380
+
 doc/images/dalry_ssm_placed.png: build/dalry_ssm/placed.def flow/common/picture.py
 	klayout -zz -r flow/common/picture.py -rd design=build/dalry_ssm/placed.def \
-		-rd lefs="$(LAYOUT_PICTURE_LEFS_dalry_ssm)" -rd image=$@ -rd size=760x380
+		-rd lefs="$(LAYOUT_PICTURE_LEFS_dalry_ssm)" -rd image=$@ -rd size=$(PICTURE_SIZE_dalry_ssm)
+
+doc/images/%_routed.png: build/%/final.def flow/common/picture.py
+	klayout -zz -r flow/common/picture.py -rd design=build/$*/final.def -rd routed=1 \
+		-rd lefs="$(LAYOUT_PICTURE_LEFS_$*)" -rd image=$@ -rd size=$(PICTURE_SIZE_$*)
 
 .PHONY: picture
-picture: doc/images/dalry_ssm_placed.png
+picture: $(PICTURES)
 
 # the project's own checks of targets that sign-off does not measure
 .PHONY: check-stamp-latency check-vt-share check-faults

@@ -77,11 +77,6 @@ set slice_resets [get_pins u_slice*/core_rst_n]
 set_max_delay 941 -ignore_clock_latency -from [get_cells u_reset_control.g_tree*] -to $slice_resets
 set_false_path -hold -from [get_cells u_reset_control.g_tree*] -to $slice_resets
 
-# With test_mode held low each bypass mux passes the last stage of its synchronizer, so a slice sees
-# the pin only through its own tree register. The glitch-free muxes that synthesis builds keep a
-# redundant term that case analysis cannot close, so the pin's path is cut here.
-set_false_path -from [get_ports core_rst_n] -to $slice_resets
-
 # APB to core crossings
 # Requests enter the core domain through two-flop synchronizers, and their address and data are held
 # until the request is seen, so the bound is one core period and hold is not checked.

@@ -41,8 +41,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 
 # asynchronous reset
 # The reset pin clears at once and is released through the synchronizers, so it is bounded to one
-# core period with no hold check. Its path through the scan bypass is false with test_mode low, but
-# the glitch-free bypass that synthesis builds leaves that path open to case analysis.
+# core period with no hold check.
 set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -1058,7 +1058,7 @@ slice grid. The core keeps margins of 0.216 um at the sides, 2.16 um at the
 bottom and 0.27 um at the top, and takes as many 0.27 um rows as the
 synthesized cells and memories need at the starting utilization of 54%.
 
-.. list-table:: Slice outline from the current netlist
+.. list-table:: Frozen slice outline
    :header-rows: 1
    :widths: 55 45
 
@@ -1067,22 +1067,20 @@ synthesized cells and memories need at the starting utilization of 54%.
    * - Memories (8 x ``fakeram7_256x34``, 2 x ``fakeram7_256x32``,
        ``fakeram7_128x64``)
      - 4,064 um2
-   * - Cells (34,420 at their LEF sizes)
-     - 4,998 um2
+   * - Cells (35,021 at their LEF sizes)
+     - 5,112 um2
    * - Core area at 54%
-     - 9,062/0.54 = 16,782 um2
+     - 9,176/0.54 = 16,993 um2
    * - Core
-     - 146.880 um wide, 424 rows, 114.480 um high
+     - 146.880 um wide, 429 rows, 115.830 um high
    * - Die
-     - 147.312 x 116.910 um
+     - 147.312 x 118.260 um
 
-These figures are those of the current netlist and change with it until RTL
-freeze, which has not been declared, fixes the outline. The last placed slice
-came from an earlier netlist and is 147.312 x 116.640 um. The planned
-24,000-cell slice (3,100 um2 of cells, 108 x 123 um) is the plan's figure and
-is replaced by the measured size.
+The outline is frozen with the RTL (see the README) and was derived from that
+RTL's netlist. The planned 24,000-cell slice (3,100 um2 of cells,
+108 x 123 um) is the plan's figure and is replaced by the measured size.
 
-.. list-table:: Top outline
+.. list-table:: Frozen top outline
    :header-rows: 1
    :widths: 40 60
 
@@ -1098,11 +1096,11 @@ is replaced by the measured size.
    * - South row
      - ``u_slice0`` to ``u_slice2`` at y = 0.27 um, placed R0
    * - North row
-     - ``u_slice3`` to ``u_slice5`` at y = 167.67 um, placed MX, so both
+     - ``u_slice3`` to ``u_slice5`` at y = 166.32 um, placed MX, so both
        pin edges face the spine
    * - Spine
-     - the height the rows leave, 50.49 um with the current slice (y from
-       117.18 to 167.67 um), from the west edge to the east column
+     - the height the rows leave, 47.79 um (y from 118.53 to 166.32 um), from
+       the west edge to the east column
    * - East column
      - x from 456 to 570 um and y from 0 to 190 um
 
@@ -1139,7 +1137,7 @@ points at most 45 um apart.
 
 The SRAMs draw 2.5 mW per ``fakeram7_256x34`` and ``fakeram7_256x32`` and
 3 mW per ``fakeram7_128x64``, 28 mW per slice. With about 12 mW of logic, a
-slice draws about 40 mW over 17,220 um2, about 2.3 W/mm2. These are plan
+slice draws about 40 mW over 17,420 um2, about 2.3 W/mm2. These are plan
 values until the workload run gives the activity.
 
 The static drop limit of 3% per rail is shared between the levels, because
@@ -1239,11 +1237,8 @@ constraints file. They are these:
    * - Top reset tree to slice ``core_rst_n`` pins
      - bounded to one core period from the last register of the reset tree
        with no hold check, because each slice releases through its own
-       synchronizer
-   * - ``core_rst_n`` pin to slice reset pins
-     - false, because with ``test_mode`` low the bypass mux passes only the
-       tree register, and the glitch-free mux that synthesis builds keeps a
-       term that case analysis cannot close
+       synchronizer. The slice's sign-off crossing check shows that its
+       reset pin reaches only the asynchronous pins of that synchronizer.
    * - APB and core crossings
      - bounded to one core period each way with no hold check, because every
        crossing passes a two-flop synchronizer and its data is held until
@@ -1259,6 +1254,19 @@ constraints file. They are these:
    * - Top ``scan_out`` ports
      - setup false, because mission mode reads nothing there and the
        ``shift`` mode times them
+
+The false paths on scan inputs hold because every scan flop and clock gate
+takes its scan enable from ``scan_en``, which case analysis holds at 0. The
+scan shift check (``make check-scan-shift``) traces every scan enable of both
+routed netlists to that pin and fails on any other driver, and it traces each
+slice ``scan_in`` pin to the scan input of exactly one flop.
+
+The ``shift`` constraints add two exceptions. APB-to-core paths into D inputs
+and clock-gate enables are not checked for hold, because while shifting every
+scan flop takes its scan input and the synchronizers are in no chain. The
+enables of APB-domain clock gates are included, because with ``scan_en`` high
+each gate passes its clock whatever its enable holds. The hops into scan
+inputs, through the lockup latch of chain 15, stay timed.
 
 ``scan_en`` and ``test_mode`` are held at 0 by case analysis in ``func`` and
 at 1 in ``shift``.
