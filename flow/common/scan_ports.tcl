@@ -43,6 +43,10 @@ proc end_chain_on_port { scan_out previous } {
   set port_net [odb::dbNet_create $block ${base}_port]
   $scan_out disconnect
   $scan_out connect $port_net
+  # the net that the port leaves keeps its other loads, and must not keep the port's name too
+  if { $net ne "NULL" && [$net getName] eq [$scan_out getName] } {
+    $net rename ${base}_left
+  }
   [$buffer findITerm Y] connect $port_net
   [$buffer findITerm A] connect $previous
   set core [$block getCoreArea]

@@ -1,5 +1,5 @@
-# top chain k: a share of the top's core registers near slice k/2, then that slice's chain k mod 2;
-# the APB registers head the last chain behind a lockup latch
+# top chain k: slice k/2's chain k mod 2, then a share of the top's core registers near it; the
+# APB registers head the last chain behind a lockup latch
 source $::env(DESIGN_DIR)/../common/pins.tcl
 source $::env(DESIGN_DIR)/../common/scan_ports.tcl
 
@@ -112,28 +112,18 @@ for { set index 0 } { $index < $count } { incr index } {
 
 set last_chain [expr { [llength $inputs] - 1 }]
 for { set chain 0 } { $chain <= $last_chain } { incr chain } {
-  set scan_in [$block findBTerm [lindex $inputs $chain]]
-  set head [$scan_in getNet]
-
-  # what the scan input drove until now follows the top's share
-  set sink_iterms {}
-  set sink_bterms {}
-  foreach iterm [$head getITerms] {
-    lappend sink_iterms $iterm
-  }
-  foreach bterm [$head getBTerms] {
-    if { $bterm ne $scan_in } {
-      lappend sink_bterms $bterm
+  # A slice's scan pins stay as the RTL connects them, the input on the top's scan input, so the
+  # top's share follows the slice's own chain.
+  set slice [$block findInst u_slice[expr { $chain / 2 }]]
+  if { $slice ne "NULL" } {
+    set previous [[$slice findITerm "scan_out\[[expr { $chain % 2 }]\]"] getNet]
+    if { $previous eq "NULL" } {
+      utl::error FLW 42 "[$slice getName] has no net on its scan output [expr { $chain % 2 }]"
     }
-  }
-  foreach iterm $sink_iterms {
-    $iterm disconnect
-  }
-  foreach bterm $sink_bterms {
-    $bterm disconnect
+  } else {
+    set previous [[$block findBTerm [lindex $inputs $chain]] getNet]
   }
 
-  set previous $head
   set count 0
   if { $chain == $last_chain && [llength $apb_flops] > 0 } {
     foreach inst [snake_order $apb_flops] {
@@ -158,18 +148,8 @@ for { set chain 0 } { $chain <= $last_chain } { incr chain } {
     incr count
   }
 
-  foreach iterm $sink_iterms {
-    $iterm connect $previous
-  }
-  foreach bterm $sink_bterms {
-    $bterm connect $previous
-  }
-
-  # a chain without a slice ends on its own scan output, which leaves its tie cell
-  if { [llength $sink_iterms] == 0 && [llength $sink_bterms] == 0 } {
-    end_chain_on_port [$block findBTerm [lindex $outputs $chain]] $previous
-  }
-  utl::info FLW 41 "scan chain $chain: $count top registers ahead of [llength $sink_iterms] pins and [llength $sink_bterms] ports"
+  end_chain_on_port [$block findBTerm [lindex $outputs $chain]] $previous
+  utl::info FLW 41 "scan chain $chain: [expr { $slice ne "NULL" ? "[$slice getName] then " : "" }]$count top registers"
 }
 
 source $::env(DESIGN_DIR)/../common/scan_enable.tcl
