@@ -150,6 +150,30 @@ module tb_dalry;
   int calibration_samples[MAX_SLICES];
   bit calibration_clients[MAX_SLICES][int];
 
+  // mtn_tx beats of each slice after a core reset release
+  localparam int ALIGN_BEATS = 24;
+  bit align_watch;
+  int align_count[MAX_SLICES];
+  longint align_time[MAX_SLICES][ALIGN_BEATS];
+
+  // LAST_DELAY samples, judged once the run has drained
+  typedef struct {
+    int slice;
+    int client;
+    longint delay;
+    longint seen;
+  } readback_t;
+  readback_t readbacks[$];
+  bit polling;
+  int walks_running;
+
+  // stamps moved back in time on their way through the far end, so that delays reach the high bits
+  int forge_left[MAX_SLICES];
+  bit forge_header[MAX_SLICES];
+  logic [31:0] forge_offset[MAX_SLICES];
+  int forged_client[MAX_SLICES];
+  longint forged_at[MAX_SLICES];
+
   // failure
   function automatic void fail(string reason);
     if (!failed) begin
@@ -190,18 +214,25 @@ module tb_dalry;
     end
   end
 
-  // the calendar load runs the APB clock at 1 ns to save simulation time; every check runs at 10 ns
+  // bulk configuration runs the APB clock at 0.2 ns to save simulation time; every check runs at 10 ns
+  // +apb_period_ns keeps the clock at one period throughout, as the power run needs
   bit apb_fast;
+  bit apb_fixed;
 
   initial begin
+    real apb_period_ns;
     apb_half_ps = 5000;
+    if ($value$plusargs("apb_period_ns=%f", apb_period_ns)) begin
+      apb_half_ps = int'(apb_period_ns * 500.0);
+      apb_fixed = 1;
+    end
     apb_pclk = 0;
     #(3300 * 1ps);
     forever begin
       apb_pclk = 1;
-      #((apb_fast ? 500 : apb_half_ps) * 1ps);
+      #((apb_fast && !apb_fixed ? 100 : apb_half_ps) * 1ps);
       apb_pclk = 0;
-      #((apb_fast ? 500 : apb_half_ps) * 1ps);
+      #((apb_fast && !apb_fixed ? 100 : apb_half_ps) * 1ps);
     end
   end
 
@@ -390,6 +421,27 @@ module tb_dalry;
     check_tx_block(chan, 2 * tx_mon[chan].pair + 1, data[131:66]);
   endfunction
 
+  // stamp blocks on their way to the far end
+  function automatic logic [131:0] forge(int chan, logic [131:0] data);
+    if (chan >= num_slices || !configured[chan])
+      return data;
+    for (int h = 0; h < 2; h++) begin
+      logic [65:0] block;
+      block = data[66 * h +: 66];
+      if (forge_left[chan] > 0 && tx_cal[chan].owner[2 * tx_mon[chan].pair + h] == OWNER_STAMP
+          && block[1:0] == 2'b10 && block[9:2] == STAMP_TYPE) begin
+        block[57:26] = block[57:26] - forge_offset[chan];
+        if (forge_header[chan])
+          block[1:0] = 2'b01;
+        data[66 * h +: 66] = block;
+        forge_left[chan]--;
+        forged_client[chan] = int'(block[16:10]);
+        forged_at[chan] = now;
+      end
+    end
+    return data;
+  endfunction
+
   // receive side of the channel
   function automatic void check_rx_block(int slice, int subslot, logic [65:0] block);
     int owner;
@@ -398,7 +450,7 @@ module tb_dalry;
       rx_mon[slice].payload_this_round++;
     if (owner == OWNER_STAMP) begin
       stamp_note_t stamp;
-      if (is_filler(block))
+      if (block[1:0] != 2'b10 || block[9:2] != STAMP_TYPE)
         return;
       stamp.client = int'(block[16:10]);
       stamp.subslot = int'(block[25:17]);
@@ -548,7 +600,7 @@ module tb_dalry;
     if (st.rx_marked[0]) begin
       measurements_expected[bslice]++;
       last_measure_client[bslice] = bclient;
-      last_measure_delay[bslice] = longint'(tb_at(now) - st.rx_stamp[0][31:0]);
+      last_measure_delay[bslice] = longint'(32'(tb_at(now) - st.rx_stamp[0][31:0]));
       marked_delays[bslice][bclient].push_back(last_measure_delay[bslice]);
       last_measure_residence[bslice] = now - st.rx_arrival[0];
       last_measure_time[bslice] = now;
@@ -663,7 +715,11 @@ module tb_dalry;
     // MTN transmit and far end
     if (mtn_tx_valid && mtn_tx_ready && core_rst_n) begin
       mtn_tx_beat(int'(mtn_tx_chan), mtn_tx_sor, mtn_tx_data);
-      far.push(int'(mtn_tx_chan), mtn_tx_data, mtn_tx_sor, now);
+      far.push(int'(mtn_tx_chan), forge(int'(mtn_tx_chan), mtn_tx_data), mtn_tx_sor, now);
+      if (align_watch && align_count[mtn_tx_chan] < ALIGN_BEATS) begin
+        align_time[mtn_tx_chan][align_count[mtn_tx_chan]] = now;
+        align_count[mtn_tx_chan]++;
+      end
     end
     mtn_tx_ready <= $urandom_range(99) < mtn_ready_pct;
 
@@ -726,13 +782,17 @@ module tb_dalry;
     end
   end
 
-  // APB master
+  // APB master, shared by the tasks of a run in the order they ask
   bit apb_busy;
+  int apb_tickets;
+  int apb_turn;
 
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit slverr);
     int waits;
-    while (apb_busy)
+    int ticket;
+    ticket = apb_tickets++;
+    while (apb_busy || apb_turn != ticket)
       @(posedge apb_pclk);
     apb_busy = 1;
     @(posedge apb_pclk);
@@ -765,6 +825,7 @@ module tb_dalry;
     apb_penable <= 0;
     apb_pwrite <= 0;
     apb_busy = 0;
+    apb_turn++;
   endtask
 
   task automatic apb_write(input logic [15:0] addr, input logic [31:0] data);
@@ -944,6 +1005,8 @@ module tb_dalry;
     end
     foreach (streams[k])
       streams[k].rx_restart();
+    foreach (align_count[s])
+      align_count[s] = 0;
     wait_core_cycles(hold_cycles);
     @(posedge core_clk);
     #(((phase_ps * 7) % core_low_ps) * 1ps);
@@ -1143,6 +1206,118 @@ module tb_dalry;
              beats_delivered, skips, disorder);
   endfunction
 
+  // Slices with calendars of equal length finish initialization together, because every slice receives the
+  // core reset through the same number of stages, and the collector then takes each pair of every slice
+  // within one rotation.
+  function automatic void check_alignment();
+    for (int i = 0; i < ALIGN_BEATS; i++) begin
+      int early;
+      int late;
+      early = 0;
+      late = 0;
+      for (int s = 0; s < num_slices; s++) begin
+        if (align_count[s] <= i) begin
+          fail($sformatf("slice %0d sent %0d beats on mtn_tx after the core reset, %0d expected", s, align_count[s],
+                         ALIGN_BEATS));
+          return;
+        end
+        if (align_time[s][i] < align_time[early][i])
+          early = s;
+        if (align_time[s][i] > align_time[late][i])
+          late = s;
+      end
+      if (align_time[late][i] - align_time[early][i] >= num_slices) begin
+        fail($sformatf("beat %0d after the core reset left slice %0d at cycle %0d and slice %0d at cycle %0d, more than one collector rotation apart",
+                       i, early, align_time[early][i], late, align_time[late][i]));
+        return;
+      end
+    end
+  endfunction
+
+  // LAST_DELAY and LAST_CLIENT sampled while traffic runs; a value read twice in a row is kept
+  task automatic poll_delays(int slices[$]);
+    while (polling && !failed)
+      foreach (slices[i]) begin
+        logic [31:0] delay;
+        logic [31:0] client;
+        logic [31:0] again;
+        if (!polling)
+          break;
+        reg_read(slices[i], 'h004, delay);
+        reg_read(slices[i], 'h005, client);
+        reg_read(slices[i], 'h004, again);
+        if (client[31] && delay == again) begin
+          readback_t sample;
+          sample.slice = slices[i];
+          sample.client = int'(client[6:0]);
+          sample.delay = longint'(delay);
+          sample.seen = now;
+          readbacks.push_back(sample);
+        end
+      end
+  endtask
+
+  // every delay read back is that of a marked block of its client, measured as the block was read out
+  function automatic void judge_readbacks();
+    int matched;
+    matched = 0;
+    foreach (readbacks[i]) begin
+      readback_t sample;
+      bit found;
+      sample = readbacks[i];
+      found = 0;
+      if (marked_delays[sample.slice].exists(sample.client))
+        foreach (marked_delays[sample.slice][sample.client][j])
+          if (sample.delay <= marked_delays[sample.slice][sample.client][j]
+              && sample.delay >= marked_delays[sample.slice][sample.client][j] - 120)
+            found = 1;
+      if (found)
+        matched++;
+      else begin
+        fail($sformatf("slice %0d LAST_DELAY %0d of client %0d, read at cycle %0d, matches no marked block read out at the client port",
+                       sample.slice, sample.delay, sample.client, sample.seen));
+        break;
+      end
+    end
+    $display("%0d LAST_DELAY samples, %0d matched", readbacks.size(), matched);
+    readbacks.delete();
+  endfunction
+
+  // A moved stamp saturates the error, so its measurement moves the phase by exactly a quarter sub-slot and
+  // the integrator by its 128th part; sweep visits in between add the integrator to the phase, whose fraction
+  // alone is kept.
+  function automatic void check_saturated_step(int slice, int client, logic [63:0] old_word, logic [63:0] new_word,
+                                               logic [31:0] delay, logic [31:0] target);
+    longint deviation;
+    longint rate;
+    longint limit;
+    longint step;
+    longint expected;
+    longint phase_before;
+    longint phase_after;
+    bit phase_ok;
+    deviation = longint'(delay) - longint'(target);
+    rate = longint'(old_word[47:28]);
+    limit = rate / 128;
+    step = deviation > 0 ? 1024 : -1024;
+
+    // the rounding of integrator/128 is not fixed, so one unit either way is taken
+    expected = deviation > 0 ? rate + limit : rate - limit;
+    if (longint'(new_word[47:28]) > expected + 1 || longint'(new_word[47:28]) < expected - 1)
+      fail($sformatf("slice %0d client %0d: integrator %0d -> %0d on a saturated error %0d, %0d expected", slice,
+                     client, rate, new_word[47:28], deviation, expected));
+    phase_before = longint'($signed(old_word[61:48]));
+    phase_after = longint'($signed(new_word[61:48]));
+    phase_ok = 0;
+    for (int pre = 0; pre <= 6; pre++)
+      for (int post = 0; post + pre <= 6; post++)
+        if (((phase_after - phase_before - step - pre * rate - post * longint'(new_word[47:28])) % 4096 + 4096) % 4096 == 0)
+          phase_ok = 1;
+    if (!phase_ok)
+      fail($sformatf("slice %0d client %0d: phase %0d -> %0d on a saturated error %0d, a step of %0d expected", slice,
+                     client, phase_before, phase_after, deviation, step));
+  endfunction
+
   // calendars used by the runs
   function automatic void standard_calendar(int slice, int stamps, int ids[$], int counts[$]);
     tx_cal[slice].clear();
@@ -1226,8 +1401,8 @@ module tb_dalry;
 
   // the walk reads the transmit calendar from word read_ptr/2 + 144 and the receive calendar from the extractor's
   // next pair; both are estimated from the pairs last seen on mtn_tx and mtn_rx when the REINIT write completed
-  localparam int TX_LEAD_LOW = -3;
-  localparam int TX_LEAD_HIGH = 2;
+  localparam int TX_LEAD_LOW = -2;
+  localparam int TX_LEAD_HIGH = 1;
   localparam int RX_LEAD_LOW = -4;
   localparam int RX_LEAD_HIGH = 0;
 
@@ -1355,11 +1530,71 @@ module tb_dalry;
     st.kind = kind;
   endtask
 
-  // mtn_tx pair at which to write REINIT so that the walk's transmit start word is start_word (pre-wrap, 144 to 383)
-  localparam int TRIGGER_LEAD = 8;
+  // REINIT of a client in neither calendar: the walk finds nothing and leaves the word at 0; a second REINIT
+  // written while the walk runs is ignored and leaves a running client as it was
+  task automatic reinit_absent(int slice, int client, int other);
+    logic [31:0] value;
+    logic [67:0] word;
+    longint written;
+    longint done;
+    reg_write(slice, 'h003, client);
+    written = now;
+    reg_read(slice, 'h000, value);
+    if (!value[1])
+      fail($sformatf("slice %0d STATUS %h just after REINIT, re-initialization not busy", slice, value));
+    reg_write(slice, 'h003, other);
+    while (now < written + ROUND + 900)
+      @(posedge core_clk);
+    do begin
+      reg_read(slice, 'h000, value);
+      if (now - written > 3 * ROUND) begin
+        fail($sformatf("slice %0d REINIT of client %0d never finished", slice, client));
+        return;
+      end
+      if (value[1])
+        wait_core_cycles(40);
+    end while (value[1]);
+    done = now;
+    mem_read(slice, 6, client, word);
+    if (word[63:0] != 0)
+      fail($sformatf("slice %0d client %0d, in neither calendar, reads %h after REINIT, expected 0", slice, client,
+                     word[63:0]));
+    mem_read(slice, 6, other, word);
+    if (!word[9] || !word[19] || !word[62] || !word[63])
+      fail($sformatf("slice %0d client %0d reads %h after a REINIT written during another walk", slice, other,
+                     word[63:0]));
+    while (now < done + 1100)
+      @(posedge core_clk);
+    mem_read(slice, 6, client, word);
+    if (word[63:0] != 0)
+      fail($sformatf("slice %0d client %0d, in neither calendar, reads %h a sweep period after REINIT", slice, client,
+                     word[63:0]));
+  endtask
 
-  function automatic int reinit_trigger(int start_word);
-    return (start_word - 144 - TRIGGER_LEAD + 2 * PAIRS) % PAIRS;
+  // mtn_tx pair at which to write REINIT so that the walk's transmit start word is near start_word (pre-wrap,
+  // 144 to 383); the write completes about WRITE_PAIRS pairs after the trigger
+  localparam int TRIGGER_LEAD = 8;
+  localparam int WRITE_PAIRS = 5;
+
+  // The trigger is moved on from start_word until every start word the check accepts, and two more on each
+  // side, lead to the same first sub-slot, so that a walk started a few words off is seen.
+  function automatic int reinit_trigger(int slice, int client, int start_word);
+    int trigger;
+    trigger = start_word - 144 - TRIGGER_LEAD;
+    for (int k = 0; k < PAIRS; k++) begin
+      int written;
+      int first;
+      bit clean;
+      written = trigger + k + WRITE_PAIRS + 144;
+      first = first_at(tx_cal[slice], client, 2 * ((written + TX_LEAD_LOW - 2 + 2 * PAIRS) % PAIRS));
+      clean = 1;
+      for (int d = TX_LEAD_LOW - 2; d <= TX_LEAD_HIGH + 2; d++)
+        if (first_at(tx_cal[slice], client, 2 * ((written + d + 2 * PAIRS) % PAIRS)) != first)
+          clean = 0;
+      if (clean)
+        return (trigger + k + 2 * PAIRS) % PAIRS;
+    end
+    return (trigger + 2 * PAIRS) % PAIRS;
   endfunction
 
   // a start word past the client's last transmit sub-slot, so its first sub-slot lies across the wrap
@@ -1390,7 +1625,10 @@ module tb_dalry;
       standard_calendar(s, 8, ids, counts);
       target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
     end
+    align_watch = 1;
     configure(target);
+    check_alignment();
+    align_watch = 0;
     strict_time = longint'(1) << 60;
 
     // a backlog of two queue depths fills every queue, then each client is offered 1% above its sub-slot rate
@@ -1419,8 +1657,10 @@ module tb_dalry;
     ready_high_cycles = 0;
     ready_offered_cycles = 0;
     measuring = 1;
+    $display("FIGURE measure_start_ns %0.1f", $realtime);
     wait_core_cycles((rounds + 1) * ROUND);
     measuring = 0;
+    $display("FIGURE measure_end_ns %0.1f", $realtime);
     lowest = 1.0e9;
     for (int s = 0; s < num_slices; s++) begin
       real tx_rate;
@@ -1493,17 +1733,92 @@ module tb_dalry;
           automatic int k = s;
           automatic int start = starts[s] < 0 ? wrap_start_word(s, 18) : starts[s];
           fork
-            reinit_client(k, 18, reinit_trigger(start), 6);
+            reinit_client(k, 18, reinit_trigger(k, 18, start), 6);
           join_none
         end
         wait fork;
       end
     join
+
+    // the delays read back are sampled through the last round of traffic, and a client in neither calendar is
+    // re-initialized on every slice while the drain runs; the next stamp of every slice loses its sync header 10
+    // on the way and must not be taken as a stamp
     two_pct = 50;
-    run_traffic(ROUND);
-    drain_and_check(1, 1);
+    for (int s = 0; s < num_slices; s++) begin
+      forge_left[s] = 1;
+      forge_header[s] = 1;
+      forge_offset[s] = 0;
+    end
+    polling = 1;
+    fork
+      begin
+        int slices[$];
+        for (int s = 0; s < num_slices; s++)
+          slices.push_back(s);
+        poll_delays(slices);
+      end
+      begin
+        run_traffic(ROUND);
+        walks_running = num_slices;
+        for (int s = 0; s < num_slices; s++) begin
+          automatic int k = s;
+          fork
+            begin
+              reinit_absent(k, 120, 37);
+              walks_running--;
+            end
+          join_none
+        end
+        drain_and_check(1, 1);
+        while (walks_running != 0)
+          @(posedge core_clk);
+        polling = 0;
+      end
+    join
     check_delivery_counts();
+    judge_readbacks();
+    for (int s = 0; s < num_slices; s++)
+      if (forge_left[s] != 0)
+        fail($sformatf("slice %0d sent no stamp for the check of its sync header", s));
     report_streams();
+  endtask
+
+  // an access presented while the APB domain is in reset waits and is served after the release
+  task automatic apb_through_reset(input logic [15:0] addr, output logic [31:0] rdata, output bit slverr,
+                                   output int edges);
+    int ticket;
+    ticket = apb_tickets++;
+    while (apb_busy || apb_turn != ticket)
+      @(posedge apb_pclk);
+    apb_busy = 1;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= 0;
+    apb_paddr <= addr;
+    apb_pwdata <= '0;
+    @(posedge apb_pclk);
+    apb_penable <= 1;
+    edges = -1;
+    rdata = '0;
+    slverr = 1;
+    while (edges < APB_TIMEOUT) begin
+      @(posedge apb_pclk);
+      if (!apb_presetn && apb_pready)
+        fail("apb_pready high while apb_presetn is asserted");
+      if (apb_presetn)
+        edges++;
+      if (apb_presetn && apb_pready) begin
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+    end
+    if (edges >= APB_TIMEOUT)
+      fail($sformatf("APB read of %h presented during the APB reset never completed", addr));
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_busy = 0;
+    apb_turn++;
   endtask
 
   task automatic test_reset();
@@ -1511,16 +1826,21 @@ module tb_dalry;
     int ids[$];
     int counts[$];
     int phases[$];
+    int group[$];
     logic [31:0] data;
     check_async_ready = 1;
     far.transit = 200;
+    group = '{5, 4};
     counts = '{3, 12, 40, 90};
     ids = '{5, 33, 66, 120};
-    standard_calendar(5, 4, ids, counts);
-    target[5] = TX_RES_PACED + far.transit + RX_GOAL;
+    foreach (group[g]) begin
+      standard_calendar(group[g], 4, ids, counts);
+      target[group[g]] = TX_RES_PACED + far.transit + RX_GOAL;
+    end
     configure(target);
-    foreach (ids[i])
-      void'(add_stream(5, ids[i], SRC_PACED, 0.85));
+    foreach (group[g])
+      foreach (ids[i])
+        void'(add_stream(group[g], ids[i], SRC_PACED, 0.85));
     two_pct = 40;
     allow_tx_drops = 0;
 
@@ -1543,20 +1863,34 @@ module tb_dalry;
       wait_init();
       if (ready_return_time - core_release_time < MIN_INIT_CYCLES)
         fail($sformatf("cli_tx_ready back %0d cycles after release", ready_return_time - core_release_time));
-      reg_write(5, 'h001, target[5]);
+      foreach (group[g])
+        reg_write(group[g], 'h001, target[group[g]]);
     end
     set_strict_after(2 * ROUND);
     run_traffic(ROUND / 2);
 
-    // APB reset alone at three phases, once in the middle of an access
+    // APB reset alone at three phases, once in the middle of an access and once with an access presented
+    // during the reset
     phases = '{1700, 5300, 9100};
     foreach (phases[i]) begin
       fork
         begin
-          logic [31:0] unused;
+          logic [31:0] value;
           bit slverr;
+          int edges;
           if (i == 1)
-            apb_access(0, slice_addr(5, 'h004), 0, unused, slverr);
+            apb_access(0, slice_addr(5, 'h004), 0, value, slverr);
+          if (i == 2) begin
+            wait (!apb_presetn);
+            apb_through_reset(slice_addr(4, 'h001), value, slverr, edges);
+            $display("APB read presented during the APB reset completed %0d apb_pclk edges after the release", edges);
+            if (slverr || value != target[4])
+              fail($sformatf("TARGET_DELAY read presented during the APB reset returned %h (pslverr %b), expected %h",
+                             value, slverr, target[4]));
+            if (edges < 5)
+              fail($sformatf("APB read presented during the APB reset completed %0d edges after the release, before the status could settle",
+                             edges));
+          end
         end
         begin
           @(posedge apb_pclk);
@@ -1574,11 +1908,20 @@ module tb_dalry;
       apb_read(16'h0004, data);
       if (data != 32'hC0DE_0000 + i)
         fail($sformatf("SCRATCH reads %h after APB reset, written %h", data, 32'hC0DE_0000 + i));
-      reg_expect(5, 'h001, 32'hFFFF_FFFF, target[5], "TARGET_DELAY after APB reset");
+      foreach (group[g])
+        reg_expect(group[g], 'h001, 32'hFFFF_FFFF, target[group[g]], "TARGET_DELAY after APB reset");
       run_traffic(ROUND / 3);
     end
-    run_traffic(ROUND);
+    polling = 1;
+    fork
+      poll_delays(group);
+      begin
+        wait_core_cycles(ROUND);
+        polling = 0;
+      end
+    join
     drain_and_check(1, 1);
+    judge_readbacks();
     report_streams();
   endtask
 
@@ -1586,161 +1929,306 @@ module tb_dalry;
     int target[MAX_SLICES];
     int ids[$];
     int counts[$];
-    int seen[int];
+    int group[$];
+    int silent[$];
+    int seen[MAX_SLICES][int];
     int active_ids[$];
+    int calibrated[MAX_SLICES];
+    longint polled[MAX_SLICES];
+    int forged_seen[MAX_SLICES];
+    longint bracketed[MAX_SLICES];
+    logic [63:0] bracket_word[MAX_SLICES];
+    int bracket_state[MAX_SLICES];
+    int steps_checked;
+    int forges;
+    int turn;
     logic [31:0] data;
     logic [31:0] delay;
     logic [31:0] again;
     logic [31:0] client;
+    logic [67:0] word;
     longint stop;
-    int calibrated;
     int rounds;
     if (!$value$plusargs("rounds=%d", rounds))
-      rounds = 8;
+      rounds = 10;
     far.transit = 500;
-    tx_cal[1].clear();
-    tx_cal[1].place_stamps(1, 240);
+    group = '{1, 4};
+    silent = '{44, 3};
     counts = '{4, 24, 60, 9, 382};
-    ids = '{11, 22, 33, 44, -1};
-    tx_cal[1].fill(ids, counts);
-    rx_cal[1].copy_from(tx_cal[1]);
-    configured[1] = 1;
-    target[1] = TX_RES_PACED + far.transit + RX_GOAL;
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      ids = '{11, 22, 33, silent[g], -1};
+      tx_cal[s].clear();
+      tx_cal[s].place_stamps(1, 240);
+      tx_cal[s].fill(ids, counts);
+      rx_cal[s].copy_from(tx_cal[s]);
+      configured[s] = 1;
+      target[s] = TX_RES_PACED + far.transit + RX_GOAL;
+      calibrated[s] = 0;
+    end
     configure(target);
     active_ids = '{11, 22, 33};
-    foreach (active_ids[i])
-      void'(add_stream(1, active_ids[i], SRC_PACED, 0.8));
-    void'(add_stream(1, 44, SRC_OFF, 0.0));
+    foreach (group[g]) begin
+      foreach (active_ids[i])
+        void'(add_stream(group[g], active_ids[i], SRC_PACED, 0.8));
+      void'(add_stream(group[g], silent[g], SRC_OFF, 0.0));
+      polled[group[g]] = 0;
+      forged_seen[group[g]] = 0;
+      bracketed[group[g]] = 0;
+      bracket_state[group[g]] = 0;
+    end
+    steps_checked = 0;
+    forges = 0;
     two_pct = 30;
     allow_tx_drops = 0;
     set_strict_after(2 * ROUND);
     traffic_on = 1;
 
-    // poll the measurement readback, calibrate the target once
-    calibrated = 0;
+    // poll the measurement readback, calibrate each target once; a slice whose client port has just shown a
+    // marked block is read first, so that LAST_CLIENT is seen for every client. Two stamps of each slice are
+    // moved back by large offsets that between them set and clear every high bit of the delay. The first
+    // saturates the error upwards; for the second the target is raised above any delay, so the error
+    // saturates downwards, and it is restored once that measurement is checked.
     stop = now + rounds * ROUND;
-    while (now < stop) begin
-      reg_read(1, 'h004, delay);
-      reg_read(1, 'h005, client);
-      reg_read(1, 'h004, again);
-      if (client[31])
-        seen[int'(client[6:0])] = 1;
+    turn = 0;
+    while ((now < stop || steps_checked < 2 * group.size()) && now < stop + 3 * ROUND && !failed) begin
+      int s;
+      bit ready;
+      ready = now > stop - 6 * ROUND;
+      foreach (group[g])
+        if (calibrated[group[g]] == 0)
+          ready = 0;
+      if (ready && forges == 0) begin
+        forges = 1;
+        foreach (group[g]) begin
+          forge_left[group[g]] = 1;
+          forge_offset[group[g]] = 32'h5A3C_0000;
+        end
+      end
+      if (steps_checked == group.size() && forges == 1) begin
+        forges = 2;
+        foreach (group[g]) begin
+          reg_write(group[g], 'h001, 32'hFFFF_0000);
+          forge_left[group[g]] = 1;
+          forge_offset[group[g]] = 32'hA5C3_0000;
+        end
+      end
 
-      // every value read back must be the delay of a marked block of that client read out at the client port
-      if (client[31] && delay == again) begin
-        bit found;
-        found = 0;
-        if (marked_delays[1].exists(int'(client[6:0])))
-          foreach (marked_delays[1][int'(client[6:0])][i])
-            if (longint'(delay) <= marked_delays[1][int'(client[6:0])][i]
-                && longint'(delay) >= marked_delays[1][int'(client[6:0])][i] - 120)
-              found = 1;
-        if (!found)
-          fail($sformatf("LAST_DELAY %0d of client %0d matches no marked block read out", delay, client[6:0]));
+      s = group[turn];
+      turn = (turn + 1) % group.size();
+      foreach (group[g])
+        if (last_measure_time[group[g]] > polled[group[g]]
+            && (last_measure_time[s] <= polled[s] || polled[group[g]] < polled[s]))
+          s = group[g];
+      polled[s] = now;
+
+      // the table word of the client of a moved stamp, read before and after its measurement
+      foreach (group[g]) begin
+        automatic int f = group[g];
+        logic [67:0] word;
+        if (forged_at[f] > bracketed[f] && bracket_state[f] == 0) begin
+          mem_read(f, 6, forged_client[f], word);
+          bracket_word[f] = word[63:0];
+          bracket_state[f] = 1;
+        end else if (bracket_state[f] == 1 && last_measure_time[f] > forged_at[f]
+                     && last_measure_client[f] == forged_client[f] && last_measure_delay[f] >= 32'h0001_0000) begin
+          logic [31:0] measured;
+          logic [31:0] goal;
+          mem_read(f, 6, forged_client[f], word);
+          reg_read(f, 'h004, measured);
+          reg_read(f, 'h001, goal);
+          check_saturated_step(f, forged_client[f], bracket_word[f], word[63:0], measured, goal);
+          steps_checked++;
+          if (goal != target[f])
+            reg_write(f, 'h001, target[f]);
+          bracketed[f] = forged_at[f];
+          bracket_state[f] = 0;
+        end
       end
-      if (calibrated == 0 && now > 3 * ROUND + core_release_time && client[31] && delay == again
-          && int'(client[6:0]) == last_measure_client[1] && now - last_measure_time[1] > 200) begin
-        longint bench_delay;
-        bench_delay = last_measure_delay[1];
-        if (longint'(delay) > bench_delay || longint'(delay) < bench_delay - 120)
-          fail($sformatf("LAST_DELAY %0d, bench saw %0d at the client port", delay, bench_delay));
-        calibrated = int'(delay) - int'(last_measure_residence[1]) + RX_GOAL;
-        $display("calibration: LAST_DELAY %0d, receive residence %0d, transit %0d, target %0d -> %0d", delay,
-                 last_measure_residence[1], far.transit, target[1], calibrated);
-        reg_write(1, 'h001, calibrated);
-        reg_expect(1, 'h001, 32'hFFFF_FFFF, calibrated, "TARGET_DELAY");
-        target[1] = calibrated;
+      begin
+        reg_read(s, 'h004, delay);
+        reg_read(s, 'h005, client);
+        reg_read(s, 'h004, again);
+        if (client[31])
+          seen[s][int'(client[6:0])] = 1;
+        if (client[31] && delay == again && delay >= 32'h0001_0000)
+          forged_seen[s] |= delay[31] ? 2 : 1;
+
+        // every value read back must be the delay of a marked block of that client read out at the client port
+        if (client[31] && delay == again) begin
+          bit found;
+          found = 0;
+          if (marked_delays[s].exists(int'(client[6:0])))
+            foreach (marked_delays[s][int'(client[6:0])][i])
+              if (longint'(delay) <= marked_delays[s][int'(client[6:0])][i]
+                  && longint'(delay) >= marked_delays[s][int'(client[6:0])][i] - 120)
+                found = 1;
+          if (!found)
+            fail($sformatf("slice %0d LAST_DELAY %0d of client %0d matches no marked block read out", s, delay,
+                           client[6:0]));
+        end
+        if (calibrated[s] == 0 && now > 3 * ROUND + core_release_time && client[31] && delay == again
+            && int'(client[6:0]) == last_measure_client[s] && now - last_measure_time[s] > 200) begin
+          longint bench_delay;
+          bench_delay = last_measure_delay[s];
+          if (longint'(delay) > bench_delay || longint'(delay) < bench_delay - 120)
+            fail($sformatf("slice %0d LAST_DELAY %0d, bench saw %0d at the client port", s, delay, bench_delay));
+          calibrated[s] = int'(delay) - int'(last_measure_residence[s]) + RX_GOAL;
+          $display("slice %0d calibration: LAST_DELAY %0d, receive residence %0d, transit %0d, target %0d -> %0d", s,
+                   delay, last_measure_residence[s], far.transit, target[s], calibrated[s]);
+          reg_write(s, 'h001, calibrated[s]);
+          reg_expect(s, 'h001, 32'hFFFF_FFFF, calibrated[s], "TARGET_DELAY");
+          target[s] = calibrated[s];
+        end
       end
     end
-    foreach (active_ids[i])
-      $display("client %0d: %0d stamps sent, %0d blocks delivered, seen in LAST_CLIENT %0d", active_ids[i],
-               streams[gid(1, active_ids[i])].stamps_sent, streams[gid(1, active_ids[i])].delivered,
-               seen.exists(active_ids[i]));
-    foreach (active_ids[i]) begin
-      if (!seen.exists(active_ids[i]))
-        fail($sformatf("client %0d never showed in LAST_CLIENT", active_ids[i]));
-      if (streams[gid(1, active_ids[i])].stamps_sent == 0)
-        fail($sformatf("client %0d never got a stamp", active_ids[i]));
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      foreach (active_ids[i]) begin
+        $display("slice %0d client %0d: %0d stamps sent, %0d blocks delivered, seen in LAST_CLIENT %0d", s,
+                 active_ids[i], streams[gid(s, active_ids[i])].stamps_sent, streams[gid(s, active_ids[i])].delivered,
+                 seen[s].exists(active_ids[i]));
+        if (!seen[s].exists(active_ids[i]))
+          fail($sformatf("slice %0d client %0d never showed in LAST_CLIENT", s, active_ids[i]));
+        if (streams[gid(s, active_ids[i])].stamps_sent == 0)
+          fail($sformatf("slice %0d client %0d never got a stamp", s, active_ids[i]));
+      end
+      if (calibrated[s] == 0)
+        fail($sformatf("slice %0d: no measurement to calibrate from", s));
+      if (forged_seen[s] != 3)
+        fail($sformatf("slice %0d: the delays of the moved stamps were not both read back (%b)", s, forged_seen[s]));
+      if (bracket_state[s] != 0)
+        fail($sformatf("slice %0d: the measurement of a moved stamp was never seen", s));
     end
-    if (calibrated == 0)
-      fail("no measurement to calibrate from");
+
+    // the silent clients are re-initialized while the others drain; having received nothing, none may start
+    walks_running = group.size();
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      automatic int c = silent[g];
+      fork
+        begin
+          reinit_client(s, c, reinit_trigger(s, c, 200 + 40 * s), 0);
+          walks_running--;
+        end
+      join_none
+    end
+    $display("%0d saturated loop steps checked", steps_checked);
+    if (steps_checked != 2 * group.size())
+      fail($sformatf("%0d saturated loop steps checked, %0d expected", steps_checked, 2 * group.size()));
     drain_and_check(1, 1);
-    reg_read(1, 'h009, data);
-    $display("stamps sent %0d, abandoned %0d", tx_mon[1].stamps, data);
-    if (data == 0)
-      fail("the silent client's arming was never abandoned");
-    reg_read(1, 'h00C, data);
-    if (data != 0)
-      fail($sformatf("MARK_DROPS %0d with one stamp sub-slot", data));
-    reg_read(1, 'h00B, data);
-    $display("measurements %0d, expected %0d (%0d receive anomalies)", data, measurements_expected[1],
-             measure_anomalies[1]);
-    if (longint'(data) > measurements_expected[1] + measure_anomalies[1]
-        || longint'(data) + measure_anomalies[1] < measurements_expected[1])
-      fail($sformatf("MEASUREMENTS %0d, bench delivered %0d marked blocks", data, measurements_expected[1]));
-    reg_read(1, 'h005, client);
-    reg_read(1, 'h004, delay);
-    if (!client[31] || int'(client[6:0]) != last_measure_client[1])
-      fail($sformatf("LAST_CLIENT %h, last marked block delivered was client %0d", client,
-                     last_measure_client[1]));
-    if (longint'(delay) > last_measure_delay[1] || longint'(delay) < last_measure_delay[1] - 120)
-      fail($sformatf("LAST_DELAY %0d, bench saw %0d at the client port", delay, last_measure_delay[1]));
-    $display("final delay %0d against target %0d", delay, target[1]);
-    if (delay > target[1] + ROUND || delay + ROUND < target[1])
-      fail($sformatf("delay %0d stays a round away from target %0d", delay, target[1]));
+    while (walks_running != 0)
+      @(posedge core_clk);
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      reg_read(s, 'h009, data);
+      $display("slice %0d: stamps sent %0d, abandoned %0d", s, tx_mon[s].stamps, data);
+      if (data == 0)
+        fail($sformatf("slice %0d: the silent client's arming was never abandoned", s));
+      reg_read(s, 'h00C, data);
+      if (data != 0)
+        fail($sformatf("slice %0d MARK_DROPS %0d with one stamp sub-slot", s, data));
+      reg_read(s, 'h00B, data);
+      $display("slice %0d: measurements %0d, expected %0d (%0d receive anomalies)", s, data, measurements_expected[s],
+               measure_anomalies[s]);
+      if (longint'(data) > measurements_expected[s] + measure_anomalies[s]
+          || longint'(data) + measure_anomalies[s] < measurements_expected[s])
+        fail($sformatf("slice %0d MEASUREMENTS %0d, bench delivered %0d marked blocks", s, data,
+                       measurements_expected[s]));
+      reg_read(s, 'h005, client);
+      reg_read(s, 'h004, delay);
+      if (!client[31] || int'(client[6:0]) != last_measure_client[s])
+        fail($sformatf("slice %0d LAST_CLIENT %h, last marked block delivered was client %0d", s, client,
+                       last_measure_client[s]));
+      if (longint'(delay) > last_measure_delay[s] || longint'(delay) < last_measure_delay[s] - 120)
+        fail($sformatf("slice %0d LAST_DELAY %0d, bench saw %0d at the client port", s, delay, last_measure_delay[s]));
+      $display("slice %0d: final delay %0d against target %0d", s, delay, target[s]);
+      if (delay < 32'h0001_0000 && (delay > target[s] + ROUND || delay + ROUND < target[s]))
+        fail($sformatf("slice %0d: delay %0d stays a round away from target %0d", s, delay, target[s]));
+
+      // the silent client is loaded but has received nothing, so the sweep never starts it
+      mem_read(s, 6, silent[g], word);
+      if (!word[19] || word[62] || word[63] || word[27:20] != 0)
+        fail($sformatf("slice %0d silent client %0d reads %h: receive loaded, not running, not synced, nothing pending expected",
+                       s, silent[g], word[63:0]));
+    end
     report_streams();
   endtask
 
+  // the far ends of slices 3 and 0 drift 200 ppm in opposite directions
   task automatic test_ppm();
     int target[MAX_SLICES];
+    int group[$];
+    int offsets[$];
     client_stream st;
-    tx_cal[3].clear();
-    tx_cal[3].owner[100] = OWNER_STAMP;
-    tx_cal[3].owner[260] = OWNER_STAMP;
-    tx_cal[3].owner[420] = OWNER_STAMP;
-    for (int c = 0; c < 12; c++)
-      for (int j = 0; j < 3; j++)
-        tx_cal[3].owner[c * 7 + 160 * j] = 10 + c;
-    tx_cal[3].build_links();
-    rx_cal[3].copy_from(tx_cal[3]);
-    configured[3] = 1;
+    group = '{3, 0};
+    offsets = '{200, -200};
     far.transit = 250;
-    far.ppm[3] = 200;
-    target[3] = TX_RES_PACED + far.transit + RX_GOAL;
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      tx_cal[s].clear();
+      tx_cal[s].owner[100] = OWNER_STAMP;
+      tx_cal[s].owner[260] = OWNER_STAMP;
+      tx_cal[s].owner[420] = OWNER_STAMP;
+      for (int c = 0; c < 12; c++)
+        for (int j = 0; j < 3; j++)
+          tx_cal[s].owner[c * 7 + 160 * j] = 10 + c;
+      tx_cal[s].build_links();
+      rx_cal[s].copy_from(tx_cal[s]);
+      configured[s] = 1;
+      far.ppm[s] = offsets[g];
+      target[s] = TX_RES_PACED + far.transit + RX_GOAL;
+    end
     configure(target);
     far.start = now;
-    for (int c = 0; c < 12; c++)
-      void'(add_stream(3, 10 + c, SRC_PACED, 0.9));
-    st = add_stream(3, 10, SRC_PACED, 1.0002);
-    st = add_stream(3, 11, SRC_PACED, 0.9998);
+    foreach (group[g]) begin
+      for (int c = 0; c < 12; c++)
+        void'(add_stream(group[g], 10 + c, SRC_PACED, 0.9));
+      st = add_stream(group[g], 10, SRC_PACED, 1.0002);
+      st = add_stream(group[g], 11, SRC_PACED, 0.9998);
+    end
     two_pct = 20;
     allow_tx_drops = 0;
     set_strict_after(2 * ROUND);
-    run_traffic(5 * ROUND);
+    traffic_on = 1;
+    polling = 1;
+    fork
+      poll_delays(group);
+      begin
+        wait_core_cycles(5 * ROUND);
+        polling = 0;
+      end
+    join
     drain_and_check(1, 1);
+    judge_readbacks();
     report_streams();
   endtask
 
-  // dry restarts, underrun, back-pressure and a calendar change on one slice
+  // dry restarts, underrun, back-pressure and a calendar change on slices 2 and 0
   task automatic test_order();
     int target[MAX_SLICES];
     int ids[$];
     int counts[$];
-    int words[int];
-    int placed;
-    client_stream x;
+    int group[$];
+    client_stream moved[$];
     far.transit = 200;
+    group = '{2, 0};
     counts = '{236, 60, 40, 20, 12, 3, 107};
     ids = '{2, 17, 44, 71, 24, 99, -1};
-    standard_calendar(2, 2, ids, counts);
-    target[2] = TX_RES_PACED + far.transit + RX_GOAL;
+    foreach (group[g]) begin
+      standard_calendar(group[g], 2, ids, counts);
+      target[group[g]] = TX_RES_PACED + far.transit + RX_GOAL;
+    end
     configure(target);
-    void'(add_stream(2, 2, SRC_DRY, 1.0));
-    void'(add_stream(2, 17, SRC_PACED, 0.5));
-    void'(add_stream(2, 44, SRC_DRY, 1.0));
-    void'(add_stream(2, 71, SRC_PACED, 0.25));
-    x = add_stream(2, 24, SRC_PACED, 0.9);
-    void'(add_stream(2, 99, SRC_PACED, 0.6));
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      void'(add_stream(s, 2, SRC_DRY, 1.0));
+      void'(add_stream(s, 17, SRC_PACED, 0.5));
+      void'(add_stream(s, 44, SRC_DRY, 1.0));
+      void'(add_stream(s, 71, SRC_PACED, 0.25));
+      moved.push_back(add_stream(s, 24, SRC_PACED, 0.9));
+      void'(add_stream(s, 99, SRC_PACED, 0.6));
+    end
     two_pct = 40;
     allow_tx_drops = 0;
     set_strict_after(2 * ROUND);
@@ -1754,47 +2242,71 @@ module tb_dalry;
     cli_rx_ready_pct = 100;
 
     // drain client 24, then move it to free sub-slots
-    x.kind = SRC_OFF;
+    foreach (moved[g])
+      moved[g].kind = SRC_OFF;
     wait_core_cycles(ROUND + far.transit + 2000);
-    if (x.rx_seq.size() != 0)
-      fail($sformatf("client 24 still has %0d blocks undelivered before its move", x.rx_seq.size()));
-    for (int s = 0; s < SUBSLOTS; s++)
-      if (tx_cal[2].owner[s] == 24) begin
-        tx_cal[2].owner[s] = OWNER_FREE;
-        words[s / 2] = 1;
+    foreach (group[g]) begin
+      automatic int s = group[g];
+      int words[int];
+      int placed;
+      if (moved[g].rx_seq.size() != 0)
+        fail($sformatf("slice %0d client 24 still has %0d blocks undelivered before its move", s,
+                       moved[g].rx_seq.size()));
+      for (int t = 0; t < SUBSLOTS; t++)
+        if (tx_cal[s].owner[t] == 24) begin
+          tx_cal[s].owner[t] = OWNER_FREE;
+          words[t / 2] = 1;
+        end
+      placed = 0;
+      for (int t = 5; t < SUBSLOTS && placed < 15; t += 32) begin
+        int u;
+        u = t;
+        while (tx_cal[s].owner[u] != OWNER_FREE)
+          u = (u + 1) % SUBSLOTS;
+        tx_cal[s].owner[u] = 24;
+        words[u / 2] = 1;
+        placed++;
       end
-    placed = 0;
-    for (int s = 5; s < SUBSLOTS && placed < 15; s += 32) begin
-      int t;
-      t = s;
-      while (tx_cal[2].owner[t] != OWNER_FREE)
-        t = (t + 1) % SUBSLOTS;
-      tx_cal[2].owner[t] = 24;
-      words[t / 2] = 1;
-      placed++;
+      tx_cal[s].build_links();
+      rx_cal[s].copy_from(tx_cal[s]);
+      if (tx_cal[s].check() != "")
+        fail($sformatf("bench calendar change breaks the rule: %s", tx_cal[s].check()));
+      apb_fast = 1;
+      foreach (words[w]) begin
+        reg_write(s, 'h011, tx_cal[s].word(w));
+        reg_write(s, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd4});
+        mem_wait(s);
+        reg_write(s, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
+        mem_wait(s);
+      end
+      apb_fast = 0;
     end
-    tx_cal[2].build_links();
-    rx_cal[2].copy_from(tx_cal[2]);
-    if (tx_cal[2].check() != "")
-      fail($sformatf("bench calendar change breaks the rule: %s", tx_cal[2].check()));
-    foreach (words[w]) begin
-      reg_write(2, 'h011, tx_cal[2].word(w));
-      reg_write(2, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd4});
-      mem_wait(2);
-      reg_write(2, 'h010, {15'd0, 1'b1, 8'(w), 5'd0, 3'd5});
-      mem_wait(2);
+    fork
+      reinit_client(group[0], 24, reinit_trigger(group[0], 24, wrap_start_word(group[0], 24)), 6);
+      reinit_client(group[1], 24, reinit_trigger(group[1], 24, wrap_start_word(group[1], 24)), 6);
+    join
+    foreach (moved[g]) begin
+      moved[g].rx_restart();
+      moved[g].tx_any = 0;
+      moved[g].subslots = tx_cal[group[g]].count(24);
+      moved[g].rate = 0.9 * moved[g].subslots / real'(ROUND);
+      moved[g].kind = SRC_PACED;
     end
-    reinit_client(2, 24, reinit_trigger(wrap_start_word(2, 24)), 6);
-    x.rx_restart();
-    x.tx_any = 0;
-    x.subslots = tx_cal[2].count(24);
-    x.rate = 0.9 * x.subslots / real'(ROUND);
-    x.kind = SRC_PACED;
     set_strict_after(2 * ROUND);
-    run_traffic(3 * ROUND);
-    if (x.departed == 0)
-      fail("client 24 sent nothing after its move");
+    traffic_on = 1;
+    polling = 1;
+    fork
+      poll_delays(group);
+      begin
+        wait_core_cycles(3 * ROUND);
+        polling = 0;
+      end
+    join
+    foreach (moved[g])
+      if (moved[g].departed == 0)
+        fail($sformatf("slice %0d client 24 sent nothing after its move", group[g]));
     drain_and_check(1, 1);
+    judge_readbacks();
     report_streams();
   endtask
 
@@ -1994,10 +2506,14 @@ module tb_dalry;
     beats_delivered = 0;
     blocks_delivered = 0;
     apb_busy = 0;
+    apb_tickets = 0;
+    apb_turn = 0;
     apb_fast = 0;
     popped_valid = 0;
     calibrating = 0;
     check_async_ready = 0;
+    align_watch = 0;
+    polling = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2016,6 +2532,12 @@ module tb_dalry;
       last_measure_delay[s] = 0;
       last_measure_residence[s] = 0;
       last_measure_time[s] = 0;
+      align_count[s] = 0;
+      forge_left[s] = 0;
+      forge_header[s] = 0;
+      forge_offset[s] = 0;
+      forged_client[s] = -1;
+      forged_at[s] = 0;
     end
     core_rst_n = 0;
     apb_presetn = 0;
