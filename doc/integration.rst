@@ -69,8 +69,8 @@ Scan
 ====
 
 The top has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. Chain k
-(0 to 11) passes through a share of the top's core-domain registers and chain
-k mod 2 of slice k/2. Chains 12 to 15 have no slice and hold top registers
+(0 to 11) passes through chain k mod 2 of slice k/2 and then a share of the
+top's core-domain registers. Chains 12 to 15 have no slice and hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
 latch. ``test_mode`` at 1 passes the reset pins straight to the functional
 flops and must stay at 0 in functional use. Clock gates take their test enable

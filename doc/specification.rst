@@ -1159,12 +1159,14 @@ port registers at both edges lie within 30 ps of the mean arrival. Clock gates
 are ICG cells behind the ``clock_gate`` wrapper, with their test enable on
 ``scan_en``.
 
-The slice has two scan chains. Top chain k (0 to 11) passes through a share
-of the top's core-domain registers near slice k/2 and then through chain
-k mod 2 of that slice. Chains 12 to 15 have no slice and hold top registers
-of the east column only. The APB-domain registers head chain 15 behind a
-lockup latch. The chains are stitched in the layout, and until then the RTL
-ties the slices' scan outputs and the top's outputs of chains 12 to 15 low. In ``shift`` mode both clocks run at 100 MHz.
+The slice has two scan chains. Top chain k (0 to 11) enters chain k mod 2 of
+slice k/2 straight from ``scan_in[k]``, as the RTL connects it, and then
+passes through a share of the top's core-domain registers near that slice.
+Chains 12 to 15 have no slice and hold top registers of the east column only.
+The APB-domain registers head chain 15 behind a lockup latch. The chains are
+stitched in the layout. Until then the RTL passes each slice's scan output
+to the top's, and ties the slice's own chain ends and the top's outputs of
+chains 12 to 15 low. In ``shift`` mode both clocks run at 100 MHz.
 
 
 Timing budgets

@@ -65,3 +65,67 @@ reason = "request payload, loaded before the request rises and held until the ac
 scheme = "qualified"
 from = ["u_config_bridge.response"]
 reason = "read data, loaded before the acknowledge rises and held until the request falls; the APB side takes it only once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_apb"]
+reason = "lockup latch of chain 15, between the APB registers and the core registers, added with the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the APB byte address bits 1:0 are ignored, as the interface states"
+
+# Power is taken over the workload's measuring rounds, while the buses carry full load; the bench
+# prints the window's ends. The run keeps the configuration clock at its own 10 ns throughout,
+# which makes it longer than the watchdog's default.
+# The bump points are printed by flow/dalry_ssm/bumps.py from the routed top: every second M9 strap of
+# each supply, 45 um apart, with a point every 45 um along it.
+[power]
+workload = "test=workload +apb_period_ns=10 +max_cycles=1000000"
+from_ns = "measure_start_ns"
+to_ns = "measure_end_ns"
+sources.VDD = [
+  ["M9", 16.466, 22.5], ["M9", 16.466, 67.5], ["M9", 16.466, 112.5], ["M9", 16.466, 157.5],
+  ["M9", 16.466, 202.5], ["M9", 16.466, 247.5], ["M9", 61.466, 22.5], ["M9", 61.466, 67.5],
+  ["M9", 61.466, 112.5], ["M9", 61.466, 157.5], ["M9", 61.466, 202.5], ["M9", 61.466, 247.5],
+  ["M9", 106.466, 22.5], ["M9", 106.466, 67.5], ["M9", 106.466, 112.5], ["M9", 106.466, 157.5],
+  ["M9", 106.466, 202.5], ["M9", 106.466, 247.5], ["M9", 151.466, 22.5], ["M9", 151.466, 67.5],
+  ["M9", 151.466, 112.5], ["M9", 151.466, 157.5], ["M9", 151.466, 202.5], ["M9", 151.466, 247.5],
+  ["M9", 196.466, 22.5], ["M9", 196.466, 67.5], ["M9", 196.466, 112.5], ["M9", 196.466, 157.5],
+  ["M9", 196.466, 202.5], ["M9", 196.466, 247.5], ["M9", 241.466, 22.5], ["M9", 241.466, 67.5],
+  ["M9", 241.466, 112.5], ["M9", 241.466, 157.5], ["M9", 241.466, 202.5], ["M9", 241.466, 247.5],
+  ["M9", 286.466, 22.5], ["M9", 286.466, 67.5], ["M9", 286.466, 112.5], ["M9", 286.466, 157.5],
+  ["M9", 286.466, 202.5], ["M9", 286.466, 247.5], ["M9", 331.466, 22.5], ["M9", 331.466, 67.5],
+  ["M9", 331.466, 112.5], ["M9", 331.466, 157.5], ["M9", 331.466, 202.5], ["M9", 331.466, 247.5],
+  ["M9", 376.466, 22.5], ["M9", 376.466, 67.5], ["M9", 376.466, 112.5], ["M9", 376.466, 157.5],
+  ["M9", 376.466, 202.5], ["M9", 376.466, 247.5], ["M9", 421.466, 22.5], ["M9", 421.466, 67.5],
+  ["M9", 421.466, 112.5], ["M9", 421.466, 157.5], ["M9", 421.466, 202.5], ["M9", 421.466, 247.5],
+  ["M9", 466.466, 22.5], ["M9", 466.466, 67.5], ["M9", 466.466, 112.5], ["M9", 466.466, 157.5],
+  ["M9", 466.466, 202.5], ["M9", 466.466, 247.5], ["M9", 511.466, 22.5], ["M9", 511.466, 67.5],
+  ["M9", 511.466, 112.5], ["M9", 511.466, 157.5], ["M9", 511.466, 202.5], ["M9", 511.466, 247.5],
+  ["M9", 556.466, 22.5], ["M9", 556.466, 67.5], ["M9", 556.466, 112.5], ["M9", 556.466, 157.5],
+  ["M9", 556.466, 202.5], ["M9", 556.466, 247.5],
+]
+sources.VSS = [
+  ["M9", 5.216, 45.0], ["M9", 5.216, 90.0], ["M9", 5.216, 135.0], ["M9", 5.216, 180.0],
+  ["M9", 5.216, 225.0], ["M9", 5.216, 270.0], ["M9", 50.216, 45.0], ["M9", 50.216, 90.0],
+  ["M9", 50.216, 135.0], ["M9", 50.216, 180.0], ["M9", 50.216, 225.0], ["M9", 50.216, 270.0],
+  ["M9", 95.216, 45.0], ["M9", 95.216, 90.0], ["M9", 95.216, 135.0], ["M9", 95.216, 180.0],
+  ["M9", 95.216, 225.0], ["M9", 95.216, 270.0], ["M9", 140.216, 45.0], ["M9", 140.216, 90.0],
+  ["M9", 140.216, 135.0], ["M9", 140.216, 180.0], ["M9", 140.216, 225.0], ["M9", 140.216, 270.0],
+  ["M9", 185.216, 45.0], ["M9", 185.216, 90.0], ["M9", 185.216, 135.0], ["M9", 185.216, 180.0],
+  ["M9", 185.216, 225.0], ["M9", 185.216, 270.0], ["M9", 230.216, 45.0], ["M9", 230.216, 90.0],
+  ["M9", 230.216, 135.0], ["M9", 230.216, 180.0], ["M9", 230.216, 225.0], ["M9", 230.216, 270.0],
+  ["M9", 275.216, 45.0], ["M9", 275.216, 90.0], ["M9", 275.216, 135.0], ["M9", 275.216, 180.0],
+  ["M9", 275.216, 225.0], ["M9", 275.216, 270.0], ["M9", 320.216, 45.0], ["M9", 320.216, 90.0],
+  ["M9", 320.216, 135.0], ["M9", 320.216, 180.0], ["M9", 320.216, 225.0], ["M9", 320.216, 270.0],
+  ["M9", 365.216, 45.0], ["M9", 365.216, 90.0], ["M9", 365.216, 135.0], ["M9", 365.216, 180.0],
+  ["M9", 365.216, 225.0], ["M9", 365.216, 270.0], ["M9", 410.216, 45.0], ["M9", 410.216, 90.0],
+  ["M9", 410.216, 135.0], ["M9", 410.216, 180.0], ["M9", 410.216, 225.0], ["M9", 410.216, 270.0],
+  ["M9", 455.216, 45.0], ["M9", 455.216, 90.0], ["M9", 455.216, 135.0], ["M9", 455.216, 180.0],
+  ["M9", 455.216, 225.0], ["M9", 455.216, 270.0], ["M9", 500.216, 45.0], ["M9", 500.216, 90.0],
+  ["M9", 500.216, 135.0], ["M9", 500.216, 180.0], ["M9", 500.216, 225.0], ["M9", 500.216, 270.0],
+  ["M9", 545.216, 45.0], ["M9", 545.216, 90.0], ["M9", 545.216, 135.0], ["M9", 545.216, 180.0],
+  ["M9", 545.216, 225.0], ["M9", 545.216, 270.0],
+]
