@@ -48,4 +48,31 @@ if { $region ne "NULL" } {
   utl::info FLW 37 "east column region released, $moved port buffers beside their pins"
 }
 
+# Port buffering leaves out some inputs, and the floorplan's repair may take a buffer out again.
+# Each input that still meets a standard cell other than a buffer gets its own buffer here. The
+# clocks and the two test controls are left to the clock tree and the scan enable tree.
+set added 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+       || [lsearch -exact {core_clk apb_pclk scan_en test_mode} $name] >= 0 } {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { ![$master isBlock] && ![string match BUF* [$master getName]] } {
+      set bare 1
+    }
+  }
+  if { $bare } {
+    set base [string map {[ _ ] {}} $name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -buffer_name ${base}_input \
+      -net_name ${base}_input
+    incr added
+  }
+}
+utl::info FLW 38 "$added input ports buffered after port buffering"
+
 source $::env(DESIGN_DIR)/scan_stitch.tcl
