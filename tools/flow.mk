@@ -126,3 +126,25 @@ build/%/equiv_placed/pass: build/%/equiv_placed.key
 
 # simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
+
+# the testbench's runs in the simulator, beside sign-off's own runs of it
+# Its processes loop at time 0 from an unknown start ("processes wake each other without end"), so
+# variables start at 0 here; the four-state start is covered by check-x-reset and gate simulation.
+BENCH_SIM_DIR ?= build/bench_sim
+BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
+BENCH_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	asap7sc7p5t_AO_RVT_TT_201020.v)
+
+.PHONY: bench-sim
+bench-sim:
+	@rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
+	@printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard models/*.sv)) tb/ssm_model.sv tb/tb_dalry.sv > $(BENCH_SIM_DIR)/files.f
+	@printf -- "-v %s\n" $(BENCH_SIM_CELLS) >> $(BENCH_SIM_DIR)/files.f
+	@for run in $(BENCH_SIM_RUNS); do \
+		start=$$(date +%s); \
+		$(call simulate,$(BENCH_SIM_DIR)/files.f,tb_dalry,1) --timescale 1ns/1ps --x-initial 0 \
+			+test=$$run +period_ns=0.941 > $(BENCH_SIM_DIR)/$$run.log 2>&1 && status=0 || status=$$?; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_SIM_DIR)/$$run.log | tail -1); \
+		echo "$$run: exit $$status after $$(( $$(date +%s) - start )) s, $$result"; \
+		[ $$status = 0 ] && [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
