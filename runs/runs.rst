@@ -107,3 +107,43 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers; deck not run
      - 162,450 (die)
      - ``r05_slice_signoff.rst``
+   * - r06
+     - ``dalry_ssm``
+     - routed, finished (run 3)
+     - +67.8
+     - 0
+     - +3.1 (FF)
+     - not read
+     - 0 router markers
+     - 162,450 (die)
+     - ``r06_first_full_signoff.rst``
+   * - r06
+     - ``dalry_ssm``
+     - routed, finished (run 4)
+     - +36.6
+     - 0
+     - +9.0 (FF)
+     - not read
+     - 0 router markers
+     - 162,450 (die)
+     - ``r06_first_full_signoff.rst``
+   * - r06
+     - ``ssm_slice``
+     - signed off but mutants (clean clone, ``7696f5a``)
+     - +52.4 (sign-off +56.6)
+     - 0
+     - +9.7 (sign-off +10.0)
+     - 60
+     - 0 router markers; deck pass
+     - 17,421 (die)
+     - ``r06_first_full_signoff.rst``
+   * - r06
+     - ``dalry_ssm``
+     - routed, sign-off stopped (clean clone, ``7696f5a``)
+     - +43.6 (sign-off: slack passes)
+     - 0
+     - +8.7
+     - 55
+     - 0 router markers
+     - 162,450 (die)
+     - ``r06_first_full_signoff.rst``
