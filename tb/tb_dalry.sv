@@ -1759,6 +1759,9 @@ module tb_dalry;
       end
       begin
         run_traffic(ROUND);
+        // a slice whose armed client had no block to stamp gets up to three more rounds
+        for (int extra = 0; extra < 3 && forge_pending(); extra++)
+          run_traffic(ROUND);
         walks_running = num_slices;
         for (int s = 0; s < num_slices; s++) begin
           automatic int k = s;
@@ -1782,6 +1785,13 @@ module tb_dalry;
         fail($sformatf("slice %0d sent no stamp for the check of its sync header", s));
     report_streams();
   endtask
+
+  function automatic bit forge_pending();
+    for (int s = 0; s < num_slices; s++)
+      if (forge_left[s] != 0)
+        return 1;
+    return 0;
+  endfunction
 
   // an access presented while the APB domain is in reset waits and is served after the release
   task automatic apb_through_reset(input logic [15:0] addr, output logic [31:0] rdata, output bit slverr,
