@@ -167,3 +167,24 @@ All the own checks passed again. Flat timing read +52.4 ps setup (SS, inside a s
 hold (FF, in the top) in mission mode, and +2,695 ps and +7.6 ps while shifting. Every chain shifted
 as expected, chain k now entering slice k/2 first (4,707 to 4,709 flops). The routed SLVT share is
 3.9% in the slice and 4.3% in the top.
+
+The top's full sign-off of this clone passed size, placement, structure, design, crossings (7 of 7),
+equiv, rtl, grid, macros, bench, coverage, power, ir, lvs, routing, parasitics, slack (45 of 45),
+corners, clocks, constrained, exceptions and sdc. The static drop read 0.49% (VDD) and 0.39% (VSS)
+in its drop logs, against 2.5%. Two checks failed::
+
+    FAIL  gatesim      10 of 12 items passed
+            fail synth/test=workload: fails from seed2: BENCH FAIL slice 5 sent no stamp for the
+                 check of its sync header (cycle 141657)
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 166 pins over; worst u_client_collector.g_entry[2].entry[116]/SE
+                 0.3678 ns (at most 0.32)
+
+The slew misses sit on the scan-enable tree, the worst behind a BUFx2 leaf with 42 loads. The
+gate-level miss comes from the stamp-header check that the bench had just gained, which allowed one
+round for every slice's next stamp. Given three more rounds (``ae302d5``), a partial run of bench and
+gatesim on the same layout failed the same start differently: 113 blocks of client 3.124 arrived on
+``mtn_rx`` and were never delivered (cycle 137,608). The RTL run from the same seeds passes, and the
+cause was not found. The mutant and DRC checks had not finished after 80 minutes, when this record
+was written; the mutant check of CI on commit ``352f074`` caught 28 of 30 and 18 of 20 in the same
+configuration.

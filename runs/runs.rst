@@ -147,3 +147,13 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers
      - 162,450 (die)
      - ``r06_first_full_signoff.rst``
+   * - r06
+     - ``dalry_ssm``
+     - sign-off, two misses (clean clone, ``1babd63``)
+     - +54.8 (sign-off: slack passes)
+     - 0
+     - +7.6
+     - 52
+     - 0 router markers; deck not finished
+     - 162,450 (die)
+     - ``r06_first_full_signoff.rst``
