@@ -170,7 +170,7 @@ as expected, chain k now entering slice k/2 first (4,707 to 4,709 flops). The ro
 
 The top's full sign-off of this clone passed size, placement, structure, design, crossings (7 of 7),
 equiv, rtl, grid, macros, bench, coverage, power, ir, lvs, routing, parasitics, slack (45 of 45),
-corners, clocks, constrained, exceptions and sdc. The static drop read 0.49% (VDD) and 0.39% (VSS)
+corners, clocks, constrained, exceptions, sdc and mutants. The static drop read 0.49% (VDD) and 0.39% (VSS)
 in its drop logs, against 2.5%. Two checks failed::
 
     FAIL  gatesim      10 of 12 items passed
@@ -185,6 +185,5 @@ gate-level miss comes from the stamp-header check that the bench had just gained
 round for every slice's next stamp. Given three more rounds (``ae302d5``), a partial run of bench and
 gatesim on the same layout failed the same start differently: 113 blocks of client 3.124 arrived on
 ``mtn_rx`` and were never delivered (cycle 137,608). The RTL run from the same seeds passes, and the
-cause was not found. The mutant and DRC checks had not finished after 80 minutes, when this record
-was written; the mutant check of CI on commit ``352f074`` caught 28 of 30 and 18 of 20 in the same
-configuration.
+cause was not found. The mutant check passed (2 of 2) after 83 minutes, with the survivors that the bench
+record explains. The DRC check had not finished after 86 minutes, when this record was written.
