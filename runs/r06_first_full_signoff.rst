@@ -185,5 +185,4 @@ gate-level miss comes from the stamp-header check that the bench had just gained
 round for every slice's next stamp. Given three more rounds (``ae302d5``), a partial run of bench and
 gatesim on the same layout failed the same start differently: 113 blocks of client 3.124 arrived on
 ``mtn_rx`` and were never delivered (cycle 137,608). The RTL run from the same seeds passes, and the
-cause was not found. The mutant check passed (2 of 2) after 83 minutes, with the survivors that the bench
-record explains. The DRC check had not finished after 86 minutes, when this record was written.
+cause was not found. The mutant check passed (2 of 2) after 83 minutes. The DRC check had not finished after 86 minutes, when this record was written.
