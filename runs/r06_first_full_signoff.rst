@@ -185,4 +185,17 @@ gate-level miss comes from the stamp-header check that the bench had just gained
 round for every slice's next stamp. Given three more rounds (``ae302d5``), a partial run of bench and
 gatesim on the same layout failed the same start differently: 113 blocks of client 3.124 arrived on
 ``mtn_rx`` and were never delivered (cycle 137,608). The RTL run from the same seeds passes, and the
-cause was not found. The mutant check passed (2 of 2) after 83 minutes. The DRC check had not finished after 86 minutes, when this record was written.
+cause was not found. The mutant check passed (2 of 2) after 83 minutes. The run ended after 102 minutes::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/M4.W.3: 1565 of 'M4 vertical width may not be an even integer multiple of its
+                 minimum width' at (450.41, 83.69) in dalry_ssm, ...; stock blocks have none
+    FAIL  levels       0 of 1 items passed
+            fail ssm_slice: no run of its own has judged this GDS
+    figures: setup_slack_ns=0.05458 hold_slack_ns=0.007511 power_mw=10.081 bench_slice_gbps=10.271
+    SIGNOFF FAIL dalry_ssm (not signed off): 24 passed; failed: gatesim, drc, electrical, levels
+
+The DRC markers lie near the east end of the slice columns and were not read further. The levels
+check wants a passing run of the slice on the same GDS, and the slice's run was OPEN on mutants in
+the clone of ``7696f5a``. ``make check-ir-sum`` on the two reports read 0.901% (VDD) and 0.779%
+(VSS) against 3%.

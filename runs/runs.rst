@@ -149,11 +149,11 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - ``r06_first_full_signoff.rst``
    * - r06
      - ``dalry_ssm``
-     - sign-off, two misses (clean clone, ``1babd63``)
-     - +54.8 (sign-off: slack passes)
+     - sign-off, four misses (clean clone, ``1babd63``)
+     - +54.8 (sign-off +54.6)
      - 0
      - +7.6
      - 52
-     - 0 router markers; deck not finished
+     - 0 router markers; deck 1,565 (M4.W.3)
      - 162,450 (die)
      - ``r06_first_full_signoff.rst``
