@@ -132,14 +132,19 @@ simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 # variables start at 0 here; the four-state start is covered by check-x-reset and gate simulation.
 BENCH_SIM_DIR ?= build/bench_sim
 BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
+# directed runs of the second plan review, outside sign-off's list to keep its runs short
+BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep
 BENCH_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v)
 
-.PHONY: bench-sim
+.PHONY: bench-sim bench-review
+bench-review:
+	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=build/bench_review BENCH_SIM_RUNS="$(BENCH_REVIEW_RUNS)"
 bench-sim:
 	@rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
 	@printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard models/*.sv)) tb/ssm_model.sv tb/tb_dalry.sv > $(BENCH_SIM_DIR)/files.f
 	@printf -- "-v %s\n" $(BENCH_SIM_CELLS) >> $(BENCH_SIM_DIR)/files.f
+	@echo "+incdir+tb" >> $(BENCH_SIM_DIR)/files.f
 	@for run in $(BENCH_SIM_RUNS); do \
 		start=$$(date +%s); \
 		$(call simulate,$(BENCH_SIM_DIR)/files.f,tb_dalry,1) --timescale 1ns/1ps --x-initial 0 \
