@@ -59,7 +59,9 @@
       "tb/ssm_model.sv",
       "tb/tb_dalry.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

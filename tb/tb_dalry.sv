@@ -1399,10 +1399,10 @@ module tb_dalry;
     return -1;
   endfunction
 
-  // the walk reads the transmit calendar from word read_ptr/2 + 144 and the receive calendar from the extractor's
-  // next pair; both are estimated from the pairs last seen on mtn_tx and mtn_rx when the REINIT write completed
-  localparam int TX_LEAD_LOW = -2;
-  localparam int TX_LEAD_HIGH = 1;
+  // the walk reads the receive calendar from the extractor's next pair, estimated from the pair last seen on
+  // mtn_rx when the REINIT write completed; the write position is the marker 511 until the client's first dry
+  // move, which loads a transmit sub-slot of the client
+  localparam int TX_AWAIT = 511;
   localparam int RX_LEAD_LOW = -4;
   localparam int RX_LEAD_HIGH = 0;
 
@@ -1429,19 +1429,16 @@ module tb_dalry;
     end
     tx_ok = 0;
     rx_ok = 0;
+    tx_ok = word[8:0] == TX_AWAIT || (word[8:0] < SUBSLOTS && tx_cal[slice].owner[word[8:0]] == client);
     if (loaded_now) begin
-      for (int p = tx_pair + TX_LEAD_LOW; p <= tx_pair + TX_LEAD_HIGH; p++)
-        if (int'(word[8:0]) == first_at(tx_cal[slice], client, 2 * ((p + 144 + PAIRS) % PAIRS)))
-          tx_ok = 1;
       for (int p = rx_pair + RX_LEAD_LOW; p <= rx_pair + RX_LEAD_HIGH; p++)
         if (int'(word[18:10]) == first_at(rx_cal[slice], client, 2 * ((p + PAIRS) % PAIRS)))
           rx_ok = 1;
     end else begin
-      tx_ok = word[8:0] < SUBSLOTS && tx_cal[slice].owner[word[8:0]] == client;
       rx_ok = word[18:10] < SUBSLOTS && rx_cal[slice].owner[word[18:10]] == client;
     end
     if (!tx_ok)
-      fail($sformatf("slice %0d client %0d %s: write position %0d is not the first transmit sub-slot of the walk",
+      fail($sformatf("slice %0d client %0d %s: write position %0d is neither the marker nor a sub-slot of the client",
                      slice, client, when, word[8:0]));
     if (!rx_ok)
       fail($sformatf("slice %0d client %0d %s: read position %0d is not the first receive sub-slot of the walk",
@@ -1571,10 +1568,13 @@ module tb_dalry;
                      word[63:0]));
   endtask
 
-  // mtn_tx pair at which to write REINIT so that the walk's transmit start word is near start_word (pre-wrap,
-  // 144 to 383); the write completes about WRITE_PAIRS pairs after the trigger
+  // mtn_tx pair at which to write REINIT so that the scheduler stands near word start_word - 144 (pre-wrap,
+  // 144 to 383) when the write completes, about WRITE_PAIRS pairs after the trigger; this spreads the runs'
+  // REINITs over the phases of the scheduler against the client's sub-slots
   localparam int TRIGGER_LEAD = 8;
   localparam int WRITE_PAIRS = 5;
+  localparam int TX_LEAD_LOW = -2;
+  localparam int TX_LEAD_HIGH = 1;
 
   // The trigger is moved on from start_word until every start word the check accepts, and two more on each
   // side, lead to the same first sub-slot, so that a walk started a few words off is seen.
@@ -2482,6 +2482,10 @@ module tb_dalry;
     reg_expect(3, 'h000, 32'h7, 32'h1, "STATUS after core reset");
   endtask
 
+  // directed runs of the second plan review
+  `include "review_readout.svh"
+  `include "review_control.svh"
+
   // sequence
   initial begin
     int target_cycles;
@@ -2586,6 +2590,11 @@ module tb_dalry;
       "ppm": test_ppm();
       "order": test_order();
       "apb": test_apb();
+      "tx_wait": test_tx_wait();
+      "rx_pass": test_rx_pass();
+      "reinit_traffic": test_reinit_traffic();
+      "reassign": test_reassign();
+      "stamp_keep": test_stamp_keep();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
