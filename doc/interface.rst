@@ -344,14 +344,16 @@ client reads out at its nominal rate.
 
 A calendar entry may change owner only while both the old and the new client
 are idle and hold no queued block. Software stops both clients' traffic, waits
-one round, writes the calendar words of both calendars, and then writes
+one round plus the target delay, so that the old client's last block has
+been read out at the receiving end, writes the calendar words of both
+calendars, and then writes
 ``REINIT`` for each client. The ``order`` bench run moves a client this way.
 
 When software breaks the rule, the outcome stays inside the slice. A client
 with too few sub-slots, too long a gap or too uneven a spread can lose or
 repeat blocks at the receiving end. A link that points into another client's
 sub-slot can deliver blocks to that client. Stamp sub-slots beyond the eighth
-carry fillers or stamps, and stamps beyond the eight mark slots are dropped
+carry fillers or stamps, and stamps beyond the sixteen mark slots are dropped
 and counted. The slice never stalls and no other slice is affected.
 
 
@@ -681,9 +683,12 @@ Outcomes of meeting requests
      - Its transmit blocks are dropped and counted until its write position
        is loaded, and its readout stops until its read position is loaded.
        The walk waits one round after clearing the word, then finds the
-       write position from ``read_ptr`` + 8 + 280 and the read position from
-       the extractor's next pair, and loads both about 1,200 cycles later,
-       some 4,500 cycles after the write in all. Other clients are not
+       read position from the extractor's next pair and loads it about
+       1,200 cycles later. The write position is loaded by the client's next
+       dry move, at its first sub-slot after the scheduler, at most one gap
+       after that, and ``STATUS[1]`` falls 128 cycles later, some 4,600 to
+       5,800 cycles after the write in all. From then on a burst of the
+       client's whole queue depth is written in order. Other clients are not
        affected. A write to ``REINIT`` during a walk is
        ignored.
    * - Beats of different clients or slices on ``cli_rx`` or ``mtn_tx``

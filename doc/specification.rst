@@ -322,13 +322,15 @@ the stamp in bits 57 to 26 and zero in bits 65 to 58. The receiver takes a
 block as a stamp when its sub-slot is a stamp sub-slot in the receive calendar
 and the block has sync header 10 and type 0xD5.
 
-Receive takes a stamp into one of eight mark slots, which waits for its
+Receive takes a stamp into one of sixteen mark slots, which waits for its
 departure sub-slot. When the extractor writes that sub-slot with a client
 block, it sets the entry's mark bit in the same write and the slot becomes
 queued. A filler written to that sub-slot frees the slot, and so does the next
 write of a sub-slot whose slot is still queued from an older round. A stamp
 that names the other sub-slot of its own beat is queued at once, or dropped if
-that block is a filler. A stamp is dropped and counted in ``MARK_DROPS`` when
+that block is a filler. A stamp waits less than a round for its block and is
+then read or freed within a round, so at most two rounds of stamps, 16 at
+K = 8, are held at once. A stamp is dropped and counted in ``MARK_DROPS`` when
 no slot is free, when it is the second stamp of one beat, or when its
 departure sub-slot is 480 or more.
 
@@ -390,7 +392,22 @@ The readout never reads an entry in the pair the extractor writes next, in the
 eight pairs after it (the oldest entries, about to be replaced) or in the four
 pairs it wrote last, whose writes may still be in the pipeline. A claim whose
 read position lies there closes without a write and is tried again, and a
-claim stops before a link that lies there. A link outside the round, or an
+claim stops before a link that lies there.
+
+The guard alone does not stop a readout that trails the extractor by less
+than the client's gap, because the link from the last entry read can jump
+over the guard to an entry that still holds the block read a round earlier.
+Each of the 480 entries therefore has an unread bit, set by the extractor's
+write and cleared when the readout takes the entry. A claim that reaches an
+entry whose bit is clear closes there with its read position and pending
+count unchanged, and the client waits for its next sweep visit. The readout
+therefore never passes the extractor, whatever its rate. Empty entries passed
+before a client's first block leave their bits set, because that search can
+pass an entry of the current round before older entries of the last one, and
+the entry must then be read again after the start. In the first round after
+the start the start rule alone keeps the readout behind the extractor, since
+the pending count then holds at most one sweep period of sub-slots while the
+first block is at least 81 pairs old. A link outside the round, or an
 entry of another client, clears the receive loaded bit, which only
 ``REINIT`` or a core reset restores.
 
@@ -414,24 +431,37 @@ that client alone while the others run. The walk first writes the client's
 word to 0, which clears both loaded bits and the running and synced bits and
 clears the client's ``started`` bit. It then waits one round (3,264 cycles),
 so that every block the client still had queued has left. It then reads all
-240 words of both calendars, the transmit calendar from the first whole word
-at or after ``read_ptr`` + GUARD + 280 and the receive calendar from the
-extractor's next pair, as both stood when the reading began. The lead of 280
-sub-slots is larger than the scheduler's advance during the walk (about 176
-sub-slots in 1,200 cycles), so the position is still ahead of the guard when
-it is loaded, and with a gap of at most 160 sub-slots it never reaches the
-behind window. In one final write it loads the first
-transmit occurrence found as the write position, the first receive occurrence
-as the read position, 1,285 per receive occurrence as the integrator, zero
-phase and pending count, and the loaded bits of the positions found. The
-reading takes about 1,200 cycles. While a client's loaded bit is 0 its transmit blocks
-are dropped and counted, and the sweep gives it no pending sub-slots.
+240 words of both calendars, the receive calendar from the extractor's next
+pair. In one final write it loads the first receive occurrence as the read
+position, 1,285 per receive occurrence as the integrator, zero phase and
+pending count, and the loaded bits of the positions found. The reading takes
+about 1,200 cycles.
+
+The final write gives the write position the marker 511 instead of a
+sub-slot. The scheduler finds every sub-slot of the drained client empty, and
+the client's next dry move, at most one gap later, replaces the marker with the
+link of its sub-slot, exactly as it moves a position that has run dry. The
+position therefore starts at the client's first sub-slot after the scheduler,
+in order with the scheduler's own updates. A position taken from the walk's
+reading could instead lie past the client's next sub-slot, which a burst
+would then fill first, so that its third block left before its first. The
+walk stays busy (``STATUS[1]``) until the dry move has loaded the position
+and for 128 cycles more, so that the sub-slot just passed has left the
+behind window and a burst of the client's whole queue depth finds every entry
+writable. While the loaded bit is 0 or the position holds the marker, the
+client's transmit blocks are dropped and counted, and while its receive
+loaded bit is 0 the sweep gives it no pending sub-slots.
 
 A calendar entry may change owner only while both the old and the new client
 are idle and hold no queued block, because a writer that holds a position in
-the entry would write one client's block into the other's sub-slot. Software
-stops both clients' traffic, waits one round, writes the calendar words, and
-then writes ``REINIT`` for each client.
+the entry would write one client's block into the other's sub-slot, and a
+readout that follows the new link would send the old client's block as the
+new client's. Software stops both clients' traffic at both ends of the
+channel, waits one round plus the target delay, writes the calendar words, and
+then writes ``REINIT`` for each client. The round drains the transmit queue,
+and the target delay covers the transit and the receive residence of the old
+client's last block. One round alone leaves that block in the receive queue
+(``reassign`` bench run).
 
 
 Queue protocol
@@ -725,8 +755,8 @@ they forced, and the RTL's values, are these:
    * - 4
      - Re-initialization sets the write position only when the client has no
        queued block.
-     - the walk waits one round after clearing the word, and searches from
-       ``read_ptr`` + GUARD + 280
+     - the walk waits one round after clearing the word, and the client's
+       next dry move loads the position
    * - 5
      - A calendar entry changes owner only while both clients are idle and
        empty.
@@ -930,6 +960,20 @@ the queues cannot meet moves the residence slowly rather than past a round.
 The ``workload`` bench run still loses one receive block (client 12 of slice
 3, five sub-slots) after it has measured the throughput, so the margin is not
 yet shown for every client.
+
+The swing of 160 sub-slots holds only for a client whose transmit queue
+holds at most one block when each block is written. A client that builds a
+backlog waits one gap per queued block, up to its queue depth, nearly a round
+for a client of three sub-slots, and a client that then sends at exactly its
+channel rate keeps that backlog for good. One target delay per slice cannot
+then place such a client and a client with an empty queue in the window at
+once, because their transmit residences differ by more than the entry's
+readable life (``tx_wait`` bench run, 569 against 3,431 cycles of transmit
+residence and transit). A target set for the shorter residence holds the
+other client at the extractor, where the unread bits stop its readout, and its
+loop saturates. A target set for the longer one pushes the first client's
+receive residence past the entry's life, and its blocks are lost. This is
+open (*Dalry-SSM design review*, R23).
 
 The spacing condition is what keeps the swing at 160 sub-slots. Without it a
 client of 38 to 48 sub-slots packed into one run with a few long gaps has a

@@ -1,6 +1,4 @@
-module client_state #(
-  parameter int GUARD = 8
-) (
+module client_state (
   input  logic             clk,
   input  logic             rst,
 
@@ -32,7 +30,6 @@ module client_state #(
   // re-init of one client
   input  logic             reinit_valid,
   input  logic [6:0]       reinit_client,
-  input  logic [8:0]       read_ptr,
   input  logic [7:0]       rx_next_pair,
   output logic             reinit_busy,
   output logic             init_done
@@ -54,7 +51,9 @@ module client_state #(
     REINIT_WAIT,
     REINIT_SCAN,
     REINIT_FINAL_OPEN,
-    REINIT_FINAL_CLOSE
+    REINIT_FINAL_CLOSE,
+    REINIT_AWAIT,
+    REINIT_SETTLE
   } walk_state_t;
 
   walk_state_t      state;
@@ -273,7 +272,6 @@ module client_state #(
   // re-init scan of one word pair
   logic [6:0]  reinit_target;
   logic        reinit_tx_found;
-  logic [8:0]  reinit_tx_pos;
   logic        reinit_rx_found;
   logic [8:0]  reinit_rx_pos;
   logic [19:0] reinit_rate;
@@ -282,21 +280,29 @@ module client_state #(
   logic        tx_match_high;
   logic        rx_match_low;
   logic        rx_match_high;
-  logic [8:0]  guard_word;
-  logic [7:0]  tx_start_word;
 
   assign tx_match_low  = tx_cal_word[15:9]  == reinit_target && tx_cal_word[8:0]   < 9'd480;
   assign tx_match_high = tx_cal_word[31:25] == reinit_target && tx_cal_word[24:16] < 9'd480;
   assign rx_match_low  = rx_cal_word[15:9]  == reinit_target && rx_cal_word[8:0]   < 9'd480;
   assign rx_match_high = rx_cal_word[31:25] == reinit_target && rx_cal_word[24:16] < 9'd480;
 
-  // The walk starts WALK_LEAD sub-slots past the guard, so the position it finds
-  // is still ahead of the scheduler when it is loaded (the walk takes about
-  // 1,200 cycles, 176 sub-slots), and a client's next sub-slot, at most 160
-  // further, stays clear of the behind window.
-  localparam int WALK_LEAD = 280;
-  assign guard_word    = 9'(({1'b0, read_ptr} + 10'(GUARD + WALK_LEAD + 1)) >> 1);
-  assign tx_start_word = (guard_word >= 9'd240) ? 8'(guard_word - 9'd240) : guard_word[7:0];
+  // A re-initialized client gets no write position from the walk. The walk leaves the marker
+  // TX_AWAIT, and the client's next dry move, made when the scheduler finds one of its sub-slots
+  // empty, loads the link of that sub-slot. A position found by the walk could lie past the client's
+  // next sub-slot, which a burst would then fill first.
+  localparam logic [8:0] TX_AWAIT = 9'd511;
+
+  logic position_loaded;
+
+  always_comb begin
+    position_loaded = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      if (write_grant[i] && owned_client[i] == reinit_target && all_close_word[i][9]
+          && all_close_word[i][8:0] != TX_AWAIT) begin
+        position_loaded = 1'b1;
+      end
+    end
+  end
 
   function automatic logic [7:0] next_word(input logic [7:0] index);
     next_word = (index == 8'd239) ? 8'd0 : index + 8'd1;
@@ -321,7 +327,6 @@ module client_state #(
       fetch_start      <= 1'b0;
       reinit_target    <= '0;
       reinit_tx_found  <= 1'b0;
-      reinit_tx_pos    <= '0;
       reinit_rx_found  <= 1'b0;
       reinit_rx_pos    <= '0;
       reinit_rate      <= '0;
@@ -435,11 +440,10 @@ module client_state #(
             reinit_wait <= reinit_wait - 12'd1;
           end else begin
             walk_index      <= '0;
-            tx_word_index   <= tx_start_word;
+            tx_word_index   <= rx_next_pair;
             rx_word_index   <= rx_next_pair;
             reinit_tx_found <= 1'b0;
             reinit_rx_found <= 1'b0;
-            reinit_tx_pos   <= '0;
             reinit_rx_pos   <= '0;
             reinit_rate     <= '0;
             fetch_start     <= 1'b1;
@@ -450,7 +454,6 @@ module client_state #(
         REINIT_SCAN: begin
           if (!reinit_tx_found && (tx_match_low || tx_match_high)) begin
             reinit_tx_found <= 1'b1;
-            reinit_tx_pos   <= {tx_word_index, !tx_match_low};
           end
           if (!reinit_rx_found && (rx_match_low || rx_match_high)) begin
             reinit_rx_found <= 1'b1;
@@ -480,13 +483,34 @@ module client_state #(
             walk_close_req  <= 1'b1;
             walk_close_word <= {2'b00, 14'd0, reinit_rate, 8'd0,
                                 reinit_rx_found, reinit_rx_pos,
-                                reinit_tx_found, reinit_tx_pos};
+                                reinit_tx_found, reinit_tx_found ? TX_AWAIT : 9'd0};
             state           <= REINIT_FINAL_CLOSE;
           end
         end
 
         REINIT_FINAL_CLOSE: begin
-          if (close_grant[0]) begin
+          if (close_grant[0] && reinit_tx_found) begin
+            state <= REINIT_AWAIT;
+          end else if (close_grant[0]) begin
+            reinit_busy <= 1'b0;
+            state       <= IDLE;
+          end
+        end
+
+        // Busy until a dry move has replaced the marker with a position, and then for 128 cycles
+        // more, so that the sub-slot the scheduler has just passed has left the behind window and
+        // a burst of the whole queue depth finds every entry writable.
+        REINIT_AWAIT: begin
+          if (position_loaded) begin
+            reinit_wait <= 12'd128;
+            state       <= REINIT_SETTLE;
+          end
+        end
+
+        REINIT_SETTLE: begin
+          if (reinit_wait != 12'd0) begin
+            reinit_wait <= reinit_wait - 12'd1;
+          end else begin
             reinit_busy <= 1'b0;
             state       <= IDLE;
           end

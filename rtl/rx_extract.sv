@@ -36,7 +36,9 @@ module rx_extract (
   output logic              mark_drop
 );
 
-  localparam int MARKS = 8;
+  // a stamp waits up to a round for its block and then up to a round to be read, so two rounds of
+  // eight stamp sub-slots can be held at once
+  localparam int MARKS = 16;
 
   typedef enum logic [1:0] {
     MARK_FREE,

@@ -7,8 +7,10 @@ module rx_readout (
   input  logic              pend_set_valid,
   input  logic [6:0]        pend_set_client,
 
-  // extractor's next pair
+  // extractor's next pair, and the pair it writes
   input  logic [7:0]        extract_pair,
+  input  logic              extract_write,
+  input  logic [7:0]        extract_write_pair,
 
   // clients the transmit writer works on
   input  logic              writer_valid,
@@ -276,6 +278,8 @@ module rx_readout (
   logic         entry_valid;
   logic         entry_aged;
   logic         entry_wait;
+  logic         entry_stale;
+  logic         entry_hold;
   logic         entry_counts;
   logic         entry_sends;
   logic         synced_next;
@@ -329,7 +333,8 @@ module rx_readout (
   // until its first block is read, a client passes empty entries without using its pending count
   // and waits on a recent block, so that it starts on a block about one sweep period old
   assign entry_wait   = !synced && entry_valid && !entry_aged;
-  assign entry_counts = synced || (entry_valid && entry_aged);
+  assign entry_hold   = entry_wait || entry_stale;
+  assign entry_counts = !entry_stale && (synced || (entry_valid && entry_aged));
   assign entry_sends  = entry_valid && entry_counts;
   assign synced_next  = synced || entry_counts;
   // the start keeps at most one sweep period of pending count, so a small client does not read a round ahead
@@ -356,7 +361,7 @@ module rx_readout (
         push_valid = 1'b1;
         push_two   = 1'b1;
         push_data  = {entry_word[65:0], half_block};
-      end else if (entry_wait || !take_next) begin
+      end else if (entry_hold || !take_next) begin
         push_valid = half_valid || (entry_sends && !entry_wait);
         push_data  = half_valid ? {66'd0, half_block} : {66'd0, entry_word[65:0]};
       end
@@ -512,7 +517,7 @@ module rx_readout (
           end
           if (fetched) begin
             spec_out <= 1'b0;
-            if (entry_wait) begin
+            if (entry_hold) begin
               cal_req     <= 1'b0;
               bank_req    <= '0;
               close_req   <= 1'b1;
@@ -583,6 +588,43 @@ module rx_readout (
   end
 
   assign bank_entry = bank_arrive[1] ? bank_rdata[1] : bank_rdata[0];
+
+  // entries written since the readout last took them; a claim that reaches an entry not written
+  // since then stops there, because a link can jump past the extractor when the readout trails it
+  // by less than the client's gap. Empty entries passed before the first block are not taken,
+  // because the search for a starting block can pass entries of the next round before those of the
+  // last, and each is read again once the client has started.
+  logic [479:0] unread;
+  logic         entry_taken;
+
+  assign entry_taken = fetched && state == FETCH && !entry_hold && synced_next;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unread <= '0;
+    end else begin
+      for (int s = 0; s < 480; s++) begin
+        if (extract_write && extract_write_pair == 8'(s / 2)) begin
+          unread[s] <= 1'b1;
+        end else if (entry_taken && fetch_subslot == 9'(s)) begin
+          unread[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // looked up a cycle ahead, since an entry arrives at least two cycles after its sub-slot is set
+  logic unread_fetch;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unread_fetch <= 1'b0;
+    end else begin
+      unread_fetch <= unread[fetch_subslot];
+    end
+  end
+
+  assign entry_stale = !unread_fetch;
 
   // marked entries, looked up the cycle after they are taken
   logic       lookup_pending;

@@ -174,7 +174,7 @@ module ssm_slice (
   logic        reinit_valid;
   logic [6:0]  reinit_client;
 
-  client_state #(.GUARD(GUARD)) u_client_state (
+  client_state u_client_state (
     .clk           (core_clk),
     .rst           (rst),
     .open_req      (open_req),
@@ -200,7 +200,6 @@ module ssm_slice (
     .rx_cal_rdata  (rx_cal_rdata),
     .reinit_valid  (reinit_valid),
     .reinit_client (reinit_client),
-    .read_ptr      (read_ptr),
     .rx_next_pair  (rx_next_pair),
     .reinit_busy   (reinit_busy),
     .init_done     (init_walk_done)
@@ -422,6 +421,8 @@ module ssm_slice (
     .pend_set_valid      (pend_set_valid),
     .pend_set_client     (pend_set_client),
     .extract_pair        (rx_next_pair),
+    .extract_write       (extract_req[0]),
+    .extract_write_pair  (extract_addr[0]),
     .writer_valid        (writer_valid),
     .writer_client       (writer_client),
     .next_valid          (writer_next_valid),

@@ -55,6 +55,9 @@ module tx_scheduler #(
   output logic                 stamp_abandoned
 );
 
+  // marker of a re-initialized client that waits for its first dry move
+  localparam logic [8:0] TX_AWAIT = 9'd511;
+
   localparam logic [65:0] FILLER = '0;
 
   // pace generator
@@ -468,7 +471,8 @@ module tx_scheduler #(
         end
         2'd2: begin
           close_req   <= 1'b1;
-          close_write <= !move_void && move_word[9] && (move_word[8:0] == move_slot) && !link_full;
+          close_write <= !move_void && move_word[9] && (move_word[8:0] == move_slot || move_word[8:0] == TX_AWAIT)
+                         && !link_full;
           move_state  <= 2'd3;
         end
         default: begin

@@ -67,6 +67,8 @@ module tx_writer #(
   output logic [6:0]           next_client
 );
 
+  localparam logic [8:0] TX_AWAIT = 9'd511;
+
   typedef enum logic [2:0] {
     IDLE,
     LOOKUP,
@@ -141,6 +143,7 @@ module tx_writer #(
   logic         engine_free;
   logic         close_now;
   logic [8:0]   n_distance;
+  logic         n_loaded;
   logic         n_risk;
   logic         n_release;
 
@@ -176,6 +179,9 @@ module tx_writer #(
   assign owned = (state == LOOKUP) || (state == LINK) || (state == ACT);
   assign n_distance = distance(n_word[8:0], read_ptr);
 
+  // a re-initialized client waits for its first dry move, which replaces the marker with a position
+  assign n_loaded = n_word[9] && n_word[8:0] != TX_AWAIT;
+
   always_ff @(posedge clk) begin
     if (rst) position_at_risk <= 1'b0;
     else position_at_risk <= owned && loaded &&
@@ -185,7 +191,7 @@ module tx_writer #(
 
   // a waiting next word whose position is about to leave the behind window is given back, so that
   // a dry move can take it, and opened again; this keeps the scheduler from stalling on it
-  assign n_risk = n_valid && n_opened && !n_release && n_word[9]
+  assign n_risk = n_valid && n_opened && !n_release && n_loaded
                && n_distance >= 9'(480 - BEHIND) && n_distance < 9'(484 - BEHIND);
 
   always_ff @(posedge clk) begin
@@ -353,7 +359,7 @@ module tx_writer #(
         n_opened   <= 1'b0;
         sel        <= n_sel;
         have_block <= 2'b11;
-        cal_req    <= n_word[9];
+        cal_req    <= n_loaded;
         state      <= LOOKUP;
       end
     end
@@ -379,7 +385,7 @@ module tx_writer #(
       block     <= n_block;
       word_held <= n_word[63:10];
       wpos      <= n_word[8:0];
-      loaded    <= n_word[9];
+      loaded    <= n_loaded;
       index     <= 1'b0;
       skips     <= '0;
       changed   <= 1'b0;
