@@ -55,7 +55,7 @@ flow-faults: build/ssm_slice/placed.odb
 # continuous integration
 # The testbench runs beside the flow. Each step is a make call of its own, timed, and its result
 # goes to build/ci_steps. Synthesis takes 4 threads, like every other step.
-CI_STEPS := ci-bench ci-slice ci-top-synth ci-equiv ci-views ci-faults ci-early-slice ci-top ci-early-top ci-floorplan
+CI_STEPS := ci-bench ci-review ci-slice ci-top-synth ci-equiv ci-views ci-faults ci-early-slice ci-top ci-early-top ci-floorplan
 CI_JOBS ?= 4
 .PHONY: $(CI_STEPS)
 
@@ -83,6 +83,8 @@ CI_BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 ci-bench:
 	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml --only $(CI_BENCH_CHECKS) --out build/signoff/ci_bench)
+ci-review:
+	$(call ci_step,$(ci_make) bench-review)
 ci-slice:
 	$(call ci_step,$(ci_make) layout-check-ssm_slice)
 ci-top-synth:

@@ -6,7 +6,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported only faults they could show (R1 to R15). Faults found
 later in the plan by the specification's derivations, the protocol models, the
-testbench and the layout runs follow in the same form (R16 to R22). Each gives
+testbench and the layout runs follow in the same form (R16 to R22), and the
+cases of a second review of the plan after them (R23 to R27). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -205,6 +206,57 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - Each product is two nibble products in one cycle and their sum in
        the next.
      - r01 (found), r02 (placed, +40 ps on the product path)
+   * - R23
+     - Client A of sub-slots 0, 160 and 320 keeps three blocks queued and
+       then sends at its channel rate, so each block waits nearly a round on
+       transmit, while client B's blocks leave at once. Read at stamp plus one
+       target delay per slice, one of them is read before it arrives or after
+       it is overwritten.
+     - high
+     - Open. The planned fix gives each client a reference delay of its own,
+       learned at its first measurement and kept in the spare rows 240 to 255
+       of the receive banks, and trims each client to a target receive
+       residence. Until then a target set for the shortest transmit
+       residence holds the other clients at the extractor with their loops
+       saturated.
+     - ``+test=tx_wait``, which fails (listed in ``signoff/pending``)
+   * - R24
+     - A readout that trails the extractor by less than a client's gap
+       follows the link over the guard to an entry not yet rewritten and
+       sends the block it read a round before, for example after a pause of
+       a client of three sub-slots.
+     - high
+     - Each receive entry has an unread bit, set by the extractor's write and
+       cleared when the readout takes it, and a claim stops at an entry whose
+       bit is clear.
+     - ``+test=rx_pass``
+   * - R25
+     - After a re-initialization in mid-traffic the write position loaded by
+       the walk can lie past the client's next sub-slot, so a burst fills
+       that sub-slot last, sends the third block first and drops a later
+       one.
+     - high
+     - The walk leaves a marker, and the client's next dry move loads the link
+       of its sub-slot. The walk stays busy until then and for 128 cycles
+       more.
+     - ``+test=reinit_traffic``
+   * - R26
+     - A sub-slot moved from client A to client B still holds A's last block
+       in the receive queue one round after A stops, and B's readout follows
+       the new link into it and sends it as B's.
+     - high
+     - The procedure waits one round plus the target delay before the
+       calendars change, so that A's last block has been read out.
+     - ``+test=reassign``
+   * - R27
+     - With eight stamp sub-slots a stamp waits up to a round for its block
+       and up to a round more to be read, so eight mark slots drop stamps
+       (ten held at once in the run). A stamp taken when a block leaves
+       staging instead of when it crosses the pins would be late by the
+       staging wait.
+     - medium
+     - Sixteen mark slots. Each staged beat already carries its own stamp.
+     - ``+test=stamp_keep``
 
 The acquisition runs for clients of 3, 16 and 470 sub-slots named in R13 have
 not been made, so the gains are still the plan's. The ``apb`` run covers the

@@ -274,7 +274,11 @@ cycle, so the client bus carries full load even with single-block beats only
 ``mtn_tx`` with them). At eight slices, 1.18 blocks per cycle, at least 18% of
 the beats on ``cli_tx`` would have to hold two blocks. With too few two-block
 beats ``cli_tx_ready`` falls more often and the clients' transmit queues fill,
-but no block is lost unless a client's queue is full.
+but no block is lost unless a client's queue is full. A queue counts as full
+for a block whose next entry the scheduler passed less than 16 sub-slots
+before, because that entry is not written again until it has left the
+scheduler's behind window (``tx_wait`` bench run with ``+burst_pair=1``: the
+third block of a burst into an empty queue of three sub-slots is dropped).
 
 MTN bus
 -------
