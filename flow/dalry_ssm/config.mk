@@ -35,6 +35,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # The spine has room to spare, so a lower density spreads its stages, which gathered in clumps at 0.55.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place.tcl
+# The repairs after placement took this level's scan enable tree apart, so it is kept as built. The
+# slice's repairs leave its tree alone, and marking it there only moved the slice's other repairs.
+export SCAN_ENABLE_DONT_TOUCH = 1
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
