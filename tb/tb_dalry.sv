@@ -1096,6 +1096,10 @@ module tb_dalry;
     if (longint'(applied) + longint'(dropped) + longint'(marks) != measurements_expected[slice])
       fail($sformatf("slice %0d MEASUREMENTS %0d, MEASUREMENT_DROPS %0d and MARK_DROPS %0d, bench read out %0d marked blocks",
                      slice, applied, dropped, marks, measurements_expected[slice]));
+    // the bench's stamps are one per beat with departures inside the round, and sixteen slots hold two
+    // rounds of eight, so none is dropped
+    if (marks != 0)
+      fail($sformatf("slice %0d MARK_DROPS %0d with sixteen mark slots", slice, marks));
     if (measurements_expected[slice] == 0)
       return;
     if (!client[31] || int'(client[6:0]) != last_measure_client[slice])
