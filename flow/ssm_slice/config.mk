@@ -22,20 +22,12 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* SDFL* DFFHQx4*
 
 # floorplan
-# Three slices and two channels of 4.32 um fill the top's west four fifths, which sets the width on the
-# top's 0.432 um slice grid. The core holds the netlist's cells and memories at 54% and takes the rows
-# that this needs. Its rows start 2.16 um up, a multiple of the row height and the M4 pitch, so that the
-# memory pins sit on tracks.
-slice_lefs := $(foreach name,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
-  asap7sc7p5t_28_SL_1x_220121a fakeram7_256x34 fakeram7_256x32 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
-slice_outline := $(shell python3 $(dir $(DESIGN_CONFIG))../common/outline.py \
-  $(dir $(DESIGN_CONFIG))../../build/ssm_slice/synth.v 147.312 0.54 "0.216 2.16 0.216 0.27" $(slice_lefs))
-ifneq ($(words $(slice_outline)),8)
-  $(error the slice outline could not be derived from build/ssm_slice/synth.v)
-endif
-DIE_AREA = $(wordlist 1,4,$(slice_outline))
-CORE_AREA = $(wordlist 5,8,$(slice_outline))
-export DIE_AREA CORE_AREA
+# The outline is frozen with the RTL (a6f00f4). Three slices and two channels of 4.32 um fill the top's
+# west four fifths, which set the width on the top's 0.432 um slice grid, and the core took the rows that
+# the frozen netlist's cells and memories needed at 54%. Its rows start 2.16 um up, a multiple of the row
+# height and the M4 pitch, so that the memory pins sit on tracks.
+export DIE_AREA = 0 0 147.312 118.260
+export CORE_AREA = 0.216 2.160 147.096 117.990
 
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.08 1.08
