@@ -42,11 +42,13 @@ early-dalry_ssm: build/dalry_ssm/placed.def
 
 # floorplan and scan targets of both placed levels and their flow settings
 check-floorplan: build/ssm_slice/placed.def build/dalry_ssm/placed.def
+	@status=0; \
 	python3 checks/floorplan.py ssm_slice build/ssm_slice/placed.def flow/ssm_slice/config.mk \
-		--netlist build/ssm_slice/synth.v
+		--netlist build/ssm_slice/synth.v || status=1; \
 	python3 checks/floorplan.py dalry_ssm build/dalry_ssm/placed.def flow/dalry_ssm/config.mk \
-		--netlist build/dalry_ssm/synth.v --lef build/ssm_slice/views/ssm_slice.lef
-	python3 tests/floorplan_faults.py
+		--netlist build/dalry_ssm/synth.v --lef build/ssm_slice/views/ssm_slice.lef || status=1; \
+	python3 tests/floorplan_faults.py || status=1; \
+	exit $$status
 
 # faults planted in the placed checks of the slice
 flow-faults: build/ssm_slice/placed.odb

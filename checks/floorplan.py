@@ -138,13 +138,37 @@ def read_config(path):
 
 
 class Report:
-    def __init__(self):
+    """A failing item listed in signoff/pending as floorplan-NAME, with the measured figure in its text,
+    is reported open; a listed item that passes, or whose figure has moved, fails."""
+
+    def __init__(self, pending):
         self.failed = 0
+        self.pending = pending
 
     def item(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
-        if not ok:
+        row = self.pending.get(f"floorplan-{name}")
+        figure = re.match(r"[\d.]+%?", detail)
+        if row is not None and ok:
+            print(f"FAIL  {name}: {detail}; the pending row floorplan-{name} names an item that passes")
             self.failed += 1
+        elif row is not None and figure and figure.group(0) in row:
+            print(f"OPEN  {name}: {detail} (pending: floorplan-{name})")
+        elif row is not None:
+            print(f"FAIL  {name}: {detail}; the pending row floorplan-{name} gives another figure")
+            self.failed += 1
+        else:
+            print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}")
+            if not ok:
+                self.failed += 1
+
+
+def read_pending(path):
+    rows = {}
+    for line in open(path):
+        key, _, text = line.strip().partition(" ")
+        if key:
+            rows[key] = text
+    return rows
 
 
 def overlaps(a, b):
@@ -375,8 +399,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--no-chains", action="store_true")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    report = Report()
+    try:
+        report = Report(read_pending(args.pending))
+    except OSError as error:
+        print(f"FAIL  input: {error}")
+        return 2
     try:
         platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_*.lef"))) + \

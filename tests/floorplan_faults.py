@@ -11,15 +11,17 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUT = os.path.join(ROOT, "build", "tests", "floorplan")
 INPUTS = {
     "ssm_slice": {"def": "build/ssm_slice/placed.def", "config": "flow/ssm_slice/config.mk",
-                  "netlist": "build/ssm_slice/synth.v", "lef": []},
+                  "netlist": "build/ssm_slice/synth.v", "lef": [], "pending": "signoff/pending"},
     "dalry_ssm": {"def": "build/dalry_ssm/placed.def", "config": "flow/dalry_ssm/config.mk",
-                  "netlist": "build/dalry_ssm/synth.v", "lef": ["build/ssm_slice/views/ssm_slice.lef"]},
+                  "netlist": "build/dalry_ssm/synth.v", "lef": ["build/ssm_slice/views/ssm_slice.lef"],
+                  "pending": "signoff/pending"},
 }
 
 
 def run(level, files):
     command = [sys.executable, os.path.join(ROOT, "checks", "floorplan.py"), level, files["def"], files["config"],
-               "--netlist", files["netlist"]] + [arg for lef in files["lef"] for arg in ("--lef", lef)]
+               "--netlist", files["netlist"], "--pending", files["pending"]] + \
+        [arg for lef in files["lef"] for arg in ("--lef", lef)]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=600)
     return result.returncode, result.stdout
 
