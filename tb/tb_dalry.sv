@@ -2467,6 +2467,21 @@ module tb_dalry;
         fail($sformatf("slice %0d transmit calendar row 200 reads %h", s, readback[31:0]));
     end
 
+    // the receive banks and calendar of every slice, on rows outside the round
+    for (int s = 0; s < num_slices; s++)
+      for (int m = 2; m < 6; m++) begin
+        int row;
+        if (m == 4)
+          continue;
+        row = m == 5 ? 245 : 250;
+        pattern = {4'(s + m), 32'hC0DE_0000 + 32'(s), 32'hFACE_0000 + 32'(m)};
+        mem_write(s, m, row, pattern);
+        mem_read(s, m, row, readback);
+        if ((readback & live_mask[m]) != (pattern & live_mask[m]))
+          fail($sformatf("slice %0d memory %0d row %0d reads %h, written %h", s, m, row,
+                         readback & live_mask[m], pattern & live_mask[m]));
+      end
+
     // core domain in reset
     check_async_ready = 1;
     fork
