@@ -172,7 +172,7 @@ for { set index [expr { $repeaters - 1 }] } { $index >= 0 } { incr index -1 } {
   set x [expr { $pin_x + ($root_x > $pin_x ? 1 : -1) * ($along - $rise) }]
   set y [expr { $pin_y + ($root_y > $pin_y ? 1 : -1) * $rise }]
   set buffer [place_buffer $trunk_master scan_en_repeater_$index $x $y]
-  drive_sinks $buffer scan_en_repeater_$index $sinks
+  drive_sinks $buffer scan_en_trunk_$index $sinks
   set sinks [list [list $x $y [$buffer findITerm A]]]
 }
 
