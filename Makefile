@@ -13,6 +13,7 @@ SIGNOFF ?= signoff
 include tools/flow.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/eco.mk
 
 .PHONY: help ci model bench lint early early-ssm_slice early-dalry_ssm check-floorplan flow-faults signoff clean
 
