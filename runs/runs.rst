@@ -157,3 +157,23 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers; deck 1,565 (M4.W.3)
      - 162,450 (die)
      - ``r06_first_full_signoff.rst``
+   * - r07
+     - ``ssm_slice``
+     - sign-off, gatesim misses (clean clone, ``a459573``)
+     - +34.6 (sign-off +38.5)
+     - 0
+     - +5.6 (sign-off +7.8)
+     - not read
+     - 0 router markers; deck 0
+     - 17,421 (die)
+     - ``r07_review_cases.rst``
+   * - r07
+     - ``dalry_ssm``
+     - routed (clean clone, ``a459573``), sign-off not started by ``make signoff``
+     - +66.5
+     - 0
+     - +9.6
+     - not read
+     - 0 router markers
+     - 162,450 (die)
+     - ``r07_review_cases.rst``
