@@ -71,7 +71,8 @@
       "+test=stamps",
       "+test=ppm",
       "+test=order",
-      "+test=apb"
+      "+test=apb",
+      "+test=stamp_keep +burst_slice=1 +saturated_slice=5"
     ]
   },
   "spec": "doc/specification.rst",

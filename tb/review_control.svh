@@ -611,7 +611,7 @@
     end
   endtask
 
-  // eight stamp sub-slots; slice 0 takes 16-beat bursts on top of paced traffic, slice 3 runs saturated
+  // eight stamp sub-slots; one slice takes 16-beat bursts on top of paced traffic, another runs saturated
   task automatic test_stamp_keep();
     int target[MAX_SLICES];
     int ids[$];
@@ -621,10 +621,16 @@
     longint checked;
     longint longest;
     int matched[MAX_SLICES][int];
+    int burst;
+    int saturated;
     if (!$value$plusargs("rounds=%d", rounds))
       rounds = 4;
+    if (!$value$plusargs("burst_slice=%d", burst))
+      burst = 0;
+    if (!$value$plusargs("saturated_slice=%d", saturated))
+      saturated = 3;
     far.transit = 300;
-    group = '{0, 3};
+    group = '{burst, saturated};
     counts = '{3, 12, 40, 100, 160};
     foreach (group[g]) begin
       automatic int s = group[g];
