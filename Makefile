@@ -111,7 +111,8 @@ ci-floorplan: ci-top
 # then the project's own checks. A failed step stops only the steps that need its output, and the
 # summary lists every step. SIGNOFF_FLAGS passes options such as --record to both sign-off runs.
 SIGNOFF_STEPS := so-layout-slice so-layout-top so-signoff-slice so-signoff-top so-ir-sum so-scan-shift \
-	so-flat-timing so-stamp-latency so-vt-share so-x-reset so-floorplan
+	so-flat-timing so-stamp-latency so-vt-share so-x-reset so-floorplan \
+	so-eco-slice so-eco-top so-signoff-eco-slice so-signoff-eco-top so-ir-sum-eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 .PHONY: $(SIGNOFF_STEPS)
@@ -125,7 +126,7 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 		[ -f build/signoff_steps/$$step ] && cat build/signoff_steps/$$step || printf '%-16s %7s  %s\n' $$step - "not run"; \
 	done; \
-	for level in $(LEVELS); do cat build/signoff/$$level.verdict 2>/dev/null || echo "$$level: no verdict"; done; \
+	for run in $(LEVELS) $(LEVELS:%=%_eco); do cat build/signoff/$$run.verdict 2>/dev/null || echo "$$run: no verdict"; done; \
 	echo "total            $$(printf '%7d' $$(( $$(date +%s) - start )))"; \
 	exit $$status
 
@@ -141,6 +142,20 @@ so-signoff-top: so-layout-top so-signoff-slice
 		| tee build/signoff/dalry_ssm.log | tail -1 | tee build/signoff/dalry_ssm.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
 so-ir-sum: so-signoff-slice so-signoff-top
 	$(call ci_step,$(ci_make) check-ir-sum)
+
+# the late kit update on the frozen levels; each sign-off run waits for the one before it
+so-eco-slice: so-layout-slice
+	$(call ci_step,$(ci_make) eco-kit eco-ssm_slice eco-views-ssm_slice)
+so-eco-top: so-layout-top so-eco-slice
+	$(call ci_step,$(ci_make) eco-dalry_ssm)
+so-signoff-eco-slice: so-eco-slice so-signoff-top
+	$(call ci_step,$(SIGNOFF) run signoff/ssm_slice_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/ssm_slice_eco \
+		| tee build/signoff/ssm_slice_eco.log | tail -1 | tee build/signoff/ssm_slice_eco.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+so-signoff-eco-top: so-eco-top so-signoff-eco-slice
+	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dalry_ssm_eco \
+		| tee build/signoff/dalry_ssm_eco.log | tail -1 | tee build/signoff/dalry_ssm_eco.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+so-ir-sum-eco: so-signoff-eco-slice so-signoff-eco-top
+	$(call ci_step,$(ci_make) check-ir-sum IR_SUM_REPORTS="build/signoff/ssm_slice_eco/report.json build/signoff/dalry_ssm_eco/report.json")
 so-scan-shift: so-layout-top
 	$(call ci_step,$(ci_make) check-scan-shift)
 so-flat-timing: so-layout-top
