@@ -112,7 +112,8 @@ ci-floorplan: ci-top
 # summary lists every step. SIGNOFF_FLAGS passes options such as --record to both sign-off runs.
 SIGNOFF_STEPS := so-layout-slice so-layout-top so-signoff-slice so-signoff-top so-ir-sum so-scan-shift \
 	so-flat-timing so-stamp-latency so-vt-share so-x-reset so-floorplan \
-	so-eco-slice so-eco-top so-signoff-eco-slice so-signoff-eco-top so-ir-sum-eco
+	so-eco-slice so-eco-top so-signoff-eco-slice so-signoff-eco-top so-ir-sum-eco so-flat-timing-eco \
+	so-vt-share-eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 .PHONY: $(SIGNOFF_STEPS)
@@ -156,6 +157,12 @@ so-signoff-eco-top: so-eco-top so-signoff-eco-slice
 		| tee build/signoff/dalry_ssm_eco.log | tail -1 | tee build/signoff/dalry_ssm_eco.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
 so-ir-sum-eco: so-signoff-eco-slice so-signoff-eco-top
 	$(call ci_step,$(ci_make) check-ir-sum IR_SUM_REPORTS="build/signoff/ssm_slice_eco/report.json build/signoff/dalry_ssm_eco/report.json")
+so-flat-timing-eco: so-eco-top
+	$(call ci_step,$(ci_make) check-flat-timing FLAT_TIMING_DIR=build/checks/flat_timing_eco \
+		FLAT_TIMING_TOP_NETLIST=build/dalry_ssm_eco/final.v FLAT_TIMING_TOP_SPEF=build/dalry_ssm_eco/final.spef \
+		FLAT_TIMING_SLICE_NETLIST=build/ssm_slice_eco/final.v FLAT_TIMING_SLICE_SPEF=build/ssm_slice_eco/final.spef)
+so-vt-share-eco: so-eco-top
+	$(call ci_step,$(ci_make) check-vt-share VT_NETLISTS="build/ssm_slice_eco/final.v build/dalry_ssm_eco/final.v")
 so-scan-shift: so-layout-top
 	$(call ci_step,$(ci_make) check-scan-shift)
 so-flat-timing: so-layout-top
