@@ -133,7 +133,7 @@ simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 BENCH_SIM_DIR ?= build/bench_sim
 BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
 # directed runs of the second plan review, outside sign-off's list to keep its runs short
-BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep
+BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn
 BENCH_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v)
 
