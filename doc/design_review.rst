@@ -6,8 +6,9 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. They worked concrete cases through it, recomputed
 its budgets and reported only faults they could show (R1 to R15). Faults found
 later in the plan by the specification's derivations, the protocol models, the
-testbench and the layout runs follow in the same form (R16 to R22), and the
-cases of a second review of the plan after them (R23 to R27). Each gives
+testbench and the layout runs follow in the same form (R16 to R22), then the
+cases of a second review of the plan after them (R23 to R27) and a finding of
+the review of the R23 change (R28). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -74,9 +75,10 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - The target delay must include the channel transit, which nothing
        measures, and the usable window is narrow.
      - high
-     - One programmed target per slice, with the last measured delay and
-       client readable for calibration.
-     - ``+test=stamps``
+     - A reference delay per client, learned from the client's own
+       measurements, holds each client at one programmed receive residence,
+       so the transit needs no calibration (see R23).
+     - ``+test=stamps``, ``+test=tx_wait``
    * - R7
      - With four credits and an 11-cycle credit loop, a burst to one slice
        passes at 0.53 beats per cycle and the shared ``ready`` stalls every
@@ -213,13 +215,15 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        target delay per slice, one of them is read before it arrives or after
        it is overwritten.
      - high
-     - Open. The planned fix gives each client a reference delay of its own,
-       learned at its first measurement and kept in the spare rows 240 to 255
-       of the receive banks, and trims each client to a target receive
-       residence. Until then a target set for the shortest transmit
-       residence holds the other clients at the extractor with their loops
-       saturated.
-     - ``+test=tx_wait``, which fails (listed in ``signoff/pending``)
+     - Each mark slot records its write time, so a measurement gives the
+       delay D and the receive residence R. Each client has a reference
+       delay, kept with a learned bit in the spare rows 240 to 255 of the
+       receive banks, and the loop holds D at it. It is set to V = D - R + G
+       at the client's first measurement. A later V below it replaces it
+       before the error is formed, so that a drained backlog leaves the
+       error at R - G, and a V above it raises it by a sixteenth of the gap.
+       G is one programmed target receive residence per slice.
+     - ``+test=tx_wait``
    * - R24
      - A readout that trails the extractor by less than a client's gap
        follows the link over the guard to an entry not yet rewritten and
@@ -245,8 +249,10 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        in the receive queue one round after A stops, and B's readout follows
        the new link into it and sends it as B's.
      - high
-     - The procedure waits one round plus the target delay before the
-       calendars change, so that A's last block has been read out.
+     - The procedure waits two rounds plus the transit before the calendars
+       change, so that A's last block has been read out even when it came
+       last in a burst. Software takes the transit as A's reference less G,
+       or from the slice's last measurement while A has learned none.
      - ``+test=reassign``
    * - R27
      - With eight stamp sub-slots a stamp waits up to a round for its block
@@ -257,8 +263,23 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - medium
      - Sixteen mark slots. Each staged beat already carries its own stamp.
      - ``+test=stamp_keep``
+   * - R28
+     - The loop steps once per measurement with gains and limits that do
+       not depend on how often a client is measured. A client of three
+       sub-slots measured once per 16 rounds (128 clients at K = 8) has a
+       damping ratio of about 0.05, and for a client of 470 sub-slots the
+       quarter sub-slot limit (1.7 cycles) saturates on any error above
+       about 16 cycles, so the loop acts on its integral term alone,
+       oscillates and loses blocks. The figures come from a model.
+     - high
+     - Open, and stated as a limitation in *Dalry-SSM specification*. The
+       planned fix limits the proportional step in cycles scaled by the
+       rate and scales the integral step by the time since the client's
+       last measurement.
+     - none yet. Acquisition runs for clients of 3, 16 and 470 sub-slots
+       among 128 clients at K = 8 must cover it.
 
-The acquisition runs for clients of 3, 16 and 470 sub-slots named in R13 have
-not been made, so the gains are still the plan's. The ``apb`` run covers the
-register and bus rules of *Dalry-SSM interface* rather than a finding, and the
-``order`` run covers back-pressure on both output ports.
+The acquisition runs for clients of 3, 16 and 470 sub-slots named in R13 and
+R28 have not been made, so the gains are still the plan's. The ``apb`` run
+covers the register and bus rules of *Dalry-SSM interface* rather than a
+finding, and the ``order`` run covers back-pressure on both output ports.

@@ -131,5 +131,6 @@ What the integrator provides
 * ``core_rst_n`` and ``apb_presetn``, which may be asserted at any time.
 * Power bumps at the stated pitch, and the process monitor and fuse bank in the
   keep-out.
-* Calendars written through APB that obey the calendar rule, and a programmed
-  target delay before traffic starts.
+* Calendars written through APB that obey the calendar rule. The target
+  receive residence needs no calibration, and its reset value serves a
+  block of six or eight slices.

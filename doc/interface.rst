@@ -347,11 +347,31 @@ K stamp sub-slots take K/480 of the channel, at most 1.7%, so the clients carry
 client reads out at its nominal rate.
 
 A calendar entry may change owner only while both the old and the new client
-are idle and hold no queued block. Software stops both clients' traffic, waits
-one round plus the target delay, so that the old client's last block has
-been read out at the receiving end, writes the calendar words of both
-calendars, and then writes
-``REINIT`` for each client. The ``order`` bench run moves a client this way.
+are idle and hold no queued block. Software stops both clients' traffic and
+waits two rounds plus the transit, so that the old client's last block has
+been read out at the receiving end. It then writes the calendar words of both
+calendars and writes ``REINIT`` for each client. The ``order`` bench run
+moves a client this way. Software takes the transit from the receiving slice
+as below (*Dalry-SSM specification*, *Initialization*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - At the receiving slice
+     - Wait after both clients stop (cycles)
+   * - old client's learned bit is 1
+     - 6,528 + ref - G + 15
+   * - learned bit is 0, ``LAST_CLIENT[31]`` is 1
+     - 6,528 + ``LAST_DELAY`` - ``LAST_RESIDENCE`` + 15
+   * - no measurement since the core reset
+     - 6,528 + the channel's transit as the system knows it
+
+The old client c's ref and learned bit are read through the indirect access
+from receive bank c[2], row 240 + c[6:3], bits 17l+15 to 17l and bit 17l+16
+for l = c[1:0]. G is ``TARGET_RESIDENCE`` as it was during the client's
+measurements. A reference left from before a ``REINIT`` of the client still
+serves.
 
 When software breaks the rule, the outcome stays inside the slice. A client
 with too few sub-slots, too long a gap or too uneven a spread can lose or
@@ -456,10 +476,10 @@ word offset that the slice decodes. The counters are 32 bits, saturate at
        busy, [2] memory access busy
    * - 0x001
      - 0x004
-     - ``TARGET_DELAY``
+     - ``TARGET_RESIDENCE``
      - rw
-     - 0
-     - target delay in ``tb_time`` units
+     - 0x0000_0578
+     - [15:0] target receive residence G in ``tb_time`` units (reset 1,400)
    * - 0x002
      - 0x008
      - ``LOOP_GAIN``
@@ -520,7 +540,8 @@ word offset that the slice decodes. The counters are 32 bits, saturate at
      - ``MEASUREMENTS``
      - ro
      - 0
-     - delays applied to the loop
+     - measurements taken by clock recovery, including those that set a
+       client's reference
    * - 0x00C
      - 0x030
      - ``MARK_DROPS``
@@ -540,6 +561,12 @@ word offset that the slice decodes. The counters are 32 bits, saturate at
      - ro
      - 0
      - measurements dropped because two were already waiting
+   * - 0x00F
+     - 0x03C
+     - ``LAST_RESIDENCE``
+     - ro
+     - 0
+     - [11:0] receive residence of the measurement in ``LAST_DELAY``
    * - 0x010
      - 0x040
      - ``MEM_CTRL``
@@ -565,9 +592,14 @@ word offset that the slice decodes. The counters are 32 bits, saturate at
      - 0
      - [3:0] data bits 67:64
 
-Software must write ``TARGET_DELAY`` before it sends traffic, because the loop
-pulls every client toward the programmed target from the first measurement.
-The target is calibrated from ``LAST_DELAY`` with the loop running. A write to
+Each client's loop holds its blocks' receive residence at ``TARGET_RESIDENCE``
+through a reference delay that it learns at its first measurement and trims
+from then on, so the transit and each client's transmit residence need no
+calibration. The reset value suits a block of six or eight slices. A lowered
+value reaches each client's reference at its next measurement, and a raised
+one over about 16 measurements of each client, up to 256 rounds for a client
+measured once per 16 rounds. ``LAST_DELAY``,
+``LAST_RESIDENCE`` and ``LAST_CLIENT`` show the last measurement. A write to
 ``REINIT`` while ``STATUS[1]`` is 1 is ignored.
 
 Indirect memory access
@@ -599,11 +631,12 @@ polls ``MEM_CTRL[31]`` (or ``STATUS[2]``) until it is 0. Writes to
    * - 2
      - receive bank 0
      - 0 to 255
-     - 68 bits
+     - 68 bits, rows 240 to 255 hold reference words (*Dalry-SSM
+       specification*, *Reference and trim*)
    * - 3
      - receive bank 1
      - 0 to 255
-     - 68 bits
+     - 68 bits, as bank 0
    * - 4
      - transmit calendar
      - 0 to 255
@@ -666,10 +699,15 @@ Outcomes of meeting requests
        while another client is due, else it waits for the word.
    * - Measurement and sweep or readout on one client
      - Applied in grant order through the table.
-   * - Configuration write of ``TARGET_DELAY`` or ``LOOP_GAIN`` during a
-       measurement
+   * - Configuration write of ``TARGET_RESIDENCE`` or ``LOOP_GAIN`` during
+       a measurement
      - The measurement uses the values present in the cycle its error is
        formed.
+   * - Configuration write of a reference word while measurements run
+     - The measurement of a client of that word writes the whole word back
+       after its own read, so a configuration write between the two is
+       lost. Software writes reference words only while the slice's stamps
+       are off.
    * - Configuration write of a calendar word while traffic reads it
      - A read sees the whole old or the whole new word, whichever is granted
        first. The order is free. Affected clients are correct again after
@@ -693,8 +731,9 @@ Outcomes of meeting requests
        after that, and ``STATUS[1]`` falls 128 cycles later, some 4,600 to
        5,800 cycles after the write in all. From then on a burst of the
        client's whole queue depth is written in order. Other clients are not
-       affected. A write to ``REINIT`` during a walk is
-       ignored.
+       affected. The walk's final write sets the client's forget bit, so
+       its next measurement learns a new reference. A write to ``REINIT``
+       during a walk is ignored.
    * - Beats of different clients or slices on ``cli_rx`` or ``mtn_tx``
      - The order is free. Each client's blocks keep their order.
 

@@ -163,7 +163,8 @@ entry holds a valid bit (bit 67), a mark bit (bit 66) and the block (bits 65
 to 0). The entry of sub-slot s lies in bank s mod 2 at row s/2 (rows 0 to
 239), so the two blocks of an MTN beat use different banks in the same cycle.
 A client's queue is the cycle of its own sub-slots, and its depth is its
-sub-slot count.
+sub-slot count. Rows 240 to 255 of the receive banks hold the clients'
+reference words (see `Loop widths and gains`_).
 
 Each calendar is one ``fakeram7_256x32``. Word w (0 to 239) holds the entries
 of sub-slots 2w (bits 15 to 0) and 2w+1 (bits 31 to 16). An entry is
@@ -324,10 +325,11 @@ and the block has sync header 10 and type 0xD5.
 
 Receive takes a stamp into one of sixteen mark slots, which waits for its
 departure sub-slot. When the extractor writes that sub-slot with a client
-block, it sets the entry's mark bit in the same write and the slot becomes
-queued. A filler written to that sub-slot frees the slot, and so does the next
-write of a sub-slot whose slot is still queued from an older round. A stamp
-that names the other sub-slot of its own beat is queued at once, or dropped if
+block, it sets the entry's mark bit in the same write, the slot becomes
+queued, and the slot records the write time (bits 11 to 0 of ``tb_time`` in
+the cycle the extractor decides the write). A filler written to that sub-slot
+frees the slot, and so does the next write of a sub-slot whose slot is still
+queued from an older round. A stamp that names the other sub-slot of its own beat is queued at once, or dropped if
 that block is a filler. A stamp waits less than a round for its block and is
 then read or freed within a round, so at most two rounds of stamps, 16 at
 K = 8, are held at once. A stamp is dropped and counted in ``MARK_DROPS`` when
@@ -335,21 +337,37 @@ no slot is free, when it is the second stamp of one beat, or when its
 departure sub-slot is 480 or more.
 
 The readout looks up every marked entry it sends in the cycle after it takes
-the entry, and frees the slot. A slot of the same client gives a measurement,
-the readout's registered ``tb_time`` less the stamp, and a slot of another
-client is freed without one. Clock recovery queues two measurements, and a
-third that finds the queue full is dropped and counted in
-``MEASUREMENT_DROPS``.
+the entry, and frees the slot. A slot of the same client gives a measurement
+of two values. The delay D is the readout's registered ``tb_time`` less the
+stamp. The receive residence R is bits 11 to 0 of the same ``tb_time`` less
+the write time, modulo 4,096. R is always below one round (3,264 cycles),
+because the next write of the sub-slot frees the slot, so 12 bits hold it. A
+slot of another client is freed without a measurement. Clock recovery queues
+two measurements, and a third that finds the queue full is dropped and
+counted in ``MEASUREMENT_DROPS``.
 
-All clients of a channel share its transit, so each slice has one programmed
-target delay. The last measured delay and its client can be read back to
-calibrate that target. Clock recovery is one pipeline shared by every client.
-For a measurement it opens the client's word, forms the error as measured
-delay less target delay, multiplies it by the proportional and by the integral
-gain, scales both products by the client's rate, limits them, adds the
-integral step to the integrator and the proportional step to the phase, and
-writes the word back. Widths, gains and limits are derived under `Loop widths
-and gains`_.
+The clients of a channel share its transit but not their transmit residence,
+which can differ by nearly a round, because a client that keeps blocks queued
+waits one gap per queued block. Each client therefore has a reference delay
+of its own (ref), the delay at which its loop holds it, and each slice has one
+programmed target receive residence G (``TARGET_RESIDENCE``). D - R is the
+time from the stamp to the extractor's write, the transmit residence and the
+transit, which the readout does not affect. The client's first measurement
+sets ref = D - R + G and makes no loop step. A later measurement whose
+D - R + G lies below ref first lowers ref to it, and every later measurement
+then steps the loop on the error D - ref and raises ref slowly toward
+D - R + G. The loop therefore holds each client's receive residence at G
+whatever its transmit residence and the transit. Software programs G once and
+calibrates nothing. ``LAST_DELAY`` and ``LAST_RESIDENCE`` show the last
+measurement.
+
+Clock recovery is one pipeline shared by every client. For a measurement it
+opens the client's word and reads its reference word, forms the error,
+multiplies it by the proportional and by the integral gain, scales both
+products by the client's rate, limits them, adds the integral step to the
+integrator and the proportional step to the phase, writes the word back and
+writes the trimmed reference back. Widths, gains, limits and the trim are
+derived under `Loop widths and gains`_.
 
 
 Receive readout
@@ -416,9 +434,10 @@ Initialization
 ==============
 
 A core reset starts a clear of every queue entry (rows 0 to 255 of the four
-banks, one row per cycle) and of the 128 table words. The calendars keep
-their contents. The initialization walk then reads every word of both
-calendars. At the first transmit occurrence of a client it loads the write
+banks, one row per cycle) and of the 128 table words. The clear of rows 240
+to 255 of the receive banks clears every reference and learned bit. The
+calendars keep their contents. The initialization walk then reads every word
+of both calendars. At the first transmit occurrence of a client it loads the write
 position and sets the transmit loaded bit, and at the first receive
 occurrence it loads the read position and sets the receive loaded bit. Each
 receive occurrence adds 1,285 to the client's integrator, which gives the
@@ -436,6 +455,15 @@ pair. In one final write it loads the first receive occurrence as the read
 position, 1,285 per receive occurrence as the integrator, zero phase and
 pending count, and the loaded bits of the positions found. The reading takes
 about 1,200 cycles.
+
+The final write also sets the client's forget bit in clock recovery, a
+register of one bit per client. The client's next measurement treats its
+reference as not learned, sets it afresh and clears the bit, so the walk
+never writes the reference word itself. The bit is set by the final write
+rather than by the command, because a measurement of a block read before the
+command can still reach the pipeline after it, and it must not be the one
+the client learns from. By the final write the client's readout has been
+stopped for a round.
 
 The final write gives the write position the marker 511 instead of a
 sub-slot. The scheduler finds every sub-slot of the drained client empty, and
@@ -457,10 +485,34 @@ are idle and hold no queued block, because a writer that holds a position in
 the entry would write one client's block into the other's sub-slot, and a
 readout that follows the new link would send the old client's block as the
 new client's. Software stops both clients' traffic at both ends of the
-channel, waits one round plus the target delay, writes the calendar words, and
-then writes ``REINIT`` for each client. The round drains the transmit queue,
-and the target delay covers the transit and the receive residence of the old
-client's last block. One round alone leaves that block in the receive queue
+channel, waits as below, writes the calendar words, and then writes
+``REINIT`` for each client.
+
+The wait is two rounds plus the transit. The old client's last block leaves
+its transmit queue within a round of the stop, even when it came in a burst
+behind a full queue, crosses the transit, and is read out within a round of
+its write, after which its entry is rewritten. Software takes the transit
+from the receiving slice, where every measurement has D - R at or above it:
+
+* If the old client's learned bit is 1, the wait is two rounds plus
+  ref - G + 15 cycles, with ref and the learned bit read through the
+  indirect access (receive bank, row and lane under `Reference and trim`_)
+  and G the value that ``TARGET_RESIDENCE`` held at the client's
+  measurements. Every learned value is at least the transit plus G, and ref
+  never falls below the lowest of them, so this holds for a reference left
+  from before a ``REINIT`` of the client as well. The 15 cycles are margin
+  for the pipelines around the write and the take.
+* If the learned bit is 0 (a client never measured, K = 0, or a core reset
+  since), the wait is two rounds plus ``LAST_DELAY`` -
+  ``LAST_RESIDENCE`` + 15 cycles of any measurement of the slice, read while
+  ``LAST_CLIENT[31]`` is 1.
+* A slice that has made no measurement since its core reset gives no
+  transit, and software then uses the transit that the system knows for the
+  channel.
+
+One round plus the old client's reference is not enough. A reference
+learned from blocks that left at once falls short of a block that came last
+in a burst, and one round alone leaves that block in the receive queue
 (``reassign`` bench run).
 
 
@@ -496,7 +548,8 @@ initialization walk has ended.
      - staging write, writer queue write, scheduler read, writer staging read,
        configuration and clear
    * - Receive bank
-     - extractor write, readout read, configuration and clear
+     - extractor write, readout read, reference read and write, configuration
+       and clear
    * - Transmit calendar
      - scheduler, writer link read, initialization walk, configuration
    * - Receive calendar
@@ -653,16 +706,25 @@ delays every later step, and the order of the steps never changes.
        set when the pending count is not 0.
      - word free
    * - M0
-     - measurement taken from the queue, open of the client
+     - measurement taken from the queue, open of the client and read of its
+       reference word
      - measurement owns the word from the grant
    * - M1
-     - error formed with the current target and saturated (two cycles),
-       then each product formed as two nibble products and their sum (four
-       cycles)
+     - Reference word registered, the client's lane and forget bit taken and
+       the forget bit cleared. The error D - ref, the learned value V and
+       R - G formed and saturated. Where V lies below ref, R - G replaces the
+       error (four cycles).
      - measurement owns the word
    * - M2
-     - products scaled by the integrator's highest set bit, limited, added,
-       close with write
+     - Each product formed as two nibble products and their sum. The new
+       reference formed alongside, V where V lies below ref or the client is
+       not learned, else ref raised by the trim (four cycles).
+     - measurement owns the word
+   * - M3
+     - Products scaled by the integrator's highest set bit, limited, added,
+       close with write. A client not yet learned closes without a write.
+       The reference word is written back with the lane updated and its
+       learned bit set.
      - word free
 
 .. list-table:: Initialization walk after a core reset
@@ -722,6 +784,10 @@ Ownership
    * - Mark slot
      - waiting, then queued
      - the extractor, then the readout
+   * - Reference word (receive rows 240 to 255)
+     - always
+     - the measurement pipeline, which handles one measurement at a time,
+       and configuration
    * - Calendar word
      - always
      - read-only to the hardware, written only by configuration
@@ -840,9 +906,17 @@ overload throttles ``cli_tx_ready`` rather than any other requester.
    * - readout read
      - each entry once per round
      - 0.074
+   * - reference read and write
+     - one of each per measurement, K <= 8 per round
+     - 0.005
    * - total
      -
-     - 0.147
+     - 0.152
+
+The reference requester comes after the extractor, so extractor writes still
+never wait, and after the readout, so it never delays a claim. With 85% of
+the port idle it waits a few cycles at most for either. All 16 accesses of a
+round fall in one bank in the worst case, which is the figure above.
 
 .. list-table:: Calendars
    :header-rows: 1
@@ -906,12 +980,17 @@ Receive residence window
 ========================
 
 A receive entry holds its block for one round, 3,264 cycles, from the
-extractor's write to the next round's write. The readout reads an entry only
-from five pairs after its write until nine pairs before the next write, which
-leaves 227 pairs (3,087 cycles). The calendar rule (at least 3 sub-slots per
-client, no gap over 160 sub-slots, and the spacing condition below) bounds the
-swing of a client's transmit residence to 160 sub-slots. The loop holds the
-end-to-end delay, so the receive residence swings by the same amount. The
+extractor's write to the next round's write, 240 pairs of 13.6 cycles. The
+readout reads an entry only from four pairs after its write until nine pairs
+before the next write, which leaves 227 pairs (3,087 cycles), receive
+residences from 54.4 to 3,141.6 cycles. The loop holds each client's delay at
+its reference, and the reference follows the client's time from stamp to
+write plus G, so the residence of the client's measured blocks settles around
+G. Single blocks spread around it
+by the terms below. The calendar rule (at least 3 sub-slots per client, no gap
+over 160 sub-slots, and the spacing condition below) bounds the swing of a
+client's transmit residence to 160 sub-slots, and the loop passes the part of
+that swing that is faster than the trim on to the receive residence. The
 sweep releases a sub-slot up to one sweep period after it falls due, and the
 readout serves a released sub-slot within a share of a period that depends on
 its beat slots (see `Beat budget of the collectors`_).
@@ -944,36 +1023,105 @@ its beat slots (see `Beat budget of the collectors`_).
      - 16
      - 16
      - plan value
-   * - left for the loop's error around its target
+   * - left for the loop's error around its reference
      - 191
      - -65
-     - 
+     -
 
-The window is positive at six slices, so the loop's peak error around the
-target must stay within about +/-95 cycles, and the target must place the
-middle of the window, which calibration through ``LAST_DELAY`` does. At eight
-slices the guard leaves no window under these plan terms. A client starts its
-readout on a block at least 81 pairs (1,102 cycles) old, which is within the
-window from the first claim. One measurement moves the phase by at most a
-quarter sub-slot (1.7 cycles) and the rate by at most 1/128, so a target that
-the queues cannot meet moves the residence slowly rather than past a round.
-The ``workload`` bench run still loses one receive block (client 12 of slice
-3, five sub-slots) after it has measured the throughput, so the margin is not
-yet shown for every client.
+The two ends of the window are not alike. A residence below the start costs
+no block, because the unread bits stop the readout at the extractor and the
+block leaves a little later, while a residence past the end loses the block.
+The margin above G is therefore what bounds the design, not the sum in the
+table. G lies below the middle of the readable residences (1,598 cycles), at
+1,400 cycles, the reset value of ``TARGET_RESIDENCE``, and software uses that
+value at six and at eight slices. With half the spread (1,448 cycles at six
+slices, 1,576 at eight) on either side of G, the margins are these:
 
-The swing of 160 sub-slots holds only for a client whose transmit queue
-holds at most one block when each block is written. A client that builds a
-backlog waits one gap per queued block, up to its queue depth, nearly a round
-for a client of three sub-slots, and a client that then sends at exactly its
-channel rate keeps that backlog for good. One target delay per slice cannot
-then place such a client and a client with an empty queue in the window at
-once, because their transmit residences differ by more than the entry's
-readable life (``tx_wait`` bench run, 569 against 3,431 cycles of transmit
-residence and transit). A target set for the shorter residence holds the
-other client at the extractor, where the unread bits stop its readout, and its
-loop saturates. A target set for the longer one pushes the first client's
-receive residence past the entry's life, and its blocks are lost. This is
-open (*Dalry-SSM design review*, R23).
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - Cycles, G = 1,400
+     - Six slices
+     - Eight slices
+     - Beyond the margin
+   * - left above G for the loop's error
+     - 293.6
+     - 165.6
+     - blocks are lost
+   * - reach below the start of the readable life
+     - 102.4
+     - 230.4
+     - the readout waits
+
+At eight slices the spread exceeds the readable life, but the excess falls
+below the start, where the readout waits, and 165.6 cycles are left above G.
+The reference takes a lower learned value at once and rises slowly (see
+`Reference and trim`_), so it settles near the lowest of a client's recent
+learned values, which moves the residence of the client's other blocks
+further to the safe side. No calibration is needed. A system whose MTN path
+adds jitter beyond the calendar rule's swing can lower G by that amount.
+
+A client starts its readout on a block at least 81 pairs (1,102 cycles) old,
+which is within the window from the first claim. One measurement moves the
+phase by at most a quarter sub-slot and the rate by at most 1/128, so a
+reference that the queues cannot meet moves the residence slowly rather than
+past a round.
+
+Transmit backlog
+----------------
+
+The swing of 160 sub-slots holds only for a client whose transmit queue holds
+at most one block when each block is written. A client that builds a backlog
+waits one gap per queued block, up to its queue depth, nearly a round for a
+client of three sub-slots, and a client that then sends at exactly its channel
+rate keeps that backlog for good. Two such clients of one slice can differ by
+more than the entry's readable life, which one target delay per slice could
+not serve (*Dalry-SSM design review*, R23). With a reference per client the
+backlog is part of D - R, and the trim carries it into the reference.
+
+The ``tx_wait`` bench run shows the case on slice 4 with a transit of 300
+cycles, eight stamp sub-slots and G = 1,400 cycles. Client B (41, sub-slots
+80, 240 and 400) writes each block about 40 sub-slots before it leaves, so
+D - R is about 569 cycles and B learns ref = 1,969 cycles at its first
+measurement. Client A (40, sub-slots 0, 160 and 320) writes three blocks at
+once just after sub-slot 0 has left and then one block as each sub-slot
+leaves, so its queue stays full. Each block then waits 460 sub-slots, D - R is
+about 3,431 cycles and A's reference settles at about 4,831 cycles. The two
+references differ by 2,862 cycles, but each client's residence sits at G.
+
+A's first measurement can come from one of its first three blocks, which wait
+140, 300 and 460 sub-slots. In the worst case A learns from the first,
+ref = 1,252 + 1,400 = 2,652 cycles, and its later blocks arrive with D - R
+2,179 cycles higher. Its error D - ref = R + 779 is then positive whatever the
+readout does, so the loop raises phase and rate and the residence falls until
+the unread bits stop the readout at the extractor, about 70 cycles after each
+write. No block is lost. The blocks leave as they arrive, and the pending
+count gains only what the limited steps release beyond them. Each measurement
+raises ref by a sixteenth of D - R + G - ref (at most 127 cycles). A is
+measured at most once per written block, three times per round. After about
+8 measurements the reference has passed D - R plus the residence at the
+extractor (3,500 cycles), the error turns negative, and the loop lowers phase
+and rate, so the readout falls back from the extractor. The remaining gap to
+4,831 cycles, some 1,330 cycles, shrinks by 15/16 per measurement, so about
+40 more measurements take the residence to within 100 cycles of G, about 48
+after the start (16 rounds at three per round). While the error
+was positive the integrator rose by a few percent of the rate at most, which
+the negative errors of the second phase take back while the residence is
+still below G, so the residence does not overshoot past G by more than the
+loop's usual ripple.
+
+A backlog that drains lowers D - R by up to a round within a few blocks,
+while R stays where it was, because each block still waits at the receiving
+end for the readout of its own sub-slot. A reference that lagged behind the
+fall would leave the remaining gap in the error, which the loop reads as a
+late readout. For a client measured once per 16 rounds (128 clients at
+K = 8) the limited steps then carry the residence past the end of the life
+over a few measurements, and blocks are lost. The measurement therefore
+lowers ref to V before it forms the error, so the error is R - G, the
+residence's own error, from the first measurement after the drain. A backlog
+that builds again is the case above, in which the readout waits at the
+extractor.
 
 The spacing condition is what keeps the swing at 160 sub-slots. Without it a
 client of 38 to 48 sub-slots packed into one run with a few long gaps has a
@@ -1053,10 +1201,10 @@ positive, is added to pending and its fraction is kept as the new phase. A
 negative sum adds nothing and is kept as the phase. The phase saturates at -2
 and at 2 - 2^-12 sub-slots, which is what its 2 integer bits hold.
 
-The error e = measured delay - target delay is in ``tb_time`` units, which are
-core cycles, and saturates to 16 signed bits. A delay above the target means
-the readout is late, so the phase is raised to release sub-slots sooner. The
-exact phase correction for an error of e cycles is e x rate, and the client's
+The error e = D - ref is in ``tb_time`` units, which are core cycles, and
+saturates to 16 signed bits. A delay above the reference means the readout is
+late, so the phase is raised to release sub-slots sooner. The exact phase
+correction for an error of e cycles is e x rate, and the client's
 rate is integrator/2^22 sub-slots per cycle. The loop replaces the integrator
 by 2^L, where L is the index of its highest set bit, so the scaling is a shift
 and the gain is off by less than a factor of two. Both products are shifted
@@ -1081,7 +1229,7 @@ left by L and right by 17.
 The proportional fraction is kp x 2^L/(128 x integrator), which lies between
 kp/256 and kp/128 for every integrator. The integral step relative to the rate
 is ki x 2^L/(2^17 x integrator), between ki x 2^-18 and ki x 2^-17. The
-limits keep a target that the queues cannot meet from pushing the receive
+limits keep a reference that the queues cannot meet from pushing the receive
 residence past a round within a few measurements. Each product is 16 x 9 bits
 (the gain with a zero sign bit), formed as two 16 x 5 nibble products in one
 cycle and their sum in the next, because one 16 x 9 product missed the period
@@ -1091,6 +1239,92 @@ The reset gains kp = 16 and ki = 2 are plan values. The ``stamps`` and
 ``ppm`` bench runs pass with them, and no acquisition run for clients of 3,
 16 and 470 sub-slots has been made.
 
+These gains and limits do not suit every client, which is a known limitation
+(*Dalry-SSM design review*, R28). Both steps are taken per measurement, and a
+client is measured only when a stamp falls on one of its blocks, which ranges
+from once per written block to once per 16 rounds for a client of few
+sub-slots among 128 clients at K = 8. The integral step does not scale with
+the time between measurements, so a rarely measured client is badly damped.
+A model of a client of three sub-slots measured once per 16 rounds gives a
+damping ratio of about 0.05. The proportional limit is a fixed quarter
+sub-slot, which is 1.7 cycles for a client of 470 sub-slots, so every error
+above about 16 cycles saturates it, the loop acts on its integral term alone
+and oscillates, and the same model loses blocks of that client. These figures
+are model estimates, not bench results. The planned fix limits the
+proportional step in cycles scaled by the rate, scales the integral step by
+the time since the client's last measurement, and adds acquisition runs for
+clients of 3, 16 and 470 sub-slots among 128 clients at K = 8.
+
+Reference and trim
+------------------
+
+Client c's reference lies in receive bank c[2], row 240 + c[6:3], lane
+c[1:0]. Lane l (0 to 3) holds the fields below, so a word of 68 bits holds
+four clients of 17 bits and the 32 spare rows hold all 128.
+
+.. list-table:: Reference word
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 17l+15:17l
+     - ``ref``
+     - reference delay of the lane's client, unsigned, ``tb_time`` units
+   * - 17l+16
+     - ``learned``
+     - ``ref`` holds a value learned since the last clear or re-initialization
+
+The reference is a delay of at most one round of transmit residence, the
+transit and G, so its 16 bits (65,535 cycles) leave some 58,000 cycles, 55 us,
+for the transit.
+
+Each measurement forms the learned value V = D - R + G, saturated to 0 and
+65,535, where G is bits 15:0 of ``TARGET_RESIDENCE``. A client whose learned
+bit is 0, or whose forget bit is set, takes ref = V, sets the learned bit and
+makes no loop step. A learned client forms its error and its new reference
+as below, and then steps the loop on the error:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Error
+     - New reference
+   * - V < ref
+     - e = R - G, which is D - V for a V not saturated
+     - ref = V, taken before the error is formed
+   * - V >= ref
+     - e = D - ref
+     - ref += min(V - ref, 2,047) >> 4, a sixteenth of the gap and at most
+       127 cycles
+
+Either case leaves ref between its old value and V, so it never leaves its 16
+bits and never falls below the lowest V since the client learned. The
+rounding leaves ref at most 15 cycles below a constant V. The new reference
+depends only on D - R, which the readout does not change, so the trim is a
+filter on the client's stamp-to-write time and forms no second loop with the
+first. A trim on G - R alone would be such a loop. While a client's backlog
+builds and the unread bits hold its readout at the extractor, it would keep
+raising ref at its full rate while the integrator winds up, and overshoot
+past the entry's life afterwards.
+
+The rise is slow and limited, so one stamp from far above the others moves
+ref by at most 127 cycles. The fall is immediate, because a reference above
+the client's stamp-to-write time plus G reads as a late readout and pushes
+the residence toward the end of the entry's life, where blocks are lost,
+while one below only makes the readout wait at the extractor. A single stamp
+far below the others therefore sets ref at once, holds the readout at the
+extractor until the rise has brought ref back, and costs no block. The shift
+of 4 (a time constant of 16 measurements, about five rounds for a client
+measured three times per round and 256 rounds for one measured once per 16
+rounds) and the limit of 2,047 are plan values.
+
+A new G moves every client's V by the change. A lowered G is taken by each
+client's reference at its next measurement. A raised G is followed at the
+rate of the rise, over about 16 measurements of each client.
 
 Floorplan
 =========

@@ -32,6 +32,8 @@ module client_state (
   input  logic [6:0]       reinit_client,
   input  logic [7:0]       rx_next_pair,
   output logic             reinit_busy,
+  output logic             reinit_loaded,
+  output logic [6:0]       reinit_loaded_client,
   output logic             init_done
 );
 
@@ -304,6 +306,8 @@ module client_state (
     end
   end
 
+  assign reinit_loaded_client = reinit_target;
+
   function automatic logic [7:0] next_word(input logic [7:0] index);
     next_word = (index == 8'd239) ? 8'd0 : index + 8'd1;
   endfunction
@@ -331,8 +335,10 @@ module client_state (
       reinit_rx_pos    <= '0;
       reinit_rate      <= '0;
       reinit_wait      <= '0;
+      reinit_loaded    <= 1'b0;
     end else begin
-      fetch_start <= 1'b0;
+      fetch_start   <= 1'b0;
+      reinit_loaded <= 1'b0;
       if (open_grant[0]) begin
         walk_open_req <= 1'b0;
       end
@@ -489,6 +495,7 @@ module client_state (
         end
 
         REINIT_FINAL_CLOSE: begin
+          reinit_loaded <= close_grant[0];
           if (close_grant[0] && reinit_tx_found) begin
             state <= REINIT_AWAIT;
           end else if (close_grant[0]) begin

@@ -3,7 +3,7 @@ module clock_recovery (
   input  logic        rst,
   input  logic        init_done,
 
-  input  logic [31:0] target_delay,
+  input  logic [15:0] target_residence,
   input  logic [7:0]  kp,
   input  logic [7:0]  ki,
 
@@ -11,12 +11,23 @@ module clock_recovery (
   input  logic        meas_valid,
   input  logic [6:0]  meas_client,
   input  logic [31:0] meas_delay,
+  input  logic [11:0] meas_residence,
 
   // client blocks written by the extractor, and re-init
   input  logic [1:0]      block_written,
   input  logic [1:0][6:0] block_client,
   input  logic            reinit_valid,
   input  logic [6:0]      reinit_client,
+  input  logic            reinit_loaded,
+  input  logic [6:0]      reinit_loaded_client,
+
+  // receive bank port 2, reference words in rows 240 to 255
+  output logic [1:0]        reference_req,
+  output logic [1:0]        reference_we,
+  output logic [1:0][7:0]   reference_addr,
+  output logic [1:0][67:0]  reference_wdata,
+  input  logic [1:0]        reference_gnt,
+  input  logic [1:0][67:0]  reference_rdata,
 
   input  logic [63:0] word,
 
@@ -206,7 +217,7 @@ module clock_recovery (
   end
 
   // measurement queue of two, a measurement that finds it full is dropped and counted
-  logic [1:0][38:0] queue_entry;
+  logic [1:0][50:0] queue_entry;
   logic [1:0]       queue_count;
   logic             queue_pop;
   logic             queue_push;
@@ -225,20 +236,42 @@ module clock_recovery (
       end
       if (queue_push) begin
         if (queue_pop) begin
-          queue_entry[queue_count - 2'd1] <= {meas_client, meas_delay};
+          queue_entry[queue_count - 2'd1] <= {meas_client, meas_residence, meas_delay};
         end else begin
-          queue_entry[queue_count[0]] <= {meas_client, meas_delay};
+          queue_entry[queue_count[0]] <= {meas_client, meas_residence, meas_delay};
         end
       end
       queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
     end
   end
 
+  // clients whose walk has loaded a new position since their last measurement, set at the walk's
+  // final write because a measurement of a block read before the command can arrive after it
+  logic [127:0] forget;
+  logic         forget_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forget <= '0;
+    end else begin
+      for (int c = 0; c < 128; c++) begin
+        if (reinit_loaded && reinit_loaded_client == 7'(c)) begin
+          forget[c] <= 1'b1;
+        end else if (forget_taken && meas_open_client == 7'(c)) begin
+          forget[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // measurement pipeline
   typedef enum logic [3:0] {
     MEAS_IDLE,
+    MEAS_REFERENCE,
+    MEAS_LANE,
     MEAS_DIFF,
     MEAS_SATURATE,
+    MEAS_LOWER,
     MEAS_PROPORTIONAL,
     MEAS_PROPORTIONAL_SUM,
     MEAS_INTEGRAL,
@@ -251,8 +284,13 @@ module clock_recovery (
     MEAS_CLOSE
   } meas_state_t;
 
+  // a rise of the reference is limited to TRIM_LIMIT >> TRIM_SHIFT per measurement
+  localparam int TRIM_SHIFT = 4;
+  localparam int TRIM_LIMIT = 2047;
+
   meas_state_t        meas_state;
   logic [31:0]        meas_held_delay;
+  logic [11:0]        meas_held_residence;
   logic [63:0]        meas_word;
   logic               meas_have_word;
   logic signed [32:0] meas_diff;
@@ -272,8 +310,35 @@ module clock_recovery (
   logic [13:0]        phase_next;
   logic [19:0]        rate_next;
   logic [4:0]         lead_position;
+  logic               reference_arrive;
+  logic [67:0]        reference_word;
+  logic [67:0]        reference_update;
+  logic [15:0]        reference;
+  logic               learned;
+  logic signed [33:0] learn_sum;
+  logic [15:0]        learn_value;
+  logic signed [17:0] residence_diff;
+  logic signed [15:0] residence_error;
+  logic               reference_high;
+  logic signed [16:0] trim_gap;
+  logic signed [16:0] trim_step;
+  logic [15:0]        trimmed;
+  logic               reference_done;
+  logic [7:0]         reference_row;
+  logic [67:0]        reference_write_word;
 
   assign queue_pop = meas_state == MEAS_IDLE && queue_count != 2'd0;
+
+  assign forget_taken = meas_state == MEAS_LANE;
+
+  assign reference_done  = (reference_req & ~reference_gnt) == 2'b00;
+  assign reference_addr  = {2{reference_row}};
+  assign reference_wdata = {2{reference_write_word}};
+
+  always_comb begin
+    reference_update                                   = reference_word;
+    reference_update[17 * meas_open_client[1:0] +: 17] = {1'b1, trimmed};
+  end
 
   always_comb begin
     lead_position = '0;
@@ -309,26 +374,43 @@ module clock_recovery (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meas_state       <= MEAS_IDLE;
-      meas_open_req    <= 1'b0;
-      meas_open_client <= '0;
-      meas_close_req   <= 1'b0;
-      meas_close_write <= 1'b0;
-      meas_close_word  <= '0;
-      meas_held_delay  <= '0;
-      meas_word        <= '0;
-      meas_have_word   <= 1'b0;
-      meas_diff        <= '0;
-      meas_error       <= '0;
-      product_p        <= '0;
-      product_i        <= '0;
-      partial_low      <= '0;
-      partial_high     <= '0;
-      rate_lead        <= '0;
-      step_p           <= '0;
-      step_i           <= '0;
-      rate_limit       <= '0;
-      measurement_done <= 1'b0;
+      meas_state           <= MEAS_IDLE;
+      meas_open_req        <= 1'b0;
+      meas_open_client     <= '0;
+      meas_close_req       <= 1'b0;
+      meas_close_write     <= 1'b0;
+      meas_close_word      <= '0;
+      meas_held_delay      <= '0;
+      meas_held_residence  <= '0;
+      meas_word            <= '0;
+      meas_have_word       <= 1'b0;
+      meas_diff            <= '0;
+      meas_error           <= '0;
+      product_p            <= '0;
+      product_i            <= '0;
+      partial_low          <= '0;
+      partial_high         <= '0;
+      rate_lead            <= '0;
+      step_p               <= '0;
+      step_i               <= '0;
+      rate_limit           <= '0;
+      measurement_done     <= 1'b0;
+      reference_req        <= '0;
+      reference_we         <= '0;
+      reference_row        <= '0;
+      reference_write_word <= '0;
+      reference_arrive     <= 1'b0;
+      reference_word       <= '0;
+      reference            <= '0;
+      learned              <= 1'b0;
+      learn_sum            <= '0;
+      learn_value          <= '0;
+      residence_diff       <= '0;
+      residence_error      <= '0;
+      reference_high       <= 1'b0;
+      trim_gap             <= '0;
+      trim_step            <= '0;
+      trimmed              <= '0;
     end else begin
       measurement_done <= 1'b0;
       if (meas_open_gnt) begin
@@ -338,21 +420,45 @@ module clock_recovery (
         meas_word      <= word;
         meas_have_word <= 1'b1;
       end
+      reference_req    <= reference_req & ~reference_gnt;
+      reference_arrive <= (reference_req & reference_gnt & ~reference_we) != 2'b00;
 
       case (meas_state)
+        // the client's word and its reference word, bank c[2], row 240 + c[6:3]
         MEAS_IDLE: begin
           if (queue_count != 2'd0) begin
-            meas_open_req    <= 1'b1;
-            meas_open_client <= queue_entry[0][38:32];
-            meas_held_delay  <= queue_entry[0][31:0];
-            meas_have_word   <= 1'b0;
-            meas_state       <= MEAS_DIFF;
+            meas_open_req                     <= 1'b1;
+            meas_open_client                  <= queue_entry[0][50:44];
+            meas_held_residence               <= queue_entry[0][43:32];
+            meas_held_delay                   <= queue_entry[0][31:0];
+            meas_have_word                    <= 1'b0;
+            reference_req[queue_entry[0][46]] <= 1'b1;
+            reference_we                      <= '0;
+            reference_row                     <= {4'hf, queue_entry[0][50:47]};
+            meas_state                        <= MEAS_REFERENCE;
           end
         end
 
+        MEAS_REFERENCE: begin
+          if (reference_arrive) begin
+            reference_word <= reference_rdata[meas_open_client[2]];
+            meas_state     <= MEAS_LANE;
+          end
+        end
+
+        // a client re-initialized since its last measurement learns again
+        MEAS_LANE: begin
+          reference  <= reference_word[17 * meas_open_client[1:0] +: 16];
+          learned    <= reference_word[17 * meas_open_client[1:0] + 16] && !forget[meas_open_client];
+          meas_state <= MEAS_DIFF;
+        end
+
         MEAS_DIFF: begin
-          meas_diff  <= signed'({1'b0, meas_held_delay}) - signed'({1'b0, target_delay});
-          meas_state <= MEAS_SATURATE;
+          meas_diff      <= signed'({1'b0, meas_held_delay}) - signed'({17'd0, reference});
+          learn_sum      <= signed'({2'b00, meas_held_delay}) - signed'({22'd0, meas_held_residence})
+                          + signed'({18'd0, target_residence});
+          residence_diff <= signed'({6'd0, meas_held_residence}) - signed'({2'b00, target_residence});
+          meas_state     <= MEAS_SATURATE;
         end
 
         MEAS_SATURATE: begin
@@ -363,6 +469,28 @@ module clock_recovery (
           end else begin
             meas_error <= meas_diff[15:0];
           end
+          if (learn_sum < 34'sd0) begin
+            learn_value <= '0;
+          end else if (learn_sum > 34'sd65535) begin
+            learn_value <= 16'hffff;
+          end else begin
+            learn_value <= learn_sum[15:0];
+          end
+          if (residence_diff < -18'sd32768) begin
+            residence_error <= -16'sh8000;
+          end else begin
+            residence_error <= residence_diff[15:0];
+          end
+          meas_state <= MEAS_LOWER;
+        end
+
+        // a reference above the learned value takes that value before the error is formed, because
+        // a lagging reference would read a drained backlog as a late readout
+        MEAS_LOWER: begin
+          reference_high <= learn_value < reference;
+          if (learn_value < reference) begin
+            meas_error <= residence_error;
+          end
           meas_state <= MEAS_PROPORTIONAL;
         end
 
@@ -371,17 +499,24 @@ module clock_recovery (
         MEAS_PROPORTIONAL: begin
           partial_low  <= meas_error * signed'({1'b0, kp[3:0]});
           partial_high <= meas_error * signed'({1'b0, kp[7:4]});
+          trim_gap     <= signed'({1'b0, learn_value}) - signed'({1'b0, reference});
           meas_state   <= MEAS_PROPORTIONAL_SUM;
         end
 
         MEAS_PROPORTIONAL_SUM: begin
-          product_p  <= 25'(partial_low) + (25'(partial_high) <<< 4);
+          product_p <= 25'(partial_low) + (25'(partial_high) <<< 4);
+          if (trim_gap > 17'(TRIM_LIMIT)) begin
+            trim_step <= 17'(TRIM_LIMIT >> TRIM_SHIFT);
+          end else begin
+            trim_step <= trim_gap >>> TRIM_SHIFT;
+          end
           meas_state <= MEAS_INTEGRAL;
         end
 
         MEAS_INTEGRAL: begin
           partial_low  <= meas_error * signed'({1'b0, ki[3:0]});
           partial_high <= meas_error * signed'({1'b0, ki[7:4]});
+          trimmed      <= learned && !reference_high ? reference + trim_step[15:0] : learn_value;
           meas_state   <= MEAS_INTEGRAL_SUM;
         end
 
@@ -409,7 +544,7 @@ module clock_recovery (
         end
 
         // one measurement moves the rate by at most 1/128 and the phase by at most a quarter
-        // sub-slot, because a target that the queues cannot meet would otherwise push the
+        // sub-slot, because a reference that the queues cannot meet would otherwise push the
         // receive residence past a round within a few measurements
         MEAS_LIMIT: begin
           if (step_i > rate_limit) begin
@@ -425,17 +560,23 @@ module clock_recovery (
           meas_state <= MEAS_UPDATE;
         end
 
+        // a first measurement only sets the reference
         MEAS_UPDATE: begin
-          meas_close_req   <= 1'b1;
-          meas_close_write <= 1'b1;
-          meas_close_word  <= {meas_word[63:62], phase_next, rate_next, meas_word[27:0]};
-          meas_state       <= MEAS_CLOSE;
+          meas_close_req                     <= 1'b1;
+          meas_close_write                   <= learned;
+          meas_close_word                    <= {meas_word[63:62], phase_next, rate_next, meas_word[27:0]};
+          reference_req[meas_open_client[2]] <= 1'b1;
+          reference_we                       <= 2'b11;
+          reference_write_word               <= reference_update;
+          meas_state                         <= MEAS_CLOSE;
         end
 
         MEAS_CLOSE: begin
           if (meas_close_gnt) begin
             meas_close_req   <= 1'b0;
             meas_close_write <= 1'b0;
+          end
+          if ((!meas_close_req || meas_close_gnt) && reference_done) begin
             measurement_done <= 1'b1;
             meas_state       <= MEAS_IDLE;
           end

@@ -1,6 +1,7 @@
 module rx_extract (
   input  logic              clk,
   input  logic              rst,
+  input  logic [11:0]       write_time,
 
   input  logic              rx_in_valid,
   input  logic [131:0]      rx_in_data,
@@ -31,6 +32,7 @@ module rx_extract (
   output logic              mark_lookup_hit,
   output logic [6:0]        mark_lookup_client,
   output logic [31:0]       mark_lookup_stamp,
+  output logic [11:0]       mark_lookup_written,
 
   output logic              stamp_received,
   output logic              mark_drop
@@ -180,6 +182,7 @@ module rx_extract (
   logic        [MARKS-1:0][8:0]  mark_subslot;
   logic        [MARKS-1:0][6:0]  mark_client;
   logic        [MARKS-1:0][31:0] mark_stamp;
+  logic        [MARKS-1:0][11:0] mark_written;
   logic        [MARKS-1:0]       written;
   logic        [MARKS-1:0]       wait_hit;
   logic        [1:0]             entry_mark;
@@ -227,17 +230,19 @@ module rx_extract (
 
   // lookup, lowest queued slot first
   always_comb begin
-    mark_lookup_hit    = 1'b0;
-    mark_lookup_client = '0;
-    mark_lookup_stamp  = '0;
-    lookup_match       = '0;
+    mark_lookup_hit     = 1'b0;
+    mark_lookup_client  = '0;
+    mark_lookup_stamp   = '0;
+    mark_lookup_written = '0;
+    lookup_match        = '0;
     for (int m = MARKS - 1; m >= 0; m--) begin
       if (mark_state[m] == MARK_QUEUED && mark_subslot[m] == mark_lookup_subslot) begin
-        lookup_match       = '0;
-        lookup_match[m]    = 1'b1;
-        mark_lookup_hit    = 1'b1;
-        mark_lookup_client = mark_client[m];
-        mark_lookup_stamp  = mark_stamp[m];
+        lookup_match        = '0;
+        lookup_match[m]     = 1'b1;
+        mark_lookup_hit     = 1'b1;
+        mark_lookup_client  = mark_client[m];
+        mark_lookup_stamp   = mark_stamp[m];
+        mark_lookup_written = mark_written[m];
       end
     end
   end
@@ -249,6 +254,7 @@ module rx_extract (
       mark_subslot <= '0;
       mark_client  <= '0;
       mark_stamp   <= '0;
+      mark_written <= '0;
     end else begin
       for (int m = 0; m < MARKS; m++) begin
         if (allocate[m]) begin
@@ -256,8 +262,10 @@ module rx_extract (
           mark_subslot[m] <= new_departure;
           mark_client[m]  <= new_client;
           mark_stamp[m]   <= new_time;
+          mark_written[m] <= write_time;
         end else if (wait_hit[m]) begin
-          mark_state[m] <= MARK_QUEUED;
+          mark_state[m]   <= MARK_QUEUED;
+          mark_written[m] <= write_time;
         end else if (written[m] || (mark_lookup_valid && lookup_match[m])) begin
           mark_state[m] <= MARK_FREE;
         end

@@ -51,11 +51,13 @@ module rx_readout (
   input  logic              mark_lookup_hit,
   input  logic [6:0]        mark_lookup_client,
   input  logic [31:0]       mark_lookup_stamp,
+  input  logic [11:0]       mark_lookup_written,
 
   // measurement to clock recovery
   output logic              meas_valid,
   output logic [6:0]        meas_client,
   output logic [31:0]       meas_delay,
+  output logic [11:0]       meas_residence,
 
   output logic              rx_out_valid,
   output logic [131:0]      rx_out_data,
@@ -64,6 +66,7 @@ module rx_readout (
   input  logic              rx_out_ready,
 
   output logic [31:0]       last_delay,
+  output logic [11:0]       last_residence,
   output logic [6:0]        last_client,
   output logic              last_valid
 );
@@ -630,9 +633,10 @@ module rx_readout (
   logic       lookup_pending;
   logic [8:0] lookup_subslot;
   logic [6:0] lookup_client;
-  logic       stamp_valid;
+  logic        stamp_valid;
   logic [31:0] stamp_time;
-  logic [6:0] stamp_client;
+  logic [11:0] stamp_written;
+  logic [6:0]  stamp_client;
 
   assign mark_lookup_valid   = lookup_pending;
   assign mark_lookup_subslot = lookup_subslot;
@@ -644,11 +648,14 @@ module rx_readout (
       lookup_client  <= '0;
       stamp_valid    <= 1'b0;
       stamp_time     <= '0;
+      stamp_written  <= '0;
       stamp_client   <= '0;
       meas_valid     <= 1'b0;
       meas_client    <= '0;
       meas_delay     <= '0;
+      meas_residence <= '0;
       last_delay     <= '0;
+      last_residence <= '0;
       last_client    <= '0;
       last_valid     <= 1'b0;
     end else begin
@@ -657,17 +664,21 @@ module rx_readout (
       lookup_client  <= open_client;
 
       // a stamp of another client is taken from the slot but not measured
-      stamp_valid  <= lookup_pending && mark_lookup_hit && mark_lookup_client == lookup_client;
-      stamp_time   <= mark_lookup_stamp;
-      stamp_client <= lookup_client;
+      stamp_valid   <= lookup_pending && mark_lookup_hit && mark_lookup_client == lookup_client;
+      stamp_time    <= mark_lookup_stamp;
+      stamp_written <= mark_lookup_written;
+      stamp_client  <= lookup_client;
 
-      meas_valid  <= stamp_valid;
-      meas_client <= stamp_client;
-      meas_delay  <= tb_time - stamp_time;
+      // the residence is below a round, so the low bits of the time wrap once at most
+      meas_valid     <= stamp_valid;
+      meas_client    <= stamp_client;
+      meas_delay     <= tb_time - stamp_time;
+      meas_residence <= tb_time[11:0] - stamp_written;
       if (meas_valid) begin
-        last_delay  <= meas_delay;
-        last_client <= meas_client;
-        last_valid  <= 1'b1;
+        last_delay     <= meas_delay;
+        last_residence <= meas_residence;
+        last_client    <= meas_client;
+        last_valid     <= 1'b1;
       end
     end
   end

@@ -18,13 +18,14 @@ module slice_config (
   output logic              clear_done,
 
   // settings
-  output logic [31:0]       target_delay,
+  output logic [15:0]       target_residence,
   output logic [7:0]        kp,
   output logic [7:0]        ki,
   output logic              reinit_valid,
   output logic [6:0]        reinit_client,
 
   input  logic [31:0]       last_delay,
+  input  logic [11:0]       last_residence,
   input  logic [6:0]        last_client,
   input  logic              last_valid,
 
@@ -82,17 +83,22 @@ module slice_config (
 );
 
   localparam logic [9:0] STATUS_ADDR            = 10'h000;
-  localparam logic [9:0] TARGET_DELAY_ADDR      = 10'h001;
+  localparam logic [9:0] TARGET_RESIDENCE_ADDR  = 10'h001;
   localparam logic [9:0] LOOP_GAIN_ADDR         = 10'h002;
   localparam logic [9:0] REINIT_ADDR            = 10'h003;
   localparam logic [9:0] LAST_DELAY_ADDR        = 10'h004;
   localparam logic [9:0] LAST_CLIENT_ADDR       = 10'h005;
   localparam logic [9:0] COUNTER_BASE_ADDR      = 10'h006;
+  localparam logic [9:0] LAST_RESIDENCE_ADDR    = 10'h00F;
   localparam logic [9:0] MEM_CTRL_ADDR          = 10'h010;
   localparam logic [9:0] MEM_DATA0_ADDR         = 10'h011;
   localparam logic [9:0] MEM_DATA1_ADDR         = 10'h012;
   localparam logic [9:0] MEM_DATA2_ADDR         = 10'h013;
   localparam int         COUNTERS               = 9;
+
+  // receive residence the loops hold, in the lower part of the readable life because a late
+  // readout loses blocks while an early one only waits at the extractor
+  localparam logic [15:0] TARGET_RESIDENCE_RESET = 16'd1400;
 
   // bus input register
   logic        bus_valid;
@@ -149,18 +155,18 @@ module slice_config (
   // settings
   always_ff @(posedge clk) begin
     if (rst) begin
-      target_delay  <= '0;
-      kp            <= 8'd16;
-      ki            <= 8'd2;
-      reinit_valid  <= 1'b0;
-      reinit_client <= '0;
+      target_residence <= TARGET_RESIDENCE_RESET;
+      kp               <= 8'd16;
+      ki               <= 8'd2;
+      reinit_valid     <= 1'b0;
+      reinit_client    <= '0;
     end else begin
       reinit_valid <= write_to(REINIT_ADDR);
       if (write_to(REINIT_ADDR)) begin
         reinit_client <= bus_wdata[6:0];
       end
-      if (write_to(TARGET_DELAY_ADDR)) begin
-        target_delay <= bus_wdata;
+      if (write_to(TARGET_RESIDENCE_ADDR)) begin
+        target_residence <= bus_wdata[15:0];
       end
       if (write_to(LOOP_GAIN_ADDR)) begin
         kp <= bus_wdata[7:0];
@@ -346,15 +352,16 @@ module slice_config (
   always_comb begin
     read_value = '0;
     case (bus_addr)
-      STATUS_ADDR:       read_value = {29'd0, mem_busy, reinit_busy, init_done && clear_done};
-      TARGET_DELAY_ADDR: read_value = target_delay;
-      LOOP_GAIN_ADDR:    read_value = {16'd0, ki, kp};
-      LAST_DELAY_ADDR:   read_value = last_delay;
-      LAST_CLIENT_ADDR:  read_value = {last_valid, 24'd0, last_client};
-      MEM_CTRL_ADDR:     read_value = {mem_busy, 14'd0, mem_write, mem_row, 5'd0, mem_select};
-      MEM_DATA0_ADDR:    read_value = mem_data0;
-      MEM_DATA1_ADDR:    read_value = mem_data1;
-      MEM_DATA2_ADDR:    read_value = {28'd0, mem_data2};
+      STATUS_ADDR:           read_value = {29'd0, mem_busy, reinit_busy, init_done && clear_done};
+      TARGET_RESIDENCE_ADDR: read_value = {16'd0, target_residence};
+      LOOP_GAIN_ADDR:        read_value = {16'd0, ki, kp};
+      LAST_DELAY_ADDR:       read_value = last_delay;
+      LAST_CLIENT_ADDR:      read_value = {last_valid, 24'd0, last_client};
+      LAST_RESIDENCE_ADDR:   read_value = {20'd0, last_residence};
+      MEM_CTRL_ADDR:         read_value = {mem_busy, 14'd0, mem_write, mem_row, 5'd0, mem_select};
+      MEM_DATA0_ADDR:        read_value = mem_data0;
+      MEM_DATA1_ADDR:        read_value = mem_data1;
+      MEM_DATA2_ADDR:        read_value = {28'd0, mem_data2};
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
           if (bus_addr == COUNTER_BASE_ADDR + 10'(i)) begin

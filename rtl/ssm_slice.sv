@@ -88,17 +88,17 @@ module ssm_slice (
   logic [1:0]       write_gnt,   read_gnt,    ring_gnt,   txcfg_gnt;
   logic [1:0][67:0] tx_bank_rdata;
 
-  // receive bank ports: extractor write, readout read, configuration
-  logic [1:0]       extract_req,   readout_req,   rxcfg_req;
-  logic [1:0]       extract_we,    readout_we,    rxcfg_we;
-  logic [1:0][7:0]  extract_addr,  readout_addr,  rxcfg_addr;
-  logic [1:0][67:0] extract_wdata, readout_wdata, rxcfg_wdata;
-  logic [1:0]       readout_gnt,   rxcfg_gnt;
+  // receive bank ports: extractor write, readout read, reference words, configuration
+  logic [1:0]       extract_req,   readout_req,   reference_req,   rxcfg_req;
+  logic [1:0]       extract_we,    readout_we,    reference_we,    rxcfg_we;
+  logic [1:0][7:0]  extract_addr,  readout_addr,  reference_addr,  rxcfg_addr;
+  logic [1:0][67:0] extract_wdata, readout_wdata, reference_wdata, rxcfg_wdata;
+  logic [1:0]       readout_gnt,   reference_gnt, rxcfg_gnt;
   logic [1:0][67:0] rx_bank_rdata;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic [4:0] tx_gnt;
-    logic [2:0] rx_gnt;
+    logic [3:0] rx_gnt;
 
     queue_bank #(.PORTS(5)) u_tx_bank (
       .clk   (core_clk),
@@ -115,18 +115,19 @@ module ssm_slice (
     assign ring_gnt[b]  = tx_gnt[3];
     assign txcfg_gnt[b] = tx_gnt[4];
 
-    queue_bank #(.PORTS(3)) u_rx_bank (
+    queue_bank #(.PORTS(4)) u_rx_bank (
       .clk   (core_clk),
-      .req   ({rxcfg_req[b],   readout_req[b],   extract_req[b]}),
-      .we    ({rxcfg_we[b],    readout_we[b],    extract_we[b]}),
-      .addr  ({rxcfg_addr[b],  readout_addr[b],  extract_addr[b]}),
-      .wdata ({rxcfg_wdata[b], readout_wdata[b], extract_wdata[b]}),
+      .req   ({rxcfg_req[b],   reference_req[b],   readout_req[b],   extract_req[b]}),
+      .we    ({rxcfg_we[b],    reference_we[b],    readout_we[b],    extract_we[b]}),
+      .addr  ({rxcfg_addr[b],  reference_addr[b],  readout_addr[b],  extract_addr[b]}),
+      .wdata ({rxcfg_wdata[b], reference_wdata[b], readout_wdata[b], extract_wdata[b]}),
       .gnt   (rx_gnt),
       .rdata (rx_bank_rdata[b])
     );
 
-    assign readout_gnt[b] = rx_gnt[1];
-    assign rxcfg_gnt[b]   = rx_gnt[2];
+    assign readout_gnt[b]   = rx_gnt[1];
+    assign reference_gnt[b] = rx_gnt[2];
+    assign rxcfg_gnt[b]     = rx_gnt[3];
   end
 
   // transmit calendar ports: scheduler, writer, walk, configuration
@@ -173,36 +174,40 @@ module ssm_slice (
   logic [7:0]  rx_next_pair;
   logic        reinit_valid;
   logic [6:0]  reinit_client;
+  logic        reinit_loaded;
+  logic [6:0]  reinit_loaded_client;
 
   client_state u_client_state (
-    .clk           (core_clk),
-    .rst           (rst),
-    .open_req      (open_req),
-    .open_client   (open_client),
-    .open_gnt      (open_gnt),
-    .word          (word),
-    .word_valid    (word_valid),
-    .close_req     (close_req),
-    .close_write   (close_write),
-    .close_word    (close_word),
-    .close_gnt     (close_gnt),
-    .tx_cal_req    (tx_cal_req[2]),
-    .tx_cal_we     (tx_cal_we[2]),
-    .tx_cal_addr   (tx_cal_addr[2]),
-    .tx_cal_wdata  (tx_cal_wdata[2]),
-    .tx_cal_gnt    (tx_cal_gnt[2]),
-    .tx_cal_rdata  (tx_cal_rdata),
-    .rx_cal_req    (rx_cal_req[2]),
-    .rx_cal_we     (rx_cal_we[2]),
-    .rx_cal_addr   (rx_cal_addr[2]),
-    .rx_cal_wdata  (rx_cal_wdata[2]),
-    .rx_cal_gnt    (rx_cal_gnt[2]),
-    .rx_cal_rdata  (rx_cal_rdata),
-    .reinit_valid  (reinit_valid),
-    .reinit_client (reinit_client),
-    .rx_next_pair  (rx_next_pair),
-    .reinit_busy   (reinit_busy),
-    .init_done     (init_walk_done)
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .open_req             (open_req),
+    .open_client          (open_client),
+    .open_gnt             (open_gnt),
+    .word                 (word),
+    .word_valid           (word_valid),
+    .close_req            (close_req),
+    .close_write          (close_write),
+    .close_word           (close_word),
+    .close_gnt            (close_gnt),
+    .tx_cal_req           (tx_cal_req[2]),
+    .tx_cal_we            (tx_cal_we[2]),
+    .tx_cal_addr          (tx_cal_addr[2]),
+    .tx_cal_wdata         (tx_cal_wdata[2]),
+    .tx_cal_gnt           (tx_cal_gnt[2]),
+    .tx_cal_rdata         (tx_cal_rdata),
+    .rx_cal_req           (rx_cal_req[2]),
+    .rx_cal_we            (rx_cal_we[2]),
+    .rx_cal_addr          (rx_cal_addr[2]),
+    .rx_cal_wdata         (rx_cal_wdata[2]),
+    .rx_cal_gnt           (rx_cal_gnt[2]),
+    .rx_cal_rdata         (rx_cal_rdata),
+    .reinit_valid         (reinit_valid),
+    .reinit_client        (reinit_client),
+    .rx_next_pair         (rx_next_pair),
+    .reinit_busy          (reinit_busy),
+    .reinit_loaded        (reinit_loaded),
+    .reinit_loaded_client (reinit_loaded_client),
+    .init_done            (init_walk_done)
   );
 
   // transmit
@@ -372,6 +377,7 @@ module ssm_slice (
   logic        mark_lookup_hit;
   logic [6:0]  mark_lookup_client;
   logic [31:0] mark_lookup_stamp;
+  logic [11:0] mark_lookup_written;
   logic        stamp_received;
   logic        mark_drop;
   logic [1:0]      block_written;
@@ -380,6 +386,7 @@ module ssm_slice (
   rx_extract u_rx_extract (
     .clk                 (core_clk),
     .rst                 (rst),
+    .write_time          (tb_time_q[11:0]),
     .rx_in_valid         (rx_in_valid),
     .rx_in_data          (rx_in_data),
     .rx_in_sor           (rx_in_sor),
@@ -400,6 +407,7 @@ module ssm_slice (
     .mark_lookup_hit     (mark_lookup_hit),
     .mark_lookup_client  (mark_lookup_client),
     .mark_lookup_stamp   (mark_lookup_stamp),
+    .mark_lookup_written (mark_lookup_written),
     .stamp_received      (stamp_received),
     .mark_drop           (mark_drop)
   );
@@ -409,7 +417,9 @@ module ssm_slice (
   logic        meas_valid;
   logic [6:0]  meas_client;
   logic [31:0] meas_delay;
+  logic [11:0] meas_residence;
   logic [31:0] last_delay;
+  logic [11:0] last_residence;
   logic [6:0]  last_client;
   logic        last_valid;
 
@@ -453,61 +463,73 @@ module ssm_slice (
     .mark_lookup_hit     (mark_lookup_hit),
     .mark_lookup_client  (mark_lookup_client),
     .mark_lookup_stamp   (mark_lookup_stamp),
+    .mark_lookup_written (mark_lookup_written),
     .meas_valid          (meas_valid),
     .meas_client         (meas_client),
     .meas_delay          (meas_delay),
+    .meas_residence      (meas_residence),
     .rx_out_valid        (rx_out_valid),
     .rx_out_data         (rx_out_data),
     .rx_out_client       (rx_out_client),
     .rx_out_two          (rx_out_two),
     .rx_out_ready        (rx_out_ready),
     .last_delay          (last_delay),
+    .last_residence      (last_residence),
     .last_client         (last_client),
     .last_valid          (last_valid)
   );
 
   // clock recovery
-  logic [31:0] target_delay;
+  logic [15:0] target_residence;
   logic [7:0]  kp;
   logic [7:0]  ki;
   logic        measurement_done;
   logic        measurement_drop;
 
   clock_recovery u_clock_recovery (
-    .clk               (core_clk),
-    .rst               (rst),
-    .init_done         (init_done),
-    .target_delay      (target_delay),
-    .kp                (kp),
-    .ki                (ki),
-    .meas_valid        (meas_valid),
-    .meas_client       (meas_client),
-    .meas_delay        (meas_delay),
-    .block_written     (block_written),
-    .block_client      (block_client),
-    .reinit_valid      (reinit_valid),
-    .reinit_client     (reinit_client),
-    .word              (word),
-    .sweep_open_req    (open_req[1]),
-    .sweep_open_client (open_client[1]),
-    .sweep_open_gnt    (open_gnt[1]),
-    .sweep_word_valid  (word_valid[1]),
-    .sweep_close_req   (close_req[1]),
-    .sweep_close_write (close_write[1]),
-    .sweep_close_word  (close_word[1]),
-    .sweep_close_gnt   (close_gnt[1]),
-    .meas_open_req     (open_req[3]),
-    .meas_open_client  (open_client[3]),
-    .meas_open_gnt     (open_gnt[3]),
-    .meas_word_valid   (word_valid[3]),
-    .meas_close_req    (close_req[3]),
-    .meas_close_write  (close_write[3]),
-    .meas_close_word   (close_word[3]),
-    .meas_close_gnt    (close_gnt[3]),
-    .pend_set_valid    (pend_set_valid),
-    .pend_set_client   (pend_set_client),
-    .measurement_done  (measurement_done),
-    .measurement_drop  (measurement_drop)
+    .clk                  (core_clk),
+    .rst                  (rst),
+    .init_done            (init_done),
+    .target_residence     (target_residence),
+    .kp                   (kp),
+    .ki                   (ki),
+    .meas_valid           (meas_valid),
+    .meas_client          (meas_client),
+    .meas_delay           (meas_delay),
+    .meas_residence       (meas_residence),
+    .block_written        (block_written),
+    .block_client         (block_client),
+    .reinit_valid         (reinit_valid),
+    .reinit_client        (reinit_client),
+    .reinit_loaded        (reinit_loaded),
+    .reinit_loaded_client (reinit_loaded_client),
+    .reference_req        (reference_req),
+    .reference_we         (reference_we),
+    .reference_addr       (reference_addr),
+    .reference_wdata      (reference_wdata),
+    .reference_gnt        (reference_gnt),
+    .reference_rdata      (rx_bank_rdata),
+    .word                 (word),
+    .sweep_open_req       (open_req[1]),
+    .sweep_open_client    (open_client[1]),
+    .sweep_open_gnt       (open_gnt[1]),
+    .sweep_word_valid     (word_valid[1]),
+    .sweep_close_req      (close_req[1]),
+    .sweep_close_write    (close_write[1]),
+    .sweep_close_word     (close_word[1]),
+    .sweep_close_gnt      (close_gnt[1]),
+    .meas_open_req        (open_req[3]),
+    .meas_open_client     (open_client[3]),
+    .meas_open_gnt        (open_gnt[3]),
+    .meas_word_valid      (word_valid[3]),
+    .meas_close_req       (close_req[3]),
+    .meas_close_write     (close_write[3]),
+    .meas_close_word      (close_word[3]),
+    .meas_close_gnt       (close_gnt[3]),
+    .pend_set_valid       (pend_set_valid),
+    .pend_set_client      (pend_set_client),
+    .measurement_done     (measurement_done),
+    .measurement_drop     (measurement_drop)
   );
 
   // configuration
@@ -525,12 +547,13 @@ module ssm_slice (
     .init_done        (init_walk_done),
     .reinit_busy      (reinit_busy),
     .clear_done       (clear_done),
-    .target_delay     (target_delay),
+    .target_residence (target_residence),
     .kp               (kp),
     .ki               (ki),
     .reinit_valid     (reinit_valid),
     .reinit_client    (reinit_client),
     .last_delay       (last_delay),
+    .last_residence   (last_residence),
     .last_client      (last_client),
     .last_valid       (last_valid),
     .tx_full_drop     (drop_full),
