@@ -187,7 +187,7 @@
       client_stream st;
       st = streams[gid(group[g], fresh)];
       st.rate = 0.9 * st.subslots / real'(ROUND);
-      reg_write(group[g], 'h001, target[group[g]]);
+      reg_write(group[g], 'h001, residence_goal[group[g]]);
     end
     foreach (active[i])
       streams[active[i]].strict_delivered = 0;
@@ -342,8 +342,8 @@
   endtask
 
   // Sub-slot 40 moves from client 21 to client 84 while the other clients run. The owners stop, wait
-  // +move_wait cycles (by default one round plus the target delay, as the procedure asks, so that the old
-  // owner's last block has been read out at the receiving end) and are re-initialized in turn (+new_owner_first swaps the
+  // +move_wait cycles (by default two rounds plus the transit as the procedure takes it from the old owner's
+  // reference, so that the old owner's last block has been read out at the receiving end) and are re-initialized in turn (+new_owner_first swaps the
   // order); +transit sets the channel transit. +skip_procedure leaves both running through the change and
   // only reports what follows.
   task automatic test_reassign();
@@ -389,8 +389,6 @@
     if (spacing_error(tx_cal[slice]) != "")
       fail($sformatf("bench calendar breaks the spacing rule: %s", spacing_error(tx_cal[slice])));
     target[slice] = TX_RES_PACED + far.transit + RX_GOAL;
-    if (move_wait < 0)
-      move_wait = ROUND + target[slice];
     configure(target);
     old_stream = add_stream(slice, old_owner, SRC_PACED, 0.8);
     new_stream = add_stream(slice, new_owner, SRC_PACED, 0.8);
@@ -447,6 +445,24 @@
     strict_time = longint'(1) << 60;
     old_skips = old_stream.acquisition_skips;
     new_skips = new_stream.acquisition_skips;
+    if (move_wait < 0) begin
+      int reference;
+      bit learned;
+      logic [31:0] last_client;
+      logic [31:0] last_delay;
+      logic [31:0] last_residence;
+      ref_read(slice, old_owner, reference, learned);
+      reg_read(slice, 'h005, last_client);
+      reg_read(slice, 'h004, last_delay);
+      reg_read(slice, 'h00F, last_residence);
+      if (learned)
+        move_wait = 2 * ROUND + reference - residence_goal[slice] + 15;
+      else if (last_client[31])
+        move_wait = 2 * ROUND + int'(last_delay) - int'(last_residence[11:0]) + 15;
+      else
+        move_wait = 2 * ROUND + far.transit;
+      $display("reassign: reference %0d (learned %b), wait %0d cycles", reference, learned, move_wait);
+    end
     wait_core_cycles(move_wait);
     moved_since = now;
     rewrite_words(slice, words);

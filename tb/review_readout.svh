@@ -209,7 +209,7 @@
     calibrate_targets(target, 3 * ROUND);
     if (shift != 0) begin
       target[slice] += shift;
-      reg_write(slice, 'h001, target[slice]);
+      reg_write(slice, 'h001, residence_goal[slice] + shift);
     end
     set_strict_after(ROUND);
     wait_core_cycles(ROUND);
@@ -254,9 +254,8 @@
     end
   endtask
 
-  // with about 600 cycles of transmit residence this goal holds the readout some 100 sub-slots behind the
-  // extractor, less than a gap of 160
-  localparam int RX_GOAL_CLOSE = 1000;
+  // a receive residence of 100 sub-slots holds the readout that far behind the extractor, less than a gap of 160
+  localparam int RX_GOAL_CLOSE = 680;
 
   task automatic test_rx_pass();
     int target[MAX_SLICES];
@@ -289,6 +288,7 @@
     end
     target[1] = TX_RES_PACED + far.transit + RX_GOAL;
     target[3] = TX_RES_PACED + far.transit + close_goal;
+    residence_goal[3] = close_goal;
 
     // slice 2: sixteen clients at 90% load from the start, sharing one stamp sub-slot
     ids = '{21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 35, 36};
@@ -337,4 +337,500 @@
     // the close configuration must hold the readout less than a gap (a third of a round) behind the extractor
     if (!receive_spans.exists(gid(3, 31)) || receive_spans[gid(3, 31)].sum / receive_spans[gid(3, 31)].count >= ROUND / 3)
       fail("client 3.31 read out a gap or more behind the extractor on average, so the close configuration was not reached");
+  endtask
+
+  // reference word of a client: receive bank c[2], row 240 + c[6:3], lane c[1:0] of 17 bits
+  task automatic ref_read(int slice, int client, output int value, output bit learned);
+    logic [67:0] word;
+    mem_read(slice, 2 + (client / 4) % 2, 240 + client / 8, word);
+    value = int'(word[17 * (client % 4) +: 16]);
+    learned = word[17 * (client % 4) + 16];
+  endtask
+
+  task automatic ref_write(int slice, int client, int value, bit learned);
+    logic [67:0] word;
+    mem_read(slice, 2 + (client / 4) % 2, 240 + client / 8, word);
+    word[17 * (client % 4) +: 17] = {learned, 16'(value)};
+    mem_write(slice, 2 + (client / 4) % 2, 240 + client / 8, word);
+  endtask
+
+  function automatic int learned_value(longint delay, int residence, int goal);
+    longint value;
+    value = delay - residence + goal;
+    if (value < 0)
+      value = 0;
+    if (value > 65535)
+      value = 65535;
+    return int'(value);
+  endfunction
+
+  // a sixteenth of a gap above, at most 2,047 of it, and the value itself below
+  function automatic int trimmed(int reference, bit learned, int value);
+    if (!learned || value < reference)
+      return value;
+    return reference + ((value - reference > 2047 ? 2047 : value - reference) >> 4);
+  endfunction
+
+  // Every measurement of one client is checked against the trim through LAST_DELAY, LAST_RESIDENCE and the
+  // client's lane. The APB clock runs fast for the reads, so that another client's measurement rarely overwrites
+  // LAST_DELAY first; a measurement that cannot be matched is skipped and the lane read afresh.
+  bit trim_watch;
+  bit trim_forget;
+  int trim_skew;
+  int trim_checked;
+  int trim_skipped;
+  int trim_relearned;
+  int trim_relearn_value;
+  int trim_residence[int];
+  int trim_reference[int];
+
+  task automatic watch_trim(int slice, int client);
+    int count;
+    int reference;
+    bit learned;
+    bit known;
+    count = marked_count(slice, client);
+    apb_fast = 1;
+    ref_read(slice, client, reference, learned);
+    apb_fast = 0;
+    known = marked_count(slice, client) == count;
+    while (trim_watch && !failed) begin
+      int seen;
+      int lane;
+      bit lane_learned;
+      logic [31:0] who;
+      logic [31:0] delay;
+      logic [31:0] again;
+      logic [31:0] residence;
+      logic [31:0] goal;
+      @(posedge core_clk);
+      if (marked_count(slice, client) == count)
+        continue;
+      wait_core_cycles(40);
+      seen = marked_count(slice, client);
+      apb_fast = 1;
+      reg_read(slice, 'h005, who);
+      reg_read(slice, 'h004, delay);
+      reg_read(slice, 'h00F, residence);
+      reg_read(slice, 'h001, goal);
+      ref_read(slice, client, lane, lane_learned);
+      reg_read(slice, 'h004, again);
+      apb_fast = 0;
+      if (known && seen == count + 1 && marked_count(slice, client) == seen && who[31] && int'(who[6:0]) == client
+          && delay == again && longint'(delay) <= marked_delays[slice][client][seen - 1]
+          && longint'(delay) >= marked_delays[slice][client][seen - 1] - 120) begin
+        int value;
+        int expected;
+        value = learned_value(longint'(delay), int'(residence[11:0]), int'(goal[15:0]) + trim_skew);
+        expected = trimmed(reference, learned && !trim_forget, value);
+        trim_residence[seen - 1] = int'(residence[11:0]);
+        trim_reference[seen - 1] = lane;
+        if (trim_forget) begin
+          trim_relearned = 1;
+          trim_relearn_value = value;
+          $display("client %0d.%0d first measurement after the walk: LAST_DELAY %0d, LAST_RESIDENCE %0d, lane %0d -> %0d (learned %b), D - R + G %0d",
+                   slice, client, delay, residence[11:0], reference, lane, lane_learned, value);
+        end
+        if (lane != expected || !lane_learned)
+          fail($sformatf("client %0d.%0d measurement %0d: LAST_DELAY %0d, LAST_RESIDENCE %0d, G %0d, reference %0d (learned %b%s) -> %0d (learned %b), %0d expected",
+                         slice, client, seen, delay, residence[11:0], goal[15:0], reference, learned,
+                         trim_forget ? ", forgotten" : "", lane, lane_learned, expected));
+        trim_checked++;
+      end else
+        trim_skipped++;
+      trim_forget = 0;
+      reference = lane;
+      learned = lane_learned;
+      known = marked_count(slice, client) == seen;
+      count = seen;
+    end
+  endtask
+
+  // one block for a client at each pair of its schedule, which a run may change at any time
+  int feed_schedule[int][$];
+
+  task automatic feed_scheduled(int slice, client_stream st);
+    int seen;
+    int key;
+    key = gid(slice, st.client);
+    seen = tx_mon[slice].pair;
+    while (feeding) begin
+      @(posedge core_clk);
+      while (seen != tx_mon[slice].pair) begin
+        seen = (seen + 1) % PAIRS;
+        if (feed_schedule.exists(key))
+          foreach (feed_schedule[key][i])
+            if ((feed_schedule[key][i] + PAIRS) % PAIRS == seen)
+              st.backlog++;
+      end
+    end
+  endtask
+
+  task automatic wait_measurements(int slice, int client, int count, longint limit);
+    longint stop;
+    stop = now + limit;
+    while (marked_count(slice, client) < count && now < stop && !failed)
+      @(posedge core_clk);
+  endtask
+
+  // receive residence (LAST_RESIDENCE, else the bench's own view) of a client's measurements from..to-1
+  function automatic real mean_residence(int slice, int client, int from, int to, output int taken);
+    real sum;
+    sum = 0.0;
+    taken = 0;
+    for (int i = from; i < to && i < marked_count(slice, client); i++) begin
+      sum += trim_residence.exists(i) ? trim_residence[i] : marked_residences[slice][client][i];
+      taken++;
+    end
+    return taken == 0 ? 0.0 : sum / taken;
+  endfunction
+
+  function automatic void show_measurements(int slice, int client, int from, int to);
+    for (int i = from; i < to && i < marked_count(slice, client); i++)
+      $display("client %0d.%0d measurement %0d: delay %0d, residence %0d (LAST_RESIDENCE %0d), reference after %0d",
+               slice, client, i, marked_delays[slice][client][i], marked_residences[slice][client][i],
+               trim_residence.exists(i) ? trim_residence[i] : -1, trim_reference.exists(i) ? trim_reference[i] : -1);
+  endfunction
+
+  // slice 4 with client 40 at sub-slots 0, 160 and 320 and eight stamp sub-slots; a block fed 10 pairs after
+  // a departure waits 140 sub-slots in an empty queue and 460 in a full one
+  localparam int BACKLOG_SLICE = 4;
+  localparam int BACKLOG_CLIENT = 40;
+
+  task automatic backlog_setup(output client_stream st);
+    int target[MAX_SLICES];
+    int slice;
+    slice = BACKLOG_SLICE;
+    far.transit = 300;
+    tx_cal[slice].clear();
+    tx_cal[slice].place_stamps(8, 30);
+    for (int j = 0; j < 3; j++)
+      tx_cal[slice].owner[160 * j] = BACKLOG_CLIENT;
+    tx_cal[slice].build_links();
+    rx_cal[slice].copy_from(tx_cal[slice]);
+    configured[slice] = 1;
+    target[slice] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    st = add_stream(slice, BACKLOG_CLIENT, SRC_PACED, 0.0);
+    two_pct = 30;
+    allow_tx_drops = 0;
+    if (!$value$plusargs("trim_skew=%d", trim_skew))
+      trim_skew = 0;
+    trim_checked = 0;
+    trim_skipped = 0;
+    trim_relearned = 0;
+    trim_residence.delete();
+    trim_reference.delete();
+    feed_schedule[gid(slice, BACKLOG_CLIENT)] = '{FOLLOW_PAIRS, 80 + FOLLOW_PAIRS, 160 + FOLLOW_PAIRS};
+    feeding = 1;
+    trim_watch = 1;
+    traffic_on = 1;
+    set_strict_after(ROUND);
+    fork
+      feed_scheduled(slice, st);
+      watch_trim(slice, BACKLOG_CLIENT);
+    join_none
+  endtask
+
+  // three blocks at once just after a departure, then one per departure, keep the queue full
+  task automatic backlog_fill(client_stream st);
+    wait_pair(BACKLOG_SLICE, FOLLOW_PAIRS + 1);
+    st.backlog += 2;
+  endtask
+
+  // The residence of the measured blocks must settle within residence_tolerance of G by the settle_after-th
+  // measurement after the change, and every measured block must stay inside the readable life of an entry.
+  // Single blocks form a sawtooth, because the sweep releases a sub-slot only at its visit: a block every 1,088
+  // cycles against a visit every 1,024 falls by 64 cycles a block and jumps back by a sweep period. The mean is
+  // therefore taken over 16 measurements, one tooth.
+  localparam int SETTLE_WINDOW = 16;
+
+  task automatic judge_settling(int slice, int client, int start, int settle_after, string label);
+    int window;
+    int tolerance;
+    int taken;
+    int goal;
+    int highest;
+    real mean;
+    if (!$value$plusargs("residence_tolerance=%d", tolerance))
+      tolerance = 100;
+    if (!$value$plusargs("settle_window=%d", window))
+      window = SETTLE_WINDOW;
+    goal = residence_goal[slice] + trim_skew;
+    highest = 0;
+    for (int i = start; i < marked_count(slice, client); i++)
+      if (trim_residence.exists(i) && trim_residence[i] > highest)
+        highest = trim_residence[i];
+    $display("%s: client %0d.%0d highest LAST_RESIDENCE after the change %0d, readable up to 3,142", label, slice,
+             client, highest);
+    mean = mean_residence(slice, client, start + settle_after, start + settle_after + window, taken);
+    $display("%s: client %0d.%0d measurements %0d to %0d after the change: mean receive residence %0.1f against G %0d (tolerance %0d)",
+             label, slice, client, settle_after, settle_after + window - 1, mean, goal, tolerance);
+    if (taken < window)
+      fail($sformatf("%s: client %0d.%0d had %0d measurements after the change, %0d needed", label, slice, client,
+                     marked_count(slice, client) - start, settle_after + window));
+    else if (mean > goal + tolerance || mean < goal - tolerance)
+      fail($sformatf("%s: client %0d.%0d mean receive residence %0.1f over measurements %0d to %0d after the change, not within %0d of G %0d",
+                     label, slice, client, mean, settle_after, settle_after + window - 1, tolerance, goal));
+    for (int i = start; i < marked_count(slice, client); i++)
+      if (marked_residences[slice][client][i] > 3142 + 120)
+        fail($sformatf("%s: client %0d.%0d measurement %0d read out %0d cycles after its arrival, past the readable life",
+                       label, slice, client, i - start, marked_residences[slice][client][i]));
+  endtask
+
+  task automatic backlog_close(int slice, int client);
+    feeding = 0;
+    trim_watch = 0;
+    residence_watch = 0;
+    drain_and_check(1, 1);
+    check_delivery_counts();
+    report_streams();
+    report_residence(slice, client);
+    $display("client %0d.%0d: %0d measurements checked against the trim, %0d skipped", slice, client, trim_checked,
+             trim_skipped);
+    if (trim_checked == 0)
+      fail($sformatf("client %0d.%0d: no measurement checked against the trim", slice, client));
+  endtask
+
+  // a client measured with an empty queue learns a short reference, then keeps its queue full
+  task automatic test_backlog_build();
+    client_stream st;
+    int slice;
+    int client;
+    int start;
+    int settle_after;
+    int reference;
+    bit learned;
+    slice = BACKLOG_SLICE;
+    client = BACKLOG_CLIENT;
+    // the spec gives some 40 measurements; its trim closes a gap of 2,179 cycles to within 100 in 48
+    if (!$value$plusargs("settle_after=%d", settle_after))
+      settle_after = 48;
+    backlog_setup(st);
+    wait_core_cycles(4 * ROUND);
+    ref_read(slice, client, reference, learned);
+    $display("backlog_build: client %0d.%0d reference %0d (learned %b) after %0d measurements with an empty queue",
+             slice, client, reference, learned, marked_count(slice, client));
+    if (!learned || reference > 2652 + 300)
+      fail($sformatf("client %0d.%0d reference %0d (learned %b) with an empty queue, about 2,652 expected", slice,
+                     client, reference, learned));
+
+    backlog_fill(st);
+    start = marked_count(slice, client);
+    wait_core_cycles(ROUND);
+    residence_watch = 1;
+    wait_measurements(slice, client, start + settle_after + SETTLE_WINDOW, 40 * ROUND);
+    show_measurements(slice, client, start - 2, marked_count(slice, client));
+    backlog_close(slice, client);
+    if (!transmit_spans.exists(gid(slice, client)) || transmit_spans[gid(slice, client)].low < 2 * ROUND / 3)
+      fail($sformatf("client %0d.%0d waited less than %0d cycles on transmit, so its queue was not full", slice,
+                     client, 2 * ROUND / 3));
+    judge_settling(slice, client, start, settle_after, "backlog_build");
+  endtask
+
+  // a client with a full queue sends at two thirds of its rate until the queue is empty, then at its rate
+  task automatic test_backlog_drain();
+    client_stream st;
+    int slice;
+    int client;
+    int start;
+    int settle_after;
+    int full_from;
+    int reference;
+    bit learned;
+    slice = BACKLOG_SLICE;
+    client = BACKLOG_CLIENT;
+    if (!$value$plusargs("settle_after=%d", settle_after))
+      settle_after = 12;
+    backlog_setup(st);
+    wait_core_cycles(ROUND);
+    backlog_fill(st);
+    full_from = marked_count(slice, client);
+    wait_measurements(slice, client, full_from + 48, 30 * ROUND);
+    ref_read(slice, client, reference, learned);
+    $display("backlog_drain: client %0d.%0d reference %0d (learned %b) after %0d measurements with a full queue",
+             slice, client, reference, learned, marked_count(slice, client) - full_from);
+    if (reference < 4831 - 400)
+      fail($sformatf("client %0d.%0d reference %0d with a full queue, about 4,831 expected", slice, client,
+                     reference));
+
+    start = marked_count(slice, client);
+    feed_schedule[gid(slice, client)] = '{FOLLOW_PAIRS, 80 + FOLLOW_PAIRS};
+    wait_core_cycles(3 * ROUND);
+    feed_schedule[gid(slice, client)] = '{FOLLOW_PAIRS, 80 + FOLLOW_PAIRS, 160 + FOLLOW_PAIRS};
+    residence_watch = 1;
+    wait_measurements(slice, client, start + settle_after + SETTLE_WINDOW, 40 * ROUND);
+    show_measurements(slice, client, start - 2, marked_count(slice, client));
+    backlog_close(slice, client);
+    if (!transmit_spans.exists(gid(slice, client)) || transmit_spans[gid(slice, client)].high > ROUND / 3)
+      fail($sformatf("client %0d.%0d waited more than %0d cycles on transmit after the drain", slice, client,
+                     ROUND / 3));
+    judge_settling(slice, client, start, settle_after, "backlog_drain");
+  endtask
+
+  // Reference words of a slice, with the marked blocks of each client read out before and after the reading,
+  // so that a lane can be compared only where its client was not measured in between.
+  typedef struct {
+    logic [67:0] word[2][16];
+    int counts_from[CLIENTS];
+    int counts_to[CLIENTS];
+  } ref_snapshot_t;
+
+  task automatic ref_snapshot(int slice, int clients[$], output ref_snapshot_t snap);
+    foreach (clients[i])
+      snap.counts_from[clients[i]] = marked_count(slice, clients[i]);
+    apb_fast = 1;
+    for (int b = 0; b < 2; b++)
+      for (int r = 0; r < 16; r++)
+        mem_read(slice, 2 + b, 240 + r, snap.word[b][r]);
+    apb_fast = 0;
+    foreach (clients[i])
+      snap.counts_to[clients[i]] = marked_count(slice, clients[i]);
+  endtask
+
+  function automatic int compare_lanes(int slice, ref_snapshot_t first, ref_snapshot_t second, int clients[$],
+                                       int skip, string label);
+    int compared;
+    compared = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic [16:0] a;
+      logic [16:0] b;
+      bit measured;
+      if (c == skip)
+        continue;
+      measured = 0;
+      foreach (clients[i])
+        if (clients[i] == c && first.counts_from[c] != second.counts_to[c])
+          measured = 1;
+      if (measured)
+        continue;
+      a = first.word[(c / 4) % 2][c / 8][17 * (c % 4) +: 17];
+      b = second.word[(c / 4) % 2][c / 8][17 * (c % 4) +: 17];
+      compared++;
+      if (a != b)
+        fail($sformatf("%s: slice %0d lane of client %0d changed from %h to %h with no measurement of its own",
+                       label, slice, c, a, b));
+    end
+    return compared;
+  endfunction
+
+  // REINIT of a client whose queue was full, by the interface's procedure, while two others run; it comes back
+  // with an empty queue, so its first measurement must set the lane to D - R + G rather than trim it
+  task automatic test_ref_relearn();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int watched[$];
+    int slice;
+    int client;
+    int reference;
+    int stale;
+    int compared;
+    bit learned;
+    bit stale_learned;
+    client_stream st;
+    client_stream prompt;
+    ref_snapshot_t stopped;
+    ref_snapshot_t walked;
+    ref_snapshot_t relearned;
+    slice = BACKLOG_SLICE;
+    client = BACKLOG_CLIENT;
+    far.transit = 300;
+    tx_cal[slice].clear();
+    tx_cal[slice].place_stamps(8, 30);
+    for (int j = 0; j < 3; j++) begin
+      tx_cal[slice].owner[160 * j] = client;
+      tx_cal[slice].owner[80 + 160 * j] = client + 1;
+    end
+    ids = '{13};
+    counts = '{24};
+    tx_cal[slice].fill(ids, counts);
+    rx_cal[slice].copy_from(tx_cal[slice]);
+    configured[slice] = 1;
+    target[slice] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+    if (!$value$plusargs("trim_skew=%d", trim_skew))
+      trim_skew = 0;
+
+    // the two other lanes of the word hold clients outside the calendar, planted before any stamp flies
+    ref_write(slice, client + 2, 16'h1234, 1);
+    ref_write(slice, client + 3, 16'hBEEF, 0);
+    st = add_stream(slice, client, SRC_PACED, 0.0);
+    prompt = add_stream(slice, client + 1, SRC_PACED, 0.0);
+    void'(add_stream(slice, 13, SRC_PACED, 0.8));
+    two_pct = 30;
+    allow_tx_drops = 0;
+    trim_checked = 0;
+    trim_skipped = 0;
+    trim_relearned = 0;
+    trim_residence.delete();
+    trim_reference.delete();
+    feed_schedule[gid(slice, client)] = '{FOLLOW_PAIRS, 80 + FOLLOW_PAIRS, 160 + FOLLOW_PAIRS};
+    feed_schedule[gid(slice, client + 1)] = '{40 - LEAD_PAIRS, 120 - LEAD_PAIRS, 200 - LEAD_PAIRS};
+    feeding = 1;
+    traffic_on = 1;
+    set_strict_after(ROUND);
+    fork
+      feed_scheduled(slice, st);
+      feed_scheduled(slice, prompt);
+    join_none
+    wait_core_cycles(ROUND);
+    backlog_fill(st);
+    wait_core_cycles(8 * ROUND);
+
+    // stop, wait one round plus the client's reference delay, and re-initialize
+    feed_schedule[gid(slice, client)] = '{};
+    ref_read(slice, client, reference, learned);
+    $display("ref_relearn: client %0d.%0d stops with reference %0d (learned %b) after %0d measurements", slice,
+             client, reference, learned, marked_count(slice, client));
+    wait_core_cycles(ROUND + reference);
+    if (st.rx_seq.size() != 0 || far_blocks(slice, client) != 0 || st.backlog != 0)
+      fail($sformatf("client %0d.%0d not drained one round plus its reference delay after it stopped", slice,
+                     client));
+    // A relearned value below the lane is what a trim gives too, so the lane is planted at a quarter first;
+    // a trim from there rises by at most 127 cycles.
+    ref_write(slice, client, reference / 4, 1);
+    watched = '{client, client + 1, 13};
+    ref_snapshot(slice, watched, stopped);
+    reinit_client(slice, client, reinit_trigger(slice, client, 200), 0);
+    ref_snapshot(slice, watched, walked);
+    compared = compare_lanes(slice, stopped, walked, watched, -1, "over the walk");
+    stale = int'(walked.word[(client / 4) % 2][client / 8][17 * (client % 4) +: 16]);
+    stale_learned = walked.word[(client / 4) % 2][client / 8][17 * (client % 4) + 16];
+    $display("ref_relearn: %0d lanes unchanged over the walk, client %0d.%0d lane %0d (learned %b)", compared, slice,
+             client, stale, stale_learned);
+    if (walked.word[(client + 2) / 4 % 2][(client + 2) / 8][17 * ((client + 2) % 4) +: 17] != {1'b1, 16'h1234}
+        || walked.word[(client + 3) / 4 % 2][(client + 3) / 8][17 * ((client + 3) % 4) +: 17] != {1'b0, 16'hBEEF})
+      fail($sformatf("slice %0d planted lanes of clients %0d and %0d lost", slice, client + 2, client + 3));
+
+    // back with blocks written 40 sub-slots before they leave
+    trim_forget = 1;
+    trim_watch = 1;
+    fork
+      watch_trim(slice, client);
+    join_none
+    st.rx_restart();
+    st.strict_delivered = 0;
+    st.tx_any = 0;
+    st.kind = SRC_PACED;
+    st.rate = 0.0;
+    feed_schedule[gid(slice, client)] = '{240 - LEAD_PAIRS, 80 - LEAD_PAIRS, 160 - LEAD_PAIRS};
+    set_strict_after(2 * ROUND);
+    wait_measurements(slice, client, walked.counts_to[client] + 1, 4 * ROUND);
+    wait_core_cycles(2 * ROUND);
+    ref_snapshot(slice, watched, relearned);
+    compared = compare_lanes(slice, walked, relearned, watched, client, "after the relearn");
+    $display("ref_relearn: %0d lanes of other clients unchanged from the walk's end to after the relearn", compared);
+    backlog_close(slice, client);
+    if (trim_relearned == 0)
+      fail($sformatf("client %0d.%0d: the first measurement after the walk was not read back", slice, client));
+    else begin
+      int trim_only;
+      trim_only = trimmed(stale, 1, trim_relearn_value);
+      $display("ref_relearn: old reference %0d, D - R + G %0d, a trim alone would give %0d", stale,
+               trim_relearn_value, trim_only);
+      if (trim_only - trim_relearn_value < 100 && trim_relearn_value - trim_only < 100)
+        fail($sformatf("client %0d.%0d: old reference %0d too close to the new value %0d to tell a relearn from a trim",
+                       slice, client, stale, trim_relearn_value));
+    end
   endtask

@@ -121,6 +121,7 @@ module tb_dalry;
   int bad_id_to_send;
 
   bit configured[MAX_SLICES];
+  int residence_goal[MAX_SLICES];
   ssm_calendar tx_cal[MAX_SLICES];
   ssm_calendar rx_cal[MAX_SLICES];
   channel_monitor tx_mon[MAX_SLICES];
@@ -135,6 +136,7 @@ module tb_dalry;
   longint measurements_expected[MAX_SLICES];
   longint unloaded_expected[MAX_SLICES];
   longint marked_delays[MAX_SLICES][int][$];
+  longint marked_residences[MAX_SLICES][int][$];
   longint measure_anomalies[MAX_SLICES];
   int last_measure_client[MAX_SLICES];
   longint last_measure_delay[MAX_SLICES];
@@ -603,6 +605,7 @@ module tb_dalry;
       last_measure_delay[bslice] = longint'(32'(tb_at(now) - st.rx_stamp[0][31:0]));
       marked_delays[bslice][bclient].push_back(last_measure_delay[bslice]);
       last_measure_residence[bslice] = now - st.rx_arrival[0];
+      marked_residences[bslice][bclient].push_back(last_measure_residence[bslice]);
       last_measure_time[bslice] = now;
       if (calibrating) begin
         longint offset;
@@ -1072,7 +1075,7 @@ module tb_dalry;
     for (int s = 0; s < MAX_SLICES; s++)
       if (configured[s]) begin
         int gain;
-        reg_write(s, 'h001, target[s]);
+        reg_write(s, 'h001, residence_goal[s]);
         if ($value$plusargs("gain=%h", gain))
           reg_write(s, 'h002, gain);
       end
@@ -1389,8 +1392,6 @@ module tb_dalry;
         $display("slice %0d calibration: %0d measurements of %0d clients (%0d read back), transmit residence and transit %0d to %0d, target %0d -> %0d",
                  s, calibration_samples[s], calibration_clients[s].num(), readbacks[s], calibration_low[s],
                  calibration_high[s], target[s], calibrated);
-        reg_write(s, 'h001, calibrated);
-        reg_expect(s, 'h001, 32'hFFFF_FFFF, calibrated, "TARGET_DELAY");
         target[s] = calibrated;
       end
   endtask
@@ -1878,7 +1879,7 @@ module tb_dalry;
       if (ready_return_time - core_release_time < MIN_INIT_CYCLES)
         fail($sformatf("cli_tx_ready back %0d cycles after release", ready_return_time - core_release_time));
       foreach (group[g])
-        reg_write(group[g], 'h001, target[group[g]]);
+        reg_write(group[g], 'h001, residence_goal[group[g]]);
     end
     set_strict_after(2 * ROUND);
     run_traffic(ROUND / 2);
@@ -1898,9 +1899,9 @@ module tb_dalry;
             wait (!apb_presetn);
             apb_through_reset(slice_addr(4, 'h001), value, slverr, edges);
             $display("APB read presented during the APB reset completed %0d apb_pclk edges after the release", edges);
-            if (slverr || value != target[4])
+            if (slverr || value != residence_goal[4])
               fail($sformatf("TARGET_DELAY read presented during the APB reset returned %h (pslverr %b), expected %h",
-                             value, slverr, target[4]));
+                             value, slverr, residence_goal[4]));
             if (edges < 5)
               fail($sformatf("APB read presented during the APB reset completed %0d edges after the release, before the status could settle",
                              edges));
@@ -1923,7 +1924,7 @@ module tb_dalry;
       if (data != 32'hC0DE_0000 + i)
         fail($sformatf("SCRATCH reads %h after APB reset, written %h", data, 32'hC0DE_0000 + i));
       foreach (group[g])
-        reg_expect(group[g], 'h001, 32'hFFFF_FFFF, target[group[g]], "TARGET_DELAY after APB reset");
+        reg_expect(group[g], 'h001, 32'hFFFF_FFFF, residence_goal[group[g]], "TARGET_DELAY after APB reset");
       run_traffic(ROUND / 3);
     end
     polling = 1;
@@ -1955,6 +1956,7 @@ module tb_dalry;
     int bracket_state[MAX_SLICES];
     int steps_checked;
     int forges;
+    int planted;
     int turn;
     logic [31:0] data;
     logic [31:0] delay;
@@ -2000,12 +2002,15 @@ module tb_dalry;
 
     // poll the measurement readback, calibrate each target once; a slice whose client port has just shown a
     // marked block is read first, so that LAST_CLIENT is seen for every client. Two stamps of each slice are
-    // moved back by large offsets that between them set and clear every high bit of the delay. The first
-    // saturates the error upwards; for the second the target is raised above any delay, so the error
-    // saturates downwards, and it is restored once that measurement is checked.
+    // moved back by large offsets that between them set and clear every high bit of the delay, and both
+    // saturate the error upwards. For a third stamp, left as sent, its client's lane is raised to 65,535
+    // (+plant_ref) and the target residence G to 65,535, so that D - R + G stays at or above the lane and the
+    // error D - lane saturates downwards; G and the lane are set back once the measurement is checked.
+    if (!$value$plusargs("plant_ref=%d", planted))
+      planted = 65535;
     stop = now + rounds * ROUND;
     turn = 0;
-    while ((now < stop || steps_checked < 2 * group.size()) && now < stop + 3 * ROUND && !failed) begin
+    while ((now < stop || steps_checked < 3 * group.size()) && now < stop + 5 * ROUND && !failed) begin
       int s;
       bit ready;
       ready = now > stop - 6 * ROUND;
@@ -2022,9 +2027,15 @@ module tb_dalry;
       if (steps_checked == group.size() && forges == 1) begin
         forges = 2;
         foreach (group[g]) begin
-          reg_write(group[g], 'h001, 32'hFFFF_0000);
           forge_left[group[g]] = 1;
           forge_offset[group[g]] = 32'hA5C3_0000;
+        end
+      end
+      if (steps_checked == 2 * group.size() && forges == 2) begin
+        forges = 3;
+        foreach (group[g]) begin
+          forge_left[group[g]] = 1;
+          forge_offset[group[g]] = 0;
         end
       end
 
@@ -2040,21 +2051,51 @@ module tb_dalry;
       foreach (group[g]) begin
         automatic int f = group[g];
         logic [67:0] word;
+        // the word is read and the lane raised on the fast APB clock, because the block of a stamp can be
+        // read out some 1,000 cycles after the stamp leaves
         if (forged_at[f] > bracketed[f] && bracket_state[f] == 0) begin
+          int measured_before;
+          measured_before = marked_count(f, forged_client[f]);
+          apb_fast = 1;
           mem_read(f, 6, forged_client[f], word);
           bracket_word[f] = word[63:0];
+          if (forges == 3) begin
+            ref_write(f, forged_client[f], planted, 1);
+            reg_write(f, 'h001, 32'h0000_FFFF);
+          end
+          apb_fast = 0;
           bracket_state[f] = 1;
+          if (last_measure_time[f] > forged_at[f] && marked_count(f, forged_client[f]) != measured_before)
+            fail($sformatf("slice %0d client %0d measured while its word was read after the moved stamp", f,
+                           forged_client[f]));
         end else if (bracket_state[f] == 1 && last_measure_time[f] > forged_at[f]
-                     && last_measure_client[f] == forged_client[f] && last_measure_delay[f] >= 32'h0001_0000) begin
+                     && last_measure_client[f] == forged_client[f]
+                     && (forges == 3 || last_measure_delay[f] >= 32'h0001_0000)) begin
           logic [31:0] measured;
+          logic [31:0] residence;
           logic [31:0] goal;
           mem_read(f, 6, forged_client[f], word);
           reg_read(f, 'h004, measured);
+          reg_read(f, 'h00F, residence);
           reg_read(f, 'h001, goal);
-          check_saturated_step(f, forged_client[f], bracket_word[f], word[63:0], measured, goal);
+          if (forges == 3) begin
+            int lane;
+            int value;
+            bit learned;
+            value = learned_value(longint'(measured), int'(residence[11:0]), int'(goal[15:0]));
+            check_saturated_step(f, forged_client[f], bracket_word[f], word[63:0], measured, 65535);
+            ref_read(f, forged_client[f], lane, learned);
+            $display("slice %0d client %0d: lane raised to %0d, LAST_DELAY %0d, LAST_RESIDENCE %0d, lane after %0d",
+                     f, forged_client[f], planted, measured, residence[11:0], lane);
+            if (lane != trimmed(65535, 1, value) || !learned)
+              fail($sformatf("slice %0d client %0d: lane %0d (learned %b) after a measurement of D - R + G %0d against 65535, %0d expected",
+                             f, forged_client[f], lane, learned, value, trimmed(65535, 1, value)));
+            reg_write(f, 'h001, residence_goal[f]);
+            ref_write(f, forged_client[f],
+                      learned_value(longint'(measured), int'(residence[11:0]), residence_goal[f]), 1);
+          end else
+            check_saturated_step(f, forged_client[f], bracket_word[f], word[63:0], measured, goal);
           steps_checked++;
-          if (goal != target[f])
-            reg_write(f, 'h001, target[f]);
           bracketed[f] = forged_at[f];
           bracket_state[f] = 0;
         end
@@ -2090,8 +2131,6 @@ module tb_dalry;
           calibrated[s] = int'(delay) - int'(last_measure_residence[s]) + RX_GOAL;
           $display("slice %0d calibration: LAST_DELAY %0d, receive residence %0d, transit %0d, target %0d -> %0d", s,
                    delay, last_measure_residence[s], far.transit, target[s], calibrated[s]);
-          reg_write(s, 'h001, calibrated[s]);
-          reg_expect(s, 'h001, 32'hFFFF_FFFF, calibrated[s], "TARGET_DELAY");
           target[s] = calibrated[s];
         end
       end
@@ -2128,8 +2167,8 @@ module tb_dalry;
       join_none
     end
     $display("%0d saturated loop steps checked", steps_checked);
-    if (steps_checked != 2 * group.size())
-      fail($sformatf("%0d saturated loop steps checked, %0d expected", steps_checked, 2 * group.size()));
+    if (steps_checked != 3 * group.size())
+      fail($sformatf("%0d saturated loop steps checked, %0d expected", steps_checked, 3 * group.size()));
     drain_and_check(1, 1);
     while (walks_running != 0)
       @(posedge core_clk);
@@ -2551,6 +2590,7 @@ module tb_dalry;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
       configured[s] = 0;
+      residence_goal[s] = RX_GOAL;
       tx_cal[s] = new();
       rx_cal[s] = new();
       tx_mon[s] = new(s, tx_cal[s]);
@@ -2614,6 +2654,9 @@ module tb_dalry;
       "reinit_traffic": test_reinit_traffic();
       "reassign": test_reassign();
       "stamp_keep": test_stamp_keep();
+      "backlog_build": test_backlog_build();
+      "backlog_drain": test_backlog_drain();
+      "ref_relearn": test_ref_relearn();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
