@@ -79,53 +79,56 @@ reason = "registers are 32-bit words, so the APB byte address bits 1:0 are ignor
 # Power is taken over the workload's measuring rounds, while the buses carry full load; the bench
 # prints the window's ends. The run keeps the configuration clock at its own 10 ns throughout,
 # which makes it longer than the watchdog's default.
-# The bump points are printed by flow/dalry_ssm/bumps.py from the routed top: every second M9 strap of
-# each supply, 45 um apart, with a point every 45 um along it.
+# The bump points are printed by flow/dalry_ssm/bumps.py from the routed top: where an M9 strap crosses an
+# M8 strap of the same supply, on every fourth strap of each, 45 um apart.
 [power]
 workload = "test=workload +apb_period_ns=10 +max_cycles=1000000"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-  ["M9", 16.466, 22.5], ["M9", 16.466, 67.5], ["M9", 16.466, 112.5], ["M9", 16.466, 157.5],
-  ["M9", 16.466, 202.5], ["M9", 16.466, 247.5], ["M9", 61.466, 22.5], ["M9", 61.466, 67.5],
-  ["M9", 61.466, 112.5], ["M9", 61.466, 157.5], ["M9", 61.466, 202.5], ["M9", 61.466, 247.5],
-  ["M9", 106.466, 22.5], ["M9", 106.466, 67.5], ["M9", 106.466, 112.5], ["M9", 106.466, 157.5],
-  ["M9", 106.466, 202.5], ["M9", 106.466, 247.5], ["M9", 151.466, 22.5], ["M9", 151.466, 67.5],
-  ["M9", 151.466, 112.5], ["M9", 151.466, 157.5], ["M9", 151.466, 202.5], ["M9", 151.466, 247.5],
-  ["M9", 196.466, 22.5], ["M9", 196.466, 67.5], ["M9", 196.466, 112.5], ["M9", 196.466, 157.5],
-  ["M9", 196.466, 202.5], ["M9", 196.466, 247.5], ["M9", 241.466, 22.5], ["M9", 241.466, 67.5],
-  ["M9", 241.466, 112.5], ["M9", 241.466, 157.5], ["M9", 241.466, 202.5], ["M9", 241.466, 247.5],
-  ["M9", 286.466, 22.5], ["M9", 286.466, 67.5], ["M9", 286.466, 112.5], ["M9", 286.466, 157.5],
-  ["M9", 286.466, 202.5], ["M9", 286.466, 247.5], ["M9", 331.466, 22.5], ["M9", 331.466, 67.5],
-  ["M9", 331.466, 112.5], ["M9", 331.466, 157.5], ["M9", 331.466, 202.5], ["M9", 331.466, 247.5],
-  ["M9", 376.466, 22.5], ["M9", 376.466, 67.5], ["M9", 376.466, 112.5], ["M9", 376.466, 157.5],
-  ["M9", 376.466, 202.5], ["M9", 376.466, 247.5], ["M9", 421.466, 22.5], ["M9", 421.466, 67.5],
-  ["M9", 421.466, 112.5], ["M9", 421.466, 157.5], ["M9", 421.466, 202.5], ["M9", 421.466, 247.5],
-  ["M9", 466.466, 22.5], ["M9", 466.466, 67.5], ["M9", 466.466, 112.5], ["M9", 466.466, 157.5],
-  ["M9", 466.466, 202.5], ["M9", 466.466, 247.5], ["M9", 511.466, 22.5], ["M9", 511.466, 67.5],
-  ["M9", 511.466, 112.5], ["M9", 511.466, 157.5], ["M9", 511.466, 202.5], ["M9", 511.466, 247.5],
-  ["M9", 556.466, 22.5], ["M9", 556.466, 67.5], ["M9", 556.466, 112.5], ["M9", 556.466, 157.5],
-  ["M9", 556.466, 202.5], ["M9", 556.466, 247.5],
+  ["M9", 10.841, 10.895], ["M9", 10.841, 55.895], ["M9", 10.841, 100.895], ["M9", 10.841, 145.895],
+  ["M9", 10.841, 190.895], ["M9", 10.841, 235.895], ["M9", 10.841, 280.895], ["M9", 55.841, 10.895],
+  ["M9", 55.841, 55.895], ["M9", 55.841, 100.895], ["M9", 55.841, 145.895], ["M9", 55.841, 190.895],
+  ["M9", 55.841, 235.895], ["M9", 55.841, 280.895], ["M9", 100.841, 10.895], ["M9", 100.841, 55.895],
+  ["M9", 100.841, 100.895], ["M9", 100.841, 145.895], ["M9", 100.841, 190.895], ["M9", 100.841, 235.895],
+  ["M9", 100.841, 280.895], ["M9", 145.841, 10.895], ["M9", 145.841, 55.895], ["M9", 145.841, 100.895],
+  ["M9", 145.841, 145.895], ["M9", 145.841, 190.895], ["M9", 145.841, 235.895], ["M9", 145.841, 280.895],
+  ["M9", 190.841, 10.895], ["M9", 190.841, 55.895], ["M9", 190.841, 100.895], ["M9", 190.841, 145.895],
+  ["M9", 190.841, 190.895], ["M9", 190.841, 235.895], ["M9", 190.841, 280.895], ["M9", 235.841, 10.895],
+  ["M9", 235.841, 55.895], ["M9", 235.841, 100.895], ["M9", 235.841, 145.895], ["M9", 235.841, 190.895],
+  ["M9", 235.841, 235.895], ["M9", 235.841, 280.895], ["M9", 280.841, 10.895], ["M9", 280.841, 55.895],
+  ["M9", 280.841, 100.895], ["M9", 280.841, 145.895], ["M9", 280.841, 190.895], ["M9", 280.841, 235.895],
+  ["M9", 280.841, 280.895], ["M9", 325.841, 10.895], ["M9", 325.841, 55.895], ["M9", 325.841, 100.895],
+  ["M9", 325.841, 145.895], ["M9", 325.841, 190.895], ["M9", 325.841, 235.895], ["M9", 325.841, 280.895],
+  ["M9", 370.841, 10.895], ["M9", 370.841, 55.895], ["M9", 370.841, 100.895], ["M9", 370.841, 145.895],
+  ["M9", 370.841, 190.895], ["M9", 370.841, 235.895], ["M9", 370.841, 280.895], ["M9", 415.841, 10.895],
+  ["M9", 415.841, 55.895], ["M9", 415.841, 100.895], ["M9", 415.841, 145.895], ["M9", 415.841, 190.895],
+  ["M9", 415.841, 235.895], ["M9", 415.841, 280.895], ["M9", 460.841, 10.895], ["M9", 460.841, 55.895],
+  ["M9", 460.841, 100.895], ["M9", 460.841, 145.895], ["M9", 460.841, 190.895], ["M9", 460.841, 235.895],
+  ["M9", 460.841, 280.895], ["M9", 505.841, 10.895], ["M9", 505.841, 55.895], ["M9", 505.841, 100.895],
+  ["M9", 505.841, 145.895], ["M9", 505.841, 190.895], ["M9", 505.841, 235.895], ["M9", 505.841, 280.895],
+  ["M9", 550.841, 10.895], ["M9", 550.841, 55.895], ["M9", 550.841, 100.895], ["M9", 550.841, 145.895],
+  ["M9", 550.841, 190.895], ["M9", 550.841, 235.895], ["M9", 550.841, 280.895],
 ]
 sources.VSS = [
-  ["M9", 5.216, 45.0], ["M9", 5.216, 90.0], ["M9", 5.216, 135.0], ["M9", 5.216, 180.0],
-  ["M9", 5.216, 225.0], ["M9", 5.216, 270.0], ["M9", 50.216, 45.0], ["M9", 50.216, 90.0],
-  ["M9", 50.216, 135.0], ["M9", 50.216, 180.0], ["M9", 50.216, 225.0], ["M9", 50.216, 270.0],
-  ["M9", 95.216, 45.0], ["M9", 95.216, 90.0], ["M9", 95.216, 135.0], ["M9", 95.216, 180.0],
-  ["M9", 95.216, 225.0], ["M9", 95.216, 270.0], ["M9", 140.216, 45.0], ["M9", 140.216, 90.0],
-  ["M9", 140.216, 135.0], ["M9", 140.216, 180.0], ["M9", 140.216, 225.0], ["M9", 140.216, 270.0],
-  ["M9", 185.216, 45.0], ["M9", 185.216, 90.0], ["M9", 185.216, 135.0], ["M9", 185.216, 180.0],
-  ["M9", 185.216, 225.0], ["M9", 185.216, 270.0], ["M9", 230.216, 45.0], ["M9", 230.216, 90.0],
-  ["M9", 230.216, 135.0], ["M9", 230.216, 180.0], ["M9", 230.216, 225.0], ["M9", 230.216, 270.0],
-  ["M9", 275.216, 45.0], ["M9", 275.216, 90.0], ["M9", 275.216, 135.0], ["M9", 275.216, 180.0],
-  ["M9", 275.216, 225.0], ["M9", 275.216, 270.0], ["M9", 320.216, 45.0], ["M9", 320.216, 90.0],
-  ["M9", 320.216, 135.0], ["M9", 320.216, 180.0], ["M9", 320.216, 225.0], ["M9", 320.216, 270.0],
-  ["M9", 365.216, 45.0], ["M9", 365.216, 90.0], ["M9", 365.216, 135.0], ["M9", 365.216, 180.0],
-  ["M9", 365.216, 225.0], ["M9", 365.216, 270.0], ["M9", 410.216, 45.0], ["M9", 410.216, 90.0],
-  ["M9", 410.216, 135.0], ["M9", 410.216, 180.0], ["M9", 410.216, 225.0], ["M9", 410.216, 270.0],
-  ["M9", 455.216, 45.0], ["M9", 455.216, 90.0], ["M9", 455.216, 135.0], ["M9", 455.216, 180.0],
-  ["M9", 455.216, 225.0], ["M9", 455.216, 270.0], ["M9", 500.216, 45.0], ["M9", 500.216, 90.0],
-  ["M9", 500.216, 135.0], ["M9", 500.216, 180.0], ["M9", 500.216, 225.0], ["M9", 500.216, 270.0],
-  ["M9", 545.216, 45.0], ["M9", 545.216, 90.0], ["M9", 545.216, 135.0], ["M9", 545.216, 180.0],
-  ["M9", 545.216, 225.0], ["M9", 545.216, 270.0],
+  ["M9", 27.716, 27.770], ["M9", 27.716, 72.770], ["M9", 27.716, 117.770], ["M9", 27.716, 162.770],
+  ["M9", 27.716, 207.770], ["M9", 27.716, 252.770], ["M9", 72.716, 27.770], ["M9", 72.716, 72.770],
+  ["M9", 72.716, 117.770], ["M9", 72.716, 162.770], ["M9", 72.716, 207.770], ["M9", 72.716, 252.770],
+  ["M9", 117.716, 27.770], ["M9", 117.716, 72.770], ["M9", 117.716, 117.770], ["M9", 117.716, 162.770],
+  ["M9", 117.716, 207.770], ["M9", 117.716, 252.770], ["M9", 162.716, 27.770], ["M9", 162.716, 72.770],
+  ["M9", 162.716, 117.770], ["M9", 162.716, 162.770], ["M9", 162.716, 207.770], ["M9", 162.716, 252.770],
+  ["M9", 207.716, 27.770], ["M9", 207.716, 72.770], ["M9", 207.716, 117.770], ["M9", 207.716, 162.770],
+  ["M9", 207.716, 207.770], ["M9", 207.716, 252.770], ["M9", 252.716, 27.770], ["M9", 252.716, 72.770],
+  ["M9", 252.716, 117.770], ["M9", 252.716, 162.770], ["M9", 252.716, 207.770], ["M9", 252.716, 252.770],
+  ["M9", 297.716, 27.770], ["M9", 297.716, 72.770], ["M9", 297.716, 117.770], ["M9", 297.716, 162.770],
+  ["M9", 297.716, 207.770], ["M9", 297.716, 252.770], ["M9", 342.716, 27.770], ["M9", 342.716, 72.770],
+  ["M9", 342.716, 117.770], ["M9", 342.716, 162.770], ["M9", 342.716, 207.770], ["M9", 342.716, 252.770],
+  ["M9", 387.716, 27.770], ["M9", 387.716, 72.770], ["M9", 387.716, 117.770], ["M9", 387.716, 162.770],
+  ["M9", 387.716, 207.770], ["M9", 387.716, 252.770], ["M9", 432.716, 27.770], ["M9", 432.716, 72.770],
+  ["M9", 432.716, 117.770], ["M9", 432.716, 162.770], ["M9", 432.716, 207.770], ["M9", 432.716, 252.770],
+  ["M9", 477.716, 27.770], ["M9", 477.716, 72.770], ["M9", 477.716, 117.770], ["M9", 477.716, 162.770],
+  ["M9", 477.716, 207.770], ["M9", 477.716, 252.770], ["M9", 522.716, 27.770], ["M9", 522.716, 72.770],
+  ["M9", 522.716, 117.770], ["M9", 522.716, 162.770], ["M9", 522.716, 207.770], ["M9", 522.716, 252.770],
+  ["M9", 567.716, 27.770], ["M9", 567.716, 72.770], ["M9", 567.716, 117.770], ["M9", 567.716, 162.770],
+  ["M9", 567.716, 207.770], ["M9", 567.716, 252.770],
 ]

@@ -3,26 +3,29 @@
 
 usage: bumps.py DEF
 
-Each supply takes every second M9 strap of its own, 45 um apart, with a point every 45 um along the
-strap. VSS points sit half a pitch above VDD points, so the two supplies interleave.
+A bump lands where an M9 strap crosses an M8 strap of the same supply, so its current goes straight
+down the via stack. Each supply takes every fourth strap of its own on both layers, 45 um apart, and
+VSS starts two straps later than VDD, so the two supplies interleave.
 """
 import re
 import sys
 
-PITCH_UM = 45.0
-FIRST_Y_UM = {"VDD": 22.5, "VSS": 45.0}
+STEP = 4
 
 
-def straps(text, net):
+def straps(text, net, layer):
     special = text[text.index("SPECIALNETS"):text.index("END SPECIALNETS")]
     body = re.search(rf"^\s*- {net} .*?;\s*$", special, re.S | re.M)
     if not body:
         sys.exit(f"no special net {net}")
     found = set()
-    for match in re.finditer(r"(?:ROUTED|NEW) M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", body.group(0)):
-        if match.group(3) not in ("*", match.group(1)):
-            continue
-        found.add((int(match.group(1)), int(match.group(2)), int(match.group(4))))
+    for match in re.finditer(rf"(?:ROUTED|NEW) {layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)",
+                             body.group(0)):
+        x0, y0, x1, y1 = match.group(1), match.group(2), match.group(3), match.group(4)
+        if layer == "M9" and x1 in ("*", x0):
+            found.add(int(x0))
+        if layer == "M8" and y1 in ("*", y0):
+            found.add(int(y0))
     return sorted(found)
 
 
@@ -31,17 +34,13 @@ def main():
         sys.exit(__doc__)
     text = open(sys.argv[1]).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    for net in ("VDD", "VSS"):
-        columns = straps(text, net)
-        if not columns:
-            sys.exit(f"{net} has no vertical M9 strap")
-        points = []
-        for x, bottom, top in columns[::2]:
-            y = FIRST_Y_UM[net]
-            while y * units <= top:
-                if y * units >= bottom:
-                    points.append(f'["M9", {x / units:.3f}, {y:.1f}]')
-                y += PITCH_UM
+    for first, net in enumerate(("VDD", "VSS")):
+        columns = straps(text, net, "M9")
+        rows = straps(text, net, "M8")
+        if not columns or not rows:
+            sys.exit(f"{net} lacks M9 or M8 straps")
+        points = [f'["M9", {x / units:.3f}, {y / units:.3f}]'
+                  for x in columns[2 * first::STEP] for y in rows[2 * first::STEP]]
         print(f"sources.{net} = [")
         for start in range(0, len(points), 4):
             print("  " + ", ".join(points[start:start + 4]) + ",")
