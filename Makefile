@@ -74,6 +74,14 @@ ci:
 	echo "ci: $$(cat build/ci_steps/ci-* | grep -c ' PASS$$') passed, $$(( $(words $(CI_STEPS)) - $$(cat build/ci_steps/ci-* | grep -c ' PASS$$') )) failed"; \
 	exit $$status
 
+# $(call signoff_step,NAME): a sign-off run of signoff/NAME.toml. Its step fails unless the verdict is
+# PASS or OPEN, but make goes on, since the next run needs only this one's report and the machine.
+signoff_step = @start=$$(date +%s); $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) --out build/signoff/$(1) \
+	| tee build/signoff/$(1).log | tail -1 | tee build/signoff/$(1).verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)' \
+	&& status=0 || status=$$?; \
+	printf '%-16s %7d  %s\n' $@ $$(( $$(date +%s) - start )) $$( [ $$status = 0 ] && echo PASS || echo FAIL ) > $(STEP_DIR)/$@; \
+	cat $(STEP_DIR)/$@
+
 # $(call ci_step,COMMAND)
 ci_step = @start=$$(date +%s); $(1) && status=0 || status=$$?; \
 	printf '%-16s %7d  %s\n' $@ $$(( $$(date +%s) - start )) $$( [ $$status = 0 ] && echo PASS || echo FAIL ) > $(STEP_DIR)/$@; \
@@ -129,6 +137,7 @@ signoff:
 	done; \
 	for run in $(LEVELS) $(LEVELS:%=%_eco); do cat build/signoff/$$run.verdict 2>/dev/null || echo "$$run: no verdict"; done; \
 	echo "total            $$(printf '%7d' $$(( $$(date +%s) - start )))"; \
+	! grep -q ' FAIL$$' build/signoff_steps/so-* || status=1; \
 	exit $$status
 
 so-layout-slice:
@@ -136,11 +145,9 @@ so-layout-slice:
 so-layout-top: so-layout-slice
 	$(call ci_step,$(ci_make) layout-final-dalry_ssm)
 so-signoff-slice: so-layout-slice
-	$(call ci_step,$(SIGNOFF) run signoff/ssm_slice.toml $(SIGNOFF_FLAGS) --out build/signoff/ssm_slice \
-		| tee build/signoff/ssm_slice.log | tail -1 | tee build/signoff/ssm_slice.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+	$(call signoff_step,ssm_slice)
 so-signoff-top: so-layout-top so-signoff-slice
-	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm.toml $(SIGNOFF_FLAGS) --out build/signoff/dalry_ssm \
-		| tee build/signoff/dalry_ssm.log | tail -1 | tee build/signoff/dalry_ssm.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+	$(call signoff_step,dalry_ssm)
 so-ir-sum: so-signoff-slice so-signoff-top
 	$(call ci_step,$(ci_make) check-ir-sum)
 
@@ -150,11 +157,9 @@ so-eco-slice: so-layout-slice
 so-eco-top: so-layout-top so-eco-slice
 	$(call ci_step,$(ci_make) eco-dalry_ssm)
 so-signoff-eco-slice: so-eco-slice so-signoff-top
-	$(call ci_step,$(SIGNOFF) run signoff/ssm_slice_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/ssm_slice_eco \
-		| tee build/signoff/ssm_slice_eco.log | tail -1 | tee build/signoff/ssm_slice_eco.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+	$(call signoff_step,ssm_slice_eco)
 so-signoff-eco-top: so-eco-top so-signoff-eco-slice
-	$(call ci_step,$(SIGNOFF) run signoff/dalry_ssm_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/dalry_ssm_eco \
-		| tee build/signoff/dalry_ssm_eco.log | tail -1 | tee build/signoff/dalry_ssm_eco.verdict | grep -q '^SIGNOFF \(PASS\|OPEN\)')
+	$(call signoff_step,dalry_ssm_eco)
 so-ir-sum-eco: so-signoff-eco-slice so-signoff-eco-top
 	$(call ci_step,$(ci_make) check-ir-sum IR_SUM_REPORTS="build/signoff/ssm_slice_eco/report.json build/signoff/dalry_ssm_eco/report.json")
 so-flat-timing-eco: so-eco-top
