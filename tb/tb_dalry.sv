@@ -173,6 +173,7 @@ module tb_dalry;
   int forge_left[MAX_SLICES];
   bit forge_header[MAX_SLICES];
   logic [31:0] forge_offset[MAX_SLICES];
+  bit forge_measured_only[MAX_SLICES];
   int forged_client[MAX_SLICES];
   longint forged_at[MAX_SLICES];
 
@@ -431,7 +432,8 @@ module tb_dalry;
       logic [65:0] block;
       block = data[66 * h +: 66];
       if (forge_left[chan] > 0 && tx_cal[chan].owner[2 * tx_mon[chan].pair + h] == OWNER_STAMP
-          && block[1:0] == 2'b10 && block[9:2] == STAMP_TYPE) begin
+          && block[1:0] == 2'b10 && block[9:2] == STAMP_TYPE
+          && (!forge_measured_only[chan] || marked_count(chan, int'(block[16:10])) > 0)) begin
         block[57:26] = block[57:26] - forge_offset[chan];
         if (forge_header[chan])
           block[1:0] = 2'b01;
@@ -2017,9 +2019,11 @@ module tb_dalry;
       foreach (group[g])
         if (calibrated[group[g]] == 0)
           ready = 0;
+      // a client's first measurement only sets its reference, so only measured clients' stamps are moved
       if (ready && forges == 0) begin
         forges = 1;
         foreach (group[g]) begin
+          forge_measured_only[group[g]] = 1;
           forge_left[group[g]] = 1;
           forge_offset[group[g]] = 32'h5A3C_0000;
         end
