@@ -653,6 +653,8 @@
       ids = '{5 + s, 30, 62, 97, 120 - s};
       standard_calendar(s, 8, ids, counts);
       target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
+      // a target residence above 1,500 cycles, so that stamps are held that long before their blocks are read
+      residence_goal[s] = RX_GOAL + 150;
     end
     configure(target);
     foreach (group[g]) begin

@@ -1956,6 +1956,7 @@ module tb_dalry;
     longint bracketed[MAX_SLICES];
     logic [63:0] bracket_word[MAX_SLICES];
     int bracket_state[MAX_SLICES];
+    int bracket_count[MAX_SLICES];
     int steps_checked;
     int forges;
     int planted;
@@ -2060,6 +2061,7 @@ module tb_dalry;
         if (forged_at[f] > bracketed[f] && bracket_state[f] == 0) begin
           int measured_before;
           measured_before = marked_count(f, forged_client[f]);
+          bracket_count[f] = measured_before;
           apb_fast = 1;
           mem_read(f, 6, forged_client[f], word);
           bracket_word[f] = word[63:0];
@@ -2078,6 +2080,18 @@ module tb_dalry;
           logic [31:0] measured;
           logic [31:0] residence;
           logic [31:0] goal;
+          // a second measurement of the client before this check steps the word again, so the moved
+          // stamp is tried again on the next stamp
+          if (marked_count(f, forged_client[f]) != bracket_count[f] + 1) begin
+            $display("slice %0d client %0d measured %0d times before the check, moved stamp tried again", f,
+                     forged_client[f], marked_count(f, forged_client[f]) - bracket_count[f]);
+            if (forges == 3)
+              reg_write(f, 'h001, residence_goal[f]);
+            forge_left[f] = 1;
+            bracketed[f] = forged_at[f];
+            bracket_state[f] = 0;
+            continue;
+          end
           mem_read(f, 6, forged_client[f], word);
           reg_read(f, 'h004, measured);
           reg_read(f, 'h00F, residence);
