@@ -177,3 +177,63 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers
      - 162,450 (die)
      - ``r07_review_cases.rst``
+   * - r08
+     - ``ssm_slice``
+     - sign-off, gatesim open (clean clone, ``7c5adbb``)
+     - +38.5 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 2 tracks on 2 edges (global route, last pass)
+     - 0 router markers; deck 0
+     - 17,421 (die)
+     - ``r08_reference_delays_and_supply.rst``
+   * - r08
+     - ``dalry_ssm``
+     - sign-off stopped, drop 14.68% (clean clone, ``7c5adbb``)
+     - +66.5 (sign-off: slack passes)
+     - 0
+     - +9.6 (flow)
+     - 36 tracks on 36 edges (global route, last pass)
+     - 0 router markers; deck not ended
+     - 162,450 (die)
+     - ``r08_reference_delays_and_supply.rst``
+   * - r08
+     - ``ssm_slice``
+     - routed trial, reference delays (``e1deb86`` RTL)
+     - +57.6 (flow)
+     - 0
+     - +9.95 (flow)
+     - 8 tracks on 8 edges (global route, last pass)
+     - 0 router markers
+     - 17,421 (die)
+     - ``r08_reference_delays_and_supply.rst``
+   * - r08
+     - ``dalry_ssm``
+     - routed trial, new supply mesh (slice of ``7c5adbb``)
+     - +35.0 (flow)
+     - 0
+     - +8.7 (flow)
+     - 18 tracks on 18 edges (global route, last pass)
+     - 0 router markers
+     - 162,450 (die)
+     - ``r08_reference_delays_and_supply.rst``
+   * - r08
+     - ``ssm_slice``
+     - sign-off, bench misses (clean clone, ``9cd4475``)
+     - +61.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 8 tracks on 8 edges (global route, last pass)
+     - 0 router markers; deck 0
+     - 17,421 (die)
+     - ``r08_reference_delays_and_supply.rst``
+   * - r08
+     - ``dalry_ssm``
+     - sign-off stopped, drop 4.30% (clean clone, ``9cd4475``)
+     - +50.4 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 13 tracks on 13 edges (global route, last pass)
+     - 0 router markers; deck not ended
+     - 162,450 (die)
+     - ``r08_reference_delays_and_supply.rst``

@@ -15,19 +15,19 @@ dalry_ssm,setup_slack_ns,0.05458
 dalry_ssm,synth_cells,16620
 dalry_ssm,timed_endpoints,28719
 dalry_ssm,wire_length_um,638865
-ssm_slice,bench_measure_end_ns,96584.4
-ssm_slice,bench_measure_start_ns,84299.1
-ssm_slice,bench_slice_gbps,10.271
-ssm_slice,cell_area_um2,6853.17
+ssm_slice,bench_measure_end_ns,95744.1
+ssm_slice,bench_measure_start_ns,83459.1
+ssm_slice,bench_slice_gbps,10.257
+ssm_slice,cell_area_um2,7315.89
 ssm_slice,core_area_um2,17013.1
 ssm_slice,die_area_um2,17421.1
-ssm_slice,excepted_endpoints,21885
+ssm_slice,excepted_endpoints,23904
 ssm_slice,exceptions,9
-ssm_slice,hold_slack_ns,0.007825
+ssm_slice,hold_slack_ns,0.009831
 ssm_slice,max_delays_ns,10.941
 ssm_slice,period_ns,0.941
-ssm_slice,power_mw,78.7046
-ssm_slice,setup_slack_ns,0.038527
-ssm_slice,synth_cells,39413
-ssm_slice,timed_endpoints,29618
-ssm_slice,wire_length_um,306420
+ssm_slice,power_mw,79.9405
+ssm_slice,setup_slack_ns,0.061776
+ssm_slice,synth_cells,41957
+ssm_slice,timed_endpoints,31637
+ssm_slice,wire_length_um,314695
