@@ -196,21 +196,23 @@ The late kit update's ECO of this build:
      - +7.1
 
 Flat timing of the ECO netlists with their new parasitics gave +36.9 ps setup (SS) and +7.1 ps hold
-(FF), and their SLVT share was 1.5% (slice) and 4.6% (top).
+(FF), and their SLVT share was 1.5% (slice) and 4.6% (top). The ECO slice's sign-off had just started
+when the frozen top's run ended, and was stopped to land the session, so neither ECO level has a
+sign-off result.
 
-The top's sign-off of the same clone was stopped before its DRC ended, to land the session. Its
-checks so far::
+The top's sign-off of the same clone ended ``SIGNOFF FAIL`` with 25 checks passing, the deck's DRC
+among them with the new 2 um straps::
 
-    PASS  lvs, electrical, parasitics, slack (45 of 45), corners, rtl, coverage, macros, bench,
-          constrained, clocks, exceptions, sdc, routing, power (and lock, size, placement, structure,
-          design, equiv, grid, crossings)
+    PASS  drc          3 of 3 items passed, 4673 s
     FAIL  gatesim      10 of 14 items passed (the same two bench weaknesses as the slice's)
     FAIL  ir           0 of 2 items passed, 2953 s
             fail drop/VDD: 4.297 % (at most 2.5), 30.1 mV at u_slice0 (74.088, 60.027)
             fail drop/VSS: 5.471 % (at most 2.5), 38.3 mV at u_slice4 (225.72, 225.207)
+    ERROR mutants      0 of 1 items passed, 3848 s
+    OPEN  levels       0 of 1 items passed (the slice's report says FAIL)
+    figures: ... power_mw=489.85 period_ns=0.941 setup_slack_ns=0.050391 hold_slack_ns=0.007288 ...
 
-Its worst setup slack was +50.4 ps (SS) and its worst hold slack +7.3 ps (FF), from the check's own
-reports. The new mesh took the drop from 14.68% to 4.30%, and it is still over. The solver draws
+Its worst setup slack was +50.4 ps (SS) and its worst hold slack +7.3 ps (FF). The new mesh took the drop from 14.68% to 4.30%, and it is still over. The solver draws
 each slice's whole current at the node of its M6 pins nearest its centre, and single M6-M7 via
 arrays beside those nodes carry up to 6.6 mA each (``dalry_ssm:ir`` in ``signoff/pending``). M7
 straps of both supplies over each slice's centre are the next step; none was tried.

@@ -229,11 +229,11 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - ``r08_reference_delays_and_supply.rst``
    * - r08
      - ``dalry_ssm``
-     - sign-off stopped, drop 4.30% (clean clone, ``9cd4475``)
+     - sign-off, drop 4.30% and bench misses (clean clone, ``9cd4475``)
      - +50.4 (sign-off)
      - 0
      - +7.3 (sign-off)
      - 13 tracks on 13 edges (global route, last pass)
-     - 0 router markers; deck not ended
+     - 0 router markers; deck passes
      - 162,450 (die)
      - ``r08_reference_delays_and_supply.rst``
