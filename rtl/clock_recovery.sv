@@ -335,9 +335,15 @@ module clock_recovery (
   assign reference_addr  = {2{reference_row}};
   assign reference_wdata = {2{reference_write_word}};
 
+  // one compare per lane rather than a part-select at a variable base, which a netlist reading of the
+  // design written back as Verilog was seen to simulate wrongly above lane 0
   always_comb begin
-    reference_update                                   = reference_word;
-    reference_update[17 * meas_open_client[1:0] +: 17] = {1'b1, trimmed};
+    reference_update = reference_word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (meas_open_client[1:0] == 2'(lane)) begin
+        reference_update[17 * lane +: 17] = {1'b1, trimmed};
+      end
+    end
   end
 
   always_comb begin
