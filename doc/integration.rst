@@ -115,7 +115,9 @@ Layers and power
 ================
 
 The slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
-only. The top's M8 and M9 mesh must be fed at bump points at most 45 um apart.
+only. The top's M8 and M9 mesh must be fed at the bump points listed under
+``[power]`` in ``signoff/dalry_ssm.toml``, 37.908 um by 44.226 um apart for
+each supply, as *Dalry-SSM specification* (Power grid) derives them.
 The block's static drop is at most 2.5% in the top and 0.5% in the slices,
 measured from the bump points, which together take the whole 3% per rail.
 

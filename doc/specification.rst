@@ -1423,8 +1423,22 @@ their drops add. The slice gets 0.5%, because its grid is short and dense, and
 the top gets 2.5%. The top's drop scales with the power density and with the
 square of the bump pitch. Scaled from the 1.3% at 1.6 W/mm2 and a 50 um pitch
 used in *Dalry-SSM design review* (R10), 2.3 W/mm2 gives about 1.9% at 50 um,
-and the 45 um pitch brings that to about 1.5%, inside the 2.5% share. This is
-a plan value until the drop checks of the first full sign-off pass.
+and the 45 um pitch brings that to about 1.5%, inside the 2.5% share.
+
+The sign-off drop solver draws a slice's whole current where the slice's M6
+supply pins cross its vertical centre line, so the top's M7 and M9 straps come
+in VDD and VSS pairs that straddle the centre line of every slice column. The
+slice columns are 151.632 um apart. M7 has a pair of 0.544 um straps, 0.2 um
+apart, every 12.636 um (a twelfth of the column pitch), which leaves 89% of the
+M7 tracks over the slices to signals. M8 and M9 have 2 um straps of each supply
+every 6.318 um, 1.159 um from the other supply's, where 2 um straps need 1 um.
+
+A bump sits where an M9 strap crosses an M8 strap of its own supply. Each
+supply takes every sixth M9 strap, counted from its strap nearest a slice
+column's centre line, and every seventh M8 strap, so its bumps lie 37.908 um
+apart in x and 44.226 um in y. VSS rows start four straps after VDD rows, and
+the nearest VDD and VSS bumps are 22.3 um apart. The sign-off configuration of
+the top lists the bump points, as printed by ``flow/dalry_ssm/bumps.py``.
 
 
 Clocking and scan

@@ -80,55 +80,62 @@ reason = "registers are 32-bit words, so the APB byte address bits 1:0 are ignor
 # prints the window's ends. The run keeps the configuration clock at its own 10 ns throughout,
 # which makes it longer than the watchdog's default.
 # The bump points are printed by flow/dalry_ssm/bumps.py from the routed top: where an M9 strap crosses an
-# M8 strap of the same supply, on every fourth strap of each, 45 um apart.
+# M8 strap of the same supply, on every sixth M9 and every seventh M8 strap, 37.908 um by 44.226 um apart.
 [power]
 workload = "test=workload +apb_period_ns=10 +max_cycles=1000000"
 from_ns = "measure_start_ns"
 to_ns = "measure_end_ns"
 sources.VDD = [
-  ["M9", 10.841, 10.895], ["M9", 10.841, 55.895], ["M9", 10.841, 100.895], ["M9", 10.841, 145.895],
-  ["M9", 10.841, 190.895], ["M9", 10.841, 235.895], ["M9", 10.841, 280.895], ["M9", 55.841, 10.895],
-  ["M9", 55.841, 55.895], ["M9", 55.841, 100.895], ["M9", 55.841, 145.895], ["M9", 55.841, 190.895],
-  ["M9", 55.841, 235.895], ["M9", 55.841, 280.895], ["M9", 100.841, 10.895], ["M9", 100.841, 55.895],
-  ["M9", 100.841, 100.895], ["M9", 100.841, 145.895], ["M9", 100.841, 190.895], ["M9", 100.841, 235.895],
-  ["M9", 100.841, 280.895], ["M9", 145.841, 10.895], ["M9", 145.841, 55.895], ["M9", 145.841, 100.895],
-  ["M9", 145.841, 145.895], ["M9", 145.841, 190.895], ["M9", 145.841, 235.895], ["M9", 145.841, 280.895],
-  ["M9", 190.841, 10.895], ["M9", 190.841, 55.895], ["M9", 190.841, 100.895], ["M9", 190.841, 145.895],
-  ["M9", 190.841, 190.895], ["M9", 190.841, 235.895], ["M9", 190.841, 280.895], ["M9", 235.841, 10.895],
-  ["M9", 235.841, 55.895], ["M9", 235.841, 100.895], ["M9", 235.841, 145.895], ["M9", 235.841, 190.895],
-  ["M9", 235.841, 235.895], ["M9", 235.841, 280.895], ["M9", 280.841, 10.895], ["M9", 280.841, 55.895],
-  ["M9", 280.841, 100.895], ["M9", 280.841, 145.895], ["M9", 280.841, 190.895], ["M9", 280.841, 235.895],
-  ["M9", 280.841, 280.895], ["M9", 325.841, 10.895], ["M9", 325.841, 55.895], ["M9", 325.841, 100.895],
-  ["M9", 325.841, 145.895], ["M9", 325.841, 190.895], ["M9", 325.841, 235.895], ["M9", 325.841, 280.895],
-  ["M9", 370.841, 10.895], ["M9", 370.841, 55.895], ["M9", 370.841, 100.895], ["M9", 370.841, 145.895],
-  ["M9", 370.841, 190.895], ["M9", 370.841, 235.895], ["M9", 370.841, 280.895], ["M9", 415.841, 10.895],
-  ["M9", 415.841, 55.895], ["M9", 415.841, 100.895], ["M9", 415.841, 145.895], ["M9", 415.841, 190.895],
-  ["M9", 415.841, 235.895], ["M9", 415.841, 280.895], ["M9", 460.841, 10.895], ["M9", 460.841, 55.895],
-  ["M9", 460.841, 100.895], ["M9", 460.841, 145.895], ["M9", 460.841, 190.895], ["M9", 460.841, 235.895],
-  ["M9", 460.841, 280.895], ["M9", 505.841, 10.895], ["M9", 505.841, 55.895], ["M9", 505.841, 100.895],
-  ["M9", 505.841, 145.895], ["M9", 505.841, 190.895], ["M9", 505.841, 235.895], ["M9", 505.841, 280.895],
-  ["M9", 550.841, 10.895], ["M9", 550.841, 55.895], ["M9", 550.841, 100.895], ["M9", 550.841, 145.895],
-  ["M9", 550.841, 190.895], ["M9", 550.841, 235.895], ["M9", 550.841, 280.895],
+  ["M9", 37.759, 8.429], ["M9", 37.759, 52.655], ["M9", 37.759, 96.881], ["M9", 37.759, 141.107],
+  ["M9", 37.759, 185.333], ["M9", 37.759, 229.559], ["M9", 37.759, 273.785], ["M9", 75.667, 8.429],
+  ["M9", 75.667, 52.655], ["M9", 75.667, 96.881], ["M9", 75.667, 141.107], ["M9", 75.667, 185.333],
+  ["M9", 75.667, 229.559], ["M9", 75.667, 273.785], ["M9", 113.575, 8.429], ["M9", 113.575, 52.655],
+  ["M9", 113.575, 96.881], ["M9", 113.575, 141.107], ["M9", 113.575, 185.333], ["M9", 113.575, 229.559],
+  ["M9", 113.575, 273.785], ["M9", 151.483, 8.429], ["M9", 151.483, 52.655], ["M9", 151.483, 96.881],
+  ["M9", 151.483, 141.107], ["M9", 151.483, 185.333], ["M9", 151.483, 229.559], ["M9", 151.483, 273.785],
+  ["M9", 189.391, 8.429], ["M9", 189.391, 52.655], ["M9", 189.391, 96.881], ["M9", 189.391, 141.107],
+  ["M9", 189.391, 185.333], ["M9", 189.391, 229.559], ["M9", 189.391, 273.785], ["M9", 227.299, 8.429],
+  ["M9", 227.299, 52.655], ["M9", 227.299, 96.881], ["M9", 227.299, 141.107], ["M9", 227.299, 185.333],
+  ["M9", 227.299, 229.559], ["M9", 227.299, 273.785], ["M9", 265.207, 8.429], ["M9", 265.207, 52.655],
+  ["M9", 265.207, 96.881], ["M9", 265.207, 141.107], ["M9", 265.207, 185.333], ["M9", 265.207, 229.559],
+  ["M9", 265.207, 273.785], ["M9", 303.115, 8.429], ["M9", 303.115, 52.655], ["M9", 303.115, 96.881],
+  ["M9", 303.115, 141.107], ["M9", 303.115, 185.333], ["M9", 303.115, 229.559], ["M9", 303.115, 273.785],
+  ["M9", 341.023, 8.429], ["M9", 341.023, 52.655], ["M9", 341.023, 96.881], ["M9", 341.023, 141.107],
+  ["M9", 341.023, 185.333], ["M9", 341.023, 229.559], ["M9", 341.023, 273.785], ["M9", 378.931, 8.429],
+  ["M9", 378.931, 52.655], ["M9", 378.931, 96.881], ["M9", 378.931, 141.107], ["M9", 378.931, 185.333],
+  ["M9", 378.931, 229.559], ["M9", 378.931, 273.785], ["M9", 416.839, 8.429], ["M9", 416.839, 52.655],
+  ["M9", 416.839, 96.881], ["M9", 416.839, 141.107], ["M9", 416.839, 185.333], ["M9", 416.839, 229.559],
+  ["M9", 416.839, 273.785], ["M9", 454.747, 8.429], ["M9", 454.747, 52.655], ["M9", 454.747, 96.881],
+  ["M9", 454.747, 141.107], ["M9", 454.747, 185.333], ["M9", 454.747, 229.559], ["M9", 454.747, 273.785],
+  ["M9", 492.655, 8.429], ["M9", 492.655, 52.655], ["M9", 492.655, 96.881], ["M9", 492.655, 141.107],
+  ["M9", 492.655, 185.333], ["M9", 492.655, 229.559], ["M9", 492.655, 273.785], ["M9", 530.563, 8.429],
+  ["M9", 530.563, 52.655], ["M9", 530.563, 96.881], ["M9", 530.563, 141.107], ["M9", 530.563, 185.333],
+  ["M9", 530.563, 229.559], ["M9", 530.563, 273.785], ["M9", 568.471, 8.429], ["M9", 568.471, 52.655],
+  ["M9", 568.471, 96.881], ["M9", 568.471, 141.107], ["M9", 568.471, 185.333], ["M9", 568.471, 229.559],
+  ["M9", 568.471, 273.785],
 ]
 sources.VSS = [
-  ["M9", 27.716, 27.770], ["M9", 27.716, 72.770], ["M9", 27.716, 117.770], ["M9", 27.716, 162.770],
-  ["M9", 27.716, 207.770], ["M9", 27.716, 252.770], ["M9", 72.716, 27.770], ["M9", 72.716, 72.770],
-  ["M9", 72.716, 117.770], ["M9", 72.716, 162.770], ["M9", 72.716, 207.770], ["M9", 72.716, 252.770],
-  ["M9", 117.716, 27.770], ["M9", 117.716, 72.770], ["M9", 117.716, 117.770], ["M9", 117.716, 162.770],
-  ["M9", 117.716, 207.770], ["M9", 117.716, 252.770], ["M9", 162.716, 27.770], ["M9", 162.716, 72.770],
-  ["M9", 162.716, 117.770], ["M9", 162.716, 162.770], ["M9", 162.716, 207.770], ["M9", 162.716, 252.770],
-  ["M9", 207.716, 27.770], ["M9", 207.716, 72.770], ["M9", 207.716, 117.770], ["M9", 207.716, 162.770],
-  ["M9", 207.716, 207.770], ["M9", 207.716, 252.770], ["M9", 252.716, 27.770], ["M9", 252.716, 72.770],
-  ["M9", 252.716, 117.770], ["M9", 252.716, 162.770], ["M9", 252.716, 207.770], ["M9", 252.716, 252.770],
-  ["M9", 297.716, 27.770], ["M9", 297.716, 72.770], ["M9", 297.716, 117.770], ["M9", 297.716, 162.770],
-  ["M9", 297.716, 207.770], ["M9", 297.716, 252.770], ["M9", 342.716, 27.770], ["M9", 342.716, 72.770],
-  ["M9", 342.716, 117.770], ["M9", 342.716, 162.770], ["M9", 342.716, 207.770], ["M9", 342.716, 252.770],
-  ["M9", 387.716, 27.770], ["M9", 387.716, 72.770], ["M9", 387.716, 117.770], ["M9", 387.716, 162.770],
-  ["M9", 387.716, 207.770], ["M9", 387.716, 252.770], ["M9", 432.716, 27.770], ["M9", 432.716, 72.770],
-  ["M9", 432.716, 117.770], ["M9", 432.716, 162.770], ["M9", 432.716, 207.770], ["M9", 432.716, 252.770],
-  ["M9", 477.716, 27.770], ["M9", 477.716, 72.770], ["M9", 477.716, 117.770], ["M9", 477.716, 162.770],
-  ["M9", 477.716, 207.770], ["M9", 477.716, 252.770], ["M9", 522.716, 27.770], ["M9", 522.716, 72.770],
-  ["M9", 522.716, 117.770], ["M9", 522.716, 162.770], ["M9", 522.716, 207.770], ["M9", 522.716, 252.770],
-  ["M9", 567.716, 27.770], ["M9", 567.716, 72.770], ["M9", 567.716, 117.770], ["M9", 567.716, 162.770],
-  ["M9", 567.716, 207.770], ["M9", 567.716, 252.770],
+  ["M9", 34.600, 30.542], ["M9", 34.600, 74.768], ["M9", 34.600, 118.994], ["M9", 34.600, 163.220],
+  ["M9", 34.600, 207.446], ["M9", 34.600, 251.672], ["M9", 72.508, 30.542], ["M9", 72.508, 74.768],
+  ["M9", 72.508, 118.994], ["M9", 72.508, 163.220], ["M9", 72.508, 207.446], ["M9", 72.508, 251.672],
+  ["M9", 110.416, 30.542], ["M9", 110.416, 74.768], ["M9", 110.416, 118.994], ["M9", 110.416, 163.220],
+  ["M9", 110.416, 207.446], ["M9", 110.416, 251.672], ["M9", 148.324, 30.542], ["M9", 148.324, 74.768],
+  ["M9", 148.324, 118.994], ["M9", 148.324, 163.220], ["M9", 148.324, 207.446], ["M9", 148.324, 251.672],
+  ["M9", 186.232, 30.542], ["M9", 186.232, 74.768], ["M9", 186.232, 118.994], ["M9", 186.232, 163.220],
+  ["M9", 186.232, 207.446], ["M9", 186.232, 251.672], ["M9", 224.140, 30.542], ["M9", 224.140, 74.768],
+  ["M9", 224.140, 118.994], ["M9", 224.140, 163.220], ["M9", 224.140, 207.446], ["M9", 224.140, 251.672],
+  ["M9", 262.048, 30.542], ["M9", 262.048, 74.768], ["M9", 262.048, 118.994], ["M9", 262.048, 163.220],
+  ["M9", 262.048, 207.446], ["M9", 262.048, 251.672], ["M9", 299.956, 30.542], ["M9", 299.956, 74.768],
+  ["M9", 299.956, 118.994], ["M9", 299.956, 163.220], ["M9", 299.956, 207.446], ["M9", 299.956, 251.672],
+  ["M9", 337.864, 30.542], ["M9", 337.864, 74.768], ["M9", 337.864, 118.994], ["M9", 337.864, 163.220],
+  ["M9", 337.864, 207.446], ["M9", 337.864, 251.672], ["M9", 375.772, 30.542], ["M9", 375.772, 74.768],
+  ["M9", 375.772, 118.994], ["M9", 375.772, 163.220], ["M9", 375.772, 207.446], ["M9", 375.772, 251.672],
+  ["M9", 413.680, 30.542], ["M9", 413.680, 74.768], ["M9", 413.680, 118.994], ["M9", 413.680, 163.220],
+  ["M9", 413.680, 207.446], ["M9", 413.680, 251.672], ["M9", 451.588, 30.542], ["M9", 451.588, 74.768],
+  ["M9", 451.588, 118.994], ["M9", 451.588, 163.220], ["M9", 451.588, 207.446], ["M9", 451.588, 251.672],
+  ["M9", 489.496, 30.542], ["M9", 489.496, 74.768], ["M9", 489.496, 118.994], ["M9", 489.496, 163.220],
+  ["M9", 489.496, 207.446], ["M9", 489.496, 251.672], ["M9", 527.404, 30.542], ["M9", 527.404, 74.768],
+  ["M9", 527.404, 118.994], ["M9", 527.404, 163.220], ["M9", 527.404, 207.446], ["M9", 527.404, 251.672],
+  ["M9", 565.312, 30.542], ["M9", 565.312, 74.768], ["M9", 565.312, 118.994], ["M9", 565.312, 163.220],
+  ["M9", 565.312, 207.446], ["M9", 565.312, 251.672],
 ]
