@@ -6,6 +6,8 @@ module tb_dalry;
   localparam int RX_GOAL = 1400;
   localparam int TX_RES_SATURATED = 3150;
   localparam int TX_RES_PACED = 300;
+  localparam int RELEARN_SLACK = 40;
+  localparam int WALK_CLIENT = 40;
 
   // ports
   logic core_clk;
@@ -133,6 +135,7 @@ module tb_dalry;
   longint offered_counted[MAX_SLICES];
   longint departed_counted[MAX_SLICES];
   longint stamps_received[MAX_SLICES];
+  int stamps_arrived[int];
   longint measurements_expected[MAX_SLICES];
   longint unloaded_expected[MAX_SLICES];
   longint marked_delays[MAX_SLICES][int][$];
@@ -424,10 +427,39 @@ module tb_dalry;
     check_tx_block(chan, 2 * tx_mon[chan].pair + 1, data[131:66]);
   endfunction
 
+  // mark slots held at once, as the receiver must keep them while stamps name blocks a round away
+  localparam int MARK_SLOTS = 16;
+
+  typedef struct packed {
+    logic [8:0] subslot;
+    logic queued;
+  } held_mark_t;
+
+  bit mark_fill;
+  logic [31:0] fill_stamps[MAX_SLICES][$];
+  held_mark_t held_marks[MAX_SLICES][$];
+  int held_peak[MAX_SLICES];
+  int held_over[MAX_SLICES];
+
   // stamp blocks on their way to the far end
   function automatic logic [131:0] forge(int chan, logic [131:0] data);
     if (chan >= num_slices || !configured[chan])
       return data;
+
+    // every stamp sub-slot names the sub-slot before its own beat, whose block comes 239 pairs later
+    if (mark_fill)
+      for (int h = 0; h < 2; h++)
+        if (tx_cal[chan].owner[2 * tx_mon[chan].pair + h] == OWNER_STAMP) begin
+          int departure;
+          departure = 2 * ((tx_mon[chan].pair + PAIRS - 1) % PAIRS) + 1;
+          if (tx_cal[chan].owner[departure] < 0)
+            departure--;
+          if (tx_cal[chan].owner[departure] < 0)
+            continue;
+          data[66 * h +: 66] = {8'd0, tb_at(now), 9'(departure), 7'(tx_cal[chan].owner[departure]), STAMP_TYPE, 2'b10};
+          fill_stamps[chan].push_back(tb_at(now));
+        end
+
     for (int h = 0; h < 2; h++) begin
       logic [65:0] block;
       block = data[66 * h +: 66];
@@ -461,6 +493,7 @@ module tb_dalry;
       stamp.stamp = longint'(block[57:26]);
       stamp.seen = now;
       stamps_received[slice]++;
+      stamps_arrived[gid(slice, stamp.client)]++;
       rx_marks[slice].push_back(stamp);
       return;
     end
@@ -500,6 +533,39 @@ module tb_dalry;
     end
   endfunction
 
+  // The mark slots of the stamps rewritten above, by the receiver's rules: the block's write queues a waiting
+  // mark and a filler frees it, and the next write of the sub-slot frees a queued one. Nothing is read out
+  // meanwhile, so these are all the frees there are.
+  function automatic void track_marks(int slice, int pair, logic [131:0] data);
+    held_mark_t kept[$];
+    foreach (held_marks[slice][i]) begin
+      held_mark_t mark;
+      mark = held_marks[slice][i];
+      if (int'(mark.subslot) / 2 == pair) begin
+        if (mark.queued || rx_cal[slice].owner[mark.subslot] < 0 || is_filler(data[66 * (mark.subslot % 2) +: 66]))
+          continue;
+        mark.queued = 1;
+      end
+      kept.push_back(mark);
+    end
+    held_marks[slice] = kept;
+
+    for (int h = 0; h < 2; h++) begin
+      logic [65:0] block;
+      block = data[66 * h +: 66];
+      if (rx_cal[slice].owner[2 * pair + h] != OWNER_STAMP || block[1:0] != 2'b10 || block[9:2] != STAMP_TYPE
+          || fill_stamps[slice].size() == 0 || fill_stamps[slice][0] != block[57:26])
+        continue;
+      void'(fill_stamps[slice].pop_front());
+      if (held_marks[slice].size() >= MARK_SLOTS)
+        held_over[slice]++;
+      else
+        held_marks[slice].push_back('{block[25:17], 1'b0});
+      if (held_marks[slice].size() > held_peak[slice])
+        held_peak[slice] = held_marks[slice].size();
+    end
+  endfunction
+
   function automatic void mtn_rx_beat(int chan, bit sor, logic [131:0] data);
     string err;
     err = rx_mon[chan].beat_start(sor, now, measuring, 1);
@@ -511,6 +577,8 @@ module tb_dalry;
     end
     if (!configured[chan])
       return;
+    if (mark_fill)
+      track_marks(chan, rx_mon[chan].pair, data);
     check_rx_block(chan, 2 * rx_mon[chan].pair, data[65:0]);
     check_rx_block(chan, 2 * rx_mon[chan].pair + 1, data[131:66]);
   endfunction
@@ -1628,7 +1696,7 @@ module tb_dalry;
     far.transit = 300;
     counts = '{3, 5, 16, 40, 60, 80, 120, 148};
     for (int s = 0; s < num_slices; s++) begin
-      ids = '{s, 9 + s, 18, 37, 64 + s, 85, 100, 127 - s};
+      ids = '{s, 9 + s, WALK_CLIENT, 37, 64 + s, 85, 100, 127 - s};
       standard_calendar(s, 8, ids, counts);
       target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
     end
@@ -1688,9 +1756,9 @@ module tb_dalry;
     if (lowest < 10.0)
       fail($sformatf("slice_gbps %0.3f below 10.0", lowest));
 
-    // client 18 of every slice stops here, to be re-initialized once drained
+    // one client of every slice stops here, to be re-initialized once drained
     foreach (active[i])
-      if (streams[active[i]].client == 18)
+      if (streams[active[i]].client == WALK_CLIENT)
         streams[active[i]].kind = SRC_OFF;
     stopped = now;
 
@@ -1734,13 +1802,16 @@ module tb_dalry;
         while (now < stopped + ROUND + far.transit + 2000)
           @(posedge core_clk);
         for (int s = 0; s < num_slices; s++)
-          if (streams[gid(s, 18)].rx_seq.size() != 0 || far_blocks(s, 18) != 0)
-            fail($sformatf("client %0d.18 not drained before its REINIT", s));
+          if (streams[gid(s, WALK_CLIENT)].rx_seq.size() != 0 || far_blocks(s, WALK_CLIENT) != 0)
+            fail($sformatf("client %0d.%0d not drained before its REINIT", s, WALK_CLIENT));
         for (int s = 0; s < num_slices; s++) begin
           automatic int k = s;
-          automatic int start = starts[s] < 0 ? wrap_start_word(s, 18) : starts[s];
+          automatic int start = starts[s] < 0 ? wrap_start_word(s, WALK_CLIENT) : starts[s];
           fork
-            reinit_client(k, 18, reinit_trigger(k, 18, start), 6);
+            begin
+              reinit_client(k, WALK_CLIENT, reinit_trigger(k, WALK_CLIENT, start), 6);
+              restart_after_walk(k, WALK_CLIENT);
+            end
           join_none
         end
         wait fork;
@@ -1767,7 +1838,7 @@ module tb_dalry;
       begin
         run_traffic(ROUND);
         // a slice whose armed client had no block to stamp gets up to three more rounds
-        for (int extra = 0; extra < 3 && forge_pending(); extra++)
+        for (int extra = 0; extra < 3 && (forge_pending() || relearn_pending(WALK_CLIENT)); extra++)
           run_traffic(ROUND);
         walks_running = num_slices;
         for (int s = 0; s < num_slices; s++) begin
@@ -1791,6 +1862,8 @@ module tb_dalry;
       if (forge_left[s] != 0)
         fail($sformatf("slice %0d sent no stamp for the check of its sync header", s));
     report_streams();
+    check_relearn(WALK_CLIENT);
+    fill_mark_slots();
   endtask
 
   function automatic bit forge_pending();
@@ -1799,6 +1872,97 @@ module tb_dalry;
         return 1;
     return 0;
   endfunction
+
+  // The walk leaves the reference word alone, so the client's lane is cleared to 0 behind it. Its forget bit
+  // must still make the next measurement set the lane to D - R + G, where a trim from 0 rises by 127 at most.
+  // No other client of the word is in the calendar, so the write cannot meet a measurement's write-back.
+  int relearn_from[MAX_SLICES];
+  int relearn_stamps[MAX_SLICES];
+
+  task automatic restart_after_walk(int slice, int client);
+    client_stream st;
+    apb_fast = 1;
+    ref_write(slice, client, 0, 1);
+    apb_fast = 0;
+    relearn_from[slice] = marked_count(slice, client);
+    relearn_stamps[slice] = stamps_arrived.exists(gid(slice, client)) ? stamps_arrived[gid(slice, client)] : 0;
+    st = add_stream(slice, client, SRC_PACED, 1.01);
+    st.allowance_cap = 16.0;
+    st.strict_delivered = 0;
+
+    // a full queue writes blocks up to a round ahead of the scheduler, so the armed client gets its stamp at once
+    st.backlog = st.subslots;
+  endtask
+
+  // once a stamp of the client has crossed, its block is read out while the run drains
+  function automatic bit relearn_pending(int client);
+    for (int s = 0; s < num_slices; s++)
+      if (!stamps_arrived.exists(gid(s, client)) || stamps_arrived[gid(s, client)] == relearn_stamps[s])
+        return 1;
+    return 0;
+  endfunction
+
+  // after the walk the lane lies among the D - R + G values of the client's marked blocks read out since
+  task automatic check_relearn(int client);
+    for (int s = 0; s < num_slices; s++) begin
+      int lane;
+      bit learned;
+      int low;
+      int high;
+      if (marked_count(s, client) == relearn_from[s]) begin
+        fail($sformatf("client %0d.%0d: no marked block read out after its walk", s, client));
+        continue;
+      end
+      low = 65535;
+      high = 0;
+      for (int i = relearn_from[s]; i < marked_count(s, client); i++) begin
+        int value;
+        value = learned_value(marked_delays[s][client][i], int'(marked_residences[s][client][i]), residence_goal[s]);
+        if (value < low)
+          low = value;
+        if (value > high)
+          high = value;
+      end
+      ref_read(s, client, lane, learned);
+      $display("client %0d.%0d: lane %0d (learned %b) after %0d measurements since its walk, D - R + G %0d to %0d", s,
+               client, lane, learned, marked_count(s, client) - relearn_from[s], low, high);
+      if (!learned || lane < low - RELEARN_SLACK || lane > high + RELEARN_SLACK)
+        fail($sformatf("client %0d.%0d: lane %0d (learned %b) after its walk, measurements since give D - R + G %0d to %0d",
+                       s, client, lane, learned, low, high));
+    end
+  endtask
+
+  // Every slice's stamps name blocks a round away while cli_rx is held off, so each mark is held for 479 pairs
+  // and sixteen are held after each stamp, two for each of the eight stamp sub-slots. None may be dropped.
+  task automatic fill_mark_slots();
+    logic [31:0] drops_before[MAX_SLICES];
+    logic [31:0] drops_after;
+    for (int s = 0; s < num_slices; s++) begin
+      reg_read(s, 'h00C, drops_before[s]);
+      held_marks[s].delete();
+      fill_stamps[s].delete();
+      held_peak[s] = 0;
+      held_over[s] = 0;
+    end
+    foreach (active[i])
+      streams[active[i]].backlog = streams[active[i]].subslots;
+    cli_rx_ready_pct = 0;
+    mark_fill = 1;
+    traffic_on = 1;
+    wait_core_cycles(far.transit + 2 * ROUND + ROUND / 4);
+    for (int s = 0; s < num_slices; s++) begin
+      reg_read(s, 'h00C, drops_after);
+      $display("slice %0d: at most %0d of its rewritten stamps held at once, MARK_DROPS %0d -> %0d", s, held_peak[s],
+               drops_before[s], drops_after);
+      if (held_peak[s] < MARK_SLOTS)
+        fail($sformatf("slice %0d held at most %0d stamps at once, the check needs %0d", s, held_peak[s], MARK_SLOTS));
+      if (drops_after - drops_before[s] != held_over[s])
+        fail($sformatf("slice %0d MARK_DROPS rose by %0d with at most %0d stamps to hold", s, drops_after - drops_before[s],
+                       held_peak[s]));
+    end
+    mark_fill = 0;
+    traffic_on = 0;
+  endtask
 
   // an access presented while the APB domain is in reset waits and is served after the release
   task automatic apb_through_reset(input logic [15:0] addr, output logic [31:0] rdata, output bit slverr,
