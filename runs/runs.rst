@@ -237,3 +237,23 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers; deck passes
      - 162,450 (die)
      - ``r08_reference_delays_and_supply.rst``
+   * - r09
+     - ``ssm_slice``
+     - sign-off, open on mutants (clean clone, ``e31cdbb``)
+     - +61.8 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 8 tracks (global route, final congestion report)
+     - 0 router markers; deck 0
+     - 17,421 (die)
+     - ``r09_mutant_reading_and_column_mesh.rst``
+   * - r09
+     - ``dalry_ssm``
+     - sign-off, open on mutants and levels (clean clone, ``e31cdbb``)
+     - +33.1 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 11 tracks (global route, final congestion report)
+     - 0 router markers; deck passes
+     - 162,450 (die)
+     - ``r09_mutant_reading_and_column_mesh.rst``

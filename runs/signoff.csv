@@ -2,19 +2,19 @@ name,figure,value
 dalry_ssm,bench_measure_end_ns,95744.1
 dalry_ssm,bench_measure_start_ns,83459.1
 dalry_ssm,bench_slice_gbps,10.257
-dalry_ssm,cell_area_um2,5051.2
+dalry_ssm,cell_area_um2,5197.77
 dalry_ssm,core_area_um2,161925
 dalry_ssm,die_area_um2,162450
 dalry_ssm,excepted_endpoints,9008
 dalry_ssm,exceptions,19
-dalry_ssm,hold_slack_ns,0.007288
+dalry_ssm,hold_slack_ns,0.009469
 dalry_ssm,max_delays_ns,12.823
 dalry_ssm,period_ns,0.941
-dalry_ssm,power_mw,489.849
-dalry_ssm,setup_slack_ns,0.050391
+dalry_ssm,power_mw,490.102
+dalry_ssm,setup_slack_ns,0.033104
 dalry_ssm,synth_cells,16620
 dalry_ssm,timed_endpoints,28719
-dalry_ssm,wire_length_um,633802
+dalry_ssm,wire_length_um,635923
 ssm_slice,bench_measure_end_ns,95744.1
 ssm_slice,bench_measure_start_ns,83459.1
 ssm_slice,bench_slice_gbps,10.257
