@@ -131,7 +131,18 @@ run for four minutes when it was stopped to land, and the ECO top's was not reac
      - FAIL, FAIL
      - OPEN, OPEN
 
-The bench changes of ``0a22fbb`` came after this run.
+The bench changes of ``0a22fbb`` came after this run. They fill all sixteen mark slots of every slice
+and check a walked client's relearned reference. The sign-off part of CI on ``0a22fbb`` then caught 26
+of 30 mutants (16 of 20 in control logic) in the slice's draw and 27 of 30 (15 of 20) in the top's;
+each run failed only on the pending row of its miss, which was then removed::
+
+    slice  mutants_percent 86.7, control_mutants_percent 80.0
+    top    mutants_percent 90.0, control_mutants_percent 75.0
+    fail pending/*: nothing fails under the pending row dalry_ssm:mutants: remove the row
+
+The top's remaining survivors are the request synchronizer's first stage and a load in the readout's
+fetch, both of which act in the same cycles as the design, and a select in the readout's pick, which
+changes only the order among clients that the interface leaves free.
 
 Loop gains for rarely measured clients
 --------------------------------------
