@@ -293,12 +293,18 @@ the pair after 239 as pair 0 when ``sor`` is missing. A beat whose channel is
 NUM_SLICES or more is dropped. The MTN path must deliver each channel's beats
 at the channel rate on average.
 
+A far end that restarts its round, as at its own core reset, stops its beats
+and resumes with ``sor`` at pair 0. The receiver realigns on that ``sor``, but
+until each receiving client of the channel has been re-initialized, its blocks
+may be lost or delivered out of order. Software therefore writes ``REINIT``
+for each receiving client of the channel after a far-end restart.
+
 Stamp blocks
 ------------
 
 A stamp sub-slot carries a stamp block or a filler. The stamp block has sync
-header 10 and the fields below. It always leaves in a stamp sub-slot of the
-same round before the block it stamps. The receiver takes a block in a stamp
+header 10 and the fields below. It always leaves in a stamp sub-slot less than
+a round before the block it stamps. The receiver takes a block in a stamp
 sub-slot as a stamp only when its sync header is 10 and its type 0xD5.
 
 .. list-table::
@@ -391,15 +397,14 @@ The APB port is an APB3 slave. Bits 1:0 of ``apb_paddr`` are ignored. With
 offset r therefore has the byte address 0x8000 + 0x1000 x k + 4 x r.
 
 An access to an undefined top address, to a slice numbered NUM_SLICES or
-more, or to a core-domain register while the core domain is not ready (in
-reset or initializing) ends with ``apb_pslverr`` and ``apb_pready`` at 1 in
-its first access cycle. An undefined offset inside a slice's space completes
-without error, reads 0 and ignores a write. The APB
-domain registers complete without wait states. A core-domain access holds
-``apb_pready`` at 0 until the core domain has answered, about 6 ``apb_pclk``
-cycles (a plan value). A write to a read-only register and a read of a
-write-only register complete without error, the write has no effect, and the
-read returns 0.
+more, or to a core-domain register while ``STATUS[8]`` reads 0 ends with
+``apb_pslverr`` and ``apb_pready`` at 1 in its first access cycle. An
+undefined offset inside a slice's space completes without error, reads 0 and
+ignores a write. The APB domain registers complete without wait states. A
+core-domain access holds ``apb_pready`` at 0 until the core domain has
+answered, about 6 ``apb_pclk`` cycles (a plan value). A write to a read-only
+register and a read of a write-only register complete without error, the
+write has no effect, and the read returns 0.
 
 Top registers
 -------------
@@ -455,7 +460,8 @@ Slice registers
 
 Every slice register is in the core domain. The byte offset is four times the
 word offset that the slice decodes. The counters are 32 bits, saturate at
-0xFFFF_FFFF and are cleared only by a core reset.
+0xFFFF_FFFF and are cleared only by a core reset. Bits outside the listed
+fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +544,7 @@ word offset that the slice decodes. The counters are 32 bits, saturate at
      - ``STAMPS_RECEIVED``
      - ro
      - 0
-     - stamp blocks received
+     - stamp blocks received, except the second stamp of a beat
    * - 0x00B
      - 0x02C
      - ``MEASUREMENTS``
@@ -611,8 +617,10 @@ Indirect memory access
 
 ``MEM_CTRL`` reaches every memory of the slice by row. A write of ``MEM_CTRL``
 starts an access and sets ``busy``. ``busy`` is also 1 while the banks are
-cleared after a core reset, so a ``MEM_CTRL`` write then is ignored. A write access stores ``MEM_DATA0`` to
-``MEM_DATA2`` in the row, and a read access loads the row into them. Software
+cleared after a core reset, so a ``MEM_CTRL`` write then is ignored. A write
+access stores ``MEM_DATA0`` to ``MEM_DATA2`` in the row, and a read access
+loads the row into them. A read of a calendar sets ``MEM_DATA1`` and
+``MEM_DATA2`` to 0, and a read of the table sets ``MEM_DATA2`` to 0. Software
 polls ``MEM_CTRL[31]`` (or ``STATUS[2]``) until it is 0. Writes to
 ``MEM_CTRL`` and ``MEM_DATA0`` to ``MEM_DATA2`` while ``busy`` is 1 are ignored.
 
@@ -690,7 +698,7 @@ Outcomes of meeting requests
    * - Extractor write and readout read in one receive bank
      - The extractor goes first and the readout waits a cycle. A read
        granted after the write sees the new round's block.
-   * - Stamp and its block in the same MTN beat
+   * - Stamp in 2w and its block in 2w+1 of the same MTN beat
      - The block's entry is marked in the same write.
    * - Readout lookup of a mark slot and the extractor's write of the same
        sub-slot in one cycle
@@ -736,8 +744,10 @@ Outcomes of meeting requests
        1,200 cycles later. The write position is loaded by the client's next
        dry move, at its first sub-slot after the scheduler, at most one gap
        after that, and ``STATUS[1]`` falls 128 cycles later, some 4,600 to
-       5,800 cycles after the write in all. From then on a burst of the
-       client's whole queue depth is written in order. Other clients are not
+       5,800 cycles after the write in all. For a client in no transmit
+       calendar the walk loads no marker, and ``STATUS[1]`` falls with the
+       walk's final write. A burst of the client's whole queue depth offered
+       as ``STATUS[1]`` falls is written in order. Other clients are not
        affected. The walk's final write sets the client's forget bit, so
        its next measurement learns a new reference. A write to ``REINIT``
        during a walk is ignored.
@@ -755,7 +765,7 @@ Resets
 No port accepts a transfer while the logic behind it is in reset or
 initializing. ``cli_tx_ready`` and ``mtn_rx_ready`` are 0 from the assertion of
 ``core_rst_n`` until every slice has finished initialization, and core-domain
-APB accesses end with ``apb_pslverr`` over the same time.
+APB accesses end with ``apb_pslverr`` while ``STATUS[8]`` reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -773,8 +783,11 @@ APB accesses end with ``apb_pslverr`` over the same time.
        run, and the ``ready`` outputs rise when every slice has finished,
        5,900 cycles after the release in the ``reset`` bench run. The APB
        domain keeps running. Core-domain accesses end with ``apb_pslverr``
-       until the ``ready`` outputs rise, and an access that was waiting for
-       the core domain when the reset was asserted ends the same way.
+       until ``STATUS[8]``, the APB domain's synchronized copy of readiness,
+       reads 1, a few ``apb_pclk`` cycles after the ``ready`` outputs rise.
+       An access that was waiting for the core domain when the reset was
+       asserted ends with ``apb_pslverr`` unless its answer had already
+       reached the APB domain, in which case it completes normally.
    * - ``apb_presetn`` alone
      - ``apb_pready`` is 0 from the assertion, and ``SCRATCH`` returns to 0.
        An access presented during the reset waits and is served once the

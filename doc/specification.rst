@@ -353,8 +353,11 @@ block, it sets the entry's mark bit in the same write, the slot becomes
 queued, and the slot records the write time (bits 11 to 0 of ``tb_time`` in
 the cycle the extractor decides the write). A filler written to that sub-slot
 frees the slot, and so does the next write of a sub-slot whose slot is still
-queued from an older round. A stamp that names the other sub-slot of its own beat is queued at once, or dropped if
-that block is a filler. A stamp waits less than a round for its block and is
+queued from an older round. A stamp in sub-slot 2w that names 2w+1 is queued
+at once, or dropped if that block is a filler. A stamp in 2w+1 that names 2w
+would stamp a block already written, which no transmitter sends because a
+stamp always precedes its block, and the receiver marks that sub-slot's next
+write, a round later. A stamp waits less than a round for its block and is
 then read or freed within a round, so at most two rounds of stamps, 16 at
 K = 8, are held at once. A stamp is dropped and counted in ``MARK_DROPS`` when
 no slot is free, when it is the second stamp of one beat, or when its
@@ -423,10 +426,12 @@ period behind the extractor, never in phase with it:
 #. Until its synced bit is set, the readout passes empty entries
    without using the pending count, and it stops at a valid entry younger
    than 81 pairs (1,102 cycles, about one sweep period) and keeps its position
-   there. The first valid entry at least 81 pairs old is sent, sets the synced
-   bit, and cuts the pending count to at most the integrator's whole part,
-   one sweep period of sub-slots. The close of that claim sets the phase to
-   1 - 2^-12 sub-slot.
+   there. An entry's age is the extractor's next pair less the entry's pair,
+   modulo 240, so an entry is 81 pairs old once the extractor has taken 80
+   later pairs. The first valid entry at least 81 pairs old is sent, sets the
+   synced bit, and cuts the pending count to at most the integrator's whole
+   part, one sweep period of sub-slots. The close of that claim sets the phase
+   to 1 - 2^-12 sub-slot.
 
 A client of three sub-slots accrues 0.94 sub-slots per visit. Without the
 pending sub-slot of step 2 its first claim could wait for a second adding
