@@ -289,9 +289,11 @@ and the beats of a channel follow in pair order. A sub-slot without a client
 block carries a filler. On ``mtn_tx`` each slice sends 240 beats per round, one
 per pair, at 5 blocks per 34 core cycles, and ``mtn_tx_ready`` can only delay
 them. On ``mtn_rx`` the receiver counts pairs from the last ``sor`` and takes
-the pair after 239 as pair 0 when ``sor`` is missing. A beat whose channel is
-NUM_SLICES or more is dropped. The MTN path must deliver each channel's beats
-at the channel rate on average.
+the pair after 239 as pair 0 when ``sor`` is missing. After a core reset it
+drops the beats that come before the first ``sor``, without counting them,
+because their pair is not known. A beat whose channel is NUM_SLICES or more is
+dropped. The MTN path must deliver each channel's beats at the channel rate on
+average.
 
 Stamp blocks
 ------------

@@ -92,9 +92,13 @@ Levels, clocks, modes and resets
 Functional flops have a synchronous reset taken from the synchronized reset,
 because the scan flops of ASAP7 have no reset pin. The reset synchronizers and
 the ``ready`` output registers are reset asynchronously and are left out of
-scan, so a ``ready`` output falls as soon as its reset is asserted. With
-``test_mode`` at 1 the synchronizers pass the reset pin straight through, so
-scan controls the reset of every functional flop.
+scan, so a ``ready`` output falls as soon as its reset is asserted. The top's
+port registers and both collectors take the synchronized core reset itself,
+so that they stop at the first edge of a reset however short it is. The
+distributors, the configuration taps and the initialization status in the
+spine take a copy registered one edge later. With ``test_mode`` at 1 the
+synchronizers pass the reset pin straight through, so scan controls the reset
+of every functional flop.
 
 The core reset reaches each slice through one more synchronizer stage per
 slice in the top's reset tree, and each slice synchronizes it again. What a

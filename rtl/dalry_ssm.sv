@@ -134,7 +134,7 @@ module dalry_ssm #(
 
   mtn_port #(.NUM_SLICES(NUM_SLICES)) u_mtn_port (
     .clk        (core_clk),
-    .rst        (spine_rst),
+    .rst        (core_rst),
     .pin_rst_n  (core_rst_n),
     .core_ready (core_ready),
     .rx_valid   (mtn_rx_valid),
@@ -167,7 +167,7 @@ module dalry_ssm #(
 
   beat_collector #(.NUM_SLICES(NUM_SLICES), .WIDTH(133)) u_mtn_collector (
     .clk         (core_clk),
-    .rst         (spine_rst),
+    .rst         (core_rst),
     .test_enable (scan_en),
     .slice_valid (tx_out_valid),
     .slice_data  (tx_out_beat),
@@ -185,7 +185,7 @@ module dalry_ssm #(
 
   beat_collector #(.NUM_SLICES(NUM_SLICES), .WIDTH(140)) u_client_collector (
     .clk         (core_clk),
-    .rst         (spine_rst),
+    .rst         (core_rst),
     .test_enable (scan_en),
     .slice_valid (rx_out_valid),
     .slice_data  (rx_out_beat),

@@ -65,7 +65,10 @@ module rx_extract (
     end
   end
 
-  // pair count and calendar read
+  // pair count and calendar read; beats before the first sor after a reset are dropped, since their
+  // pair is not known
+  logic         aligned;
+  logic         take;
   logic [7:0]   pair;
   logic [7:0]   pair_counter;
   logic         read_valid;
@@ -75,6 +78,7 @@ module rx_extract (
   logic [7:0]   wait_pair;
   logic [131:0] wait_data;
 
+  assign take      = in_valid && (in_sor || aligned);
   assign pair      = in_sor ? 8'd0 : pair_counter;
   assign next_pair = pair_counter;
   assign cal_req   = read_valid;
@@ -84,6 +88,7 @@ module rx_extract (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      aligned      <= 1'b0;
       pair_counter <= '0;
       read_valid   <= 1'b0;
       read_pair    <= '0;
@@ -92,10 +97,11 @@ module rx_extract (
       wait_pair    <= '0;
       wait_data    <= '0;
     end else begin
-      if (in_valid) begin
+      if (take) begin
+        aligned      <= 1'b1;
         pair_counter <= (pair == 8'd239) ? 8'd0 : pair + 8'd1;
       end
-      read_valid <= in_valid;
+      read_valid <= take;
       read_pair  <= pair;
       read_data  <= in_data;
       wait_valid <= read_valid;

@@ -371,6 +371,22 @@ package ssm_model;
       end
     endfunction
 
+    // each channel keeps its queued beats up to the end of a round and drops the rest
+    function void end_round();
+      foreach (open[c]) begin
+        int keep;
+        keep = 0;
+        foreach (sor_q[c][i])
+          if (sor_q[c][i])
+            keep = i;
+        while (data_q[c].size() > keep) begin
+          void'(data_q[c].pop_back());
+          void'(sor_q[c].pop_back());
+          void'(release_q[c].pop_back());
+        end
+      end
+    endfunction
+
     function void push(int chan, logic [131:0] data, bit sor, longint now);
       longint drift;
       drift = ((now - start) * ppm[chan]) / 1000000;

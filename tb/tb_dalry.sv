@@ -112,9 +112,12 @@ module tb_dalry;
   int burst_count;
   longint strict_time;
   longint core_release_time;
+  longint core_assert_time;
   longint ready_return_time;
   bit in_core_reset;
   bit awaiting_ready;
+  bit offer_in_reset;
+  bit far_keeps_sending;
   longint ready_high_cycles;
   longint ready_offered_cycles;
   longint bad_id_beats;
@@ -735,8 +738,16 @@ module tb_dalry;
       fail("beat taken while core reset is asserted");
     if (core_rst_n && awaiting_ready && ((cli_tx_valid && cli_tx_ready) || (mtn_rx_valid && mtn_rx_ready))) begin
       if (now - core_release_time < MIN_INIT_CYCLES)
-        fail($sformatf("beat taken %0d cycles after core reset release, before initialization could end",
-                       now - core_release_time));
+        fail($sformatf("%s beat taken %0d cycles after core reset release, before initialization could end",
+                       mtn_rx_valid && mtn_rx_ready ? "mtn_rx" : "cli_tx", now - core_release_time));
+    end
+    // an output may hand over its beat at the first edge of a core reset, however short, and none after it
+    if (awaiting_ready && now - core_assert_time >= 2
+        && (!core_rst_n || now - core_release_time < MIN_INIT_CYCLES)) begin
+      if (mtn_tx_valid && mtn_tx_ready)
+        fail($sformatf("mtn_tx beat taken at edge %0d of a core reset", now - core_assert_time));
+      if (cli_rx_valid && cli_rx_ready)
+        fail($sformatf("cli_rx beat taken at edge %0d of a core reset", now - core_assert_time));
     end
     if (awaiting_ready && core_rst_n && cli_tx_ready) begin
       awaiting_ready = 0;
@@ -795,7 +806,7 @@ module tb_dalry;
     end
 
     // MTN transmit and far end
-    if (mtn_tx_valid && mtn_tx_ready && core_rst_n) begin
+    if (mtn_tx_valid && mtn_tx_ready && core_rst_n && now - core_assert_time >= 2) begin
       mtn_tx_beat(int'(mtn_tx_chan), mtn_tx_sor, mtn_tx_data);
       far.push(int'(mtn_tx_chan), forge(int'(mtn_tx_chan), mtn_tx_data), mtn_tx_sor, now);
       if (align_watch && align_count[mtn_tx_chan] < ALIGN_BEATS) begin
@@ -812,8 +823,8 @@ module tb_dalry;
       logic [131:0] data;
       bit sor;
       popped_valid = 0;
-      if (!core_rst_n || awaiting_ready) begin
-        mtn_rx_valid <= (now % 5) == 0;
+      if ((!core_rst_n || awaiting_ready) && !far_keeps_sending) begin
+        mtn_rx_valid <= offer_in_reset || (now % 5) == 0;
         mtn_rx_data <= '0;
         mtn_rx_chan <= 3'(now % 8);
         mtn_rx_sor <= 0;
@@ -834,7 +845,7 @@ module tb_dalry;
     end
 
     // client receive
-    if (cli_rx_valid && cli_rx_ready && core_rst_n) begin
+    if (cli_rx_valid && cli_rx_ready && core_rst_n && now - core_assert_time >= 2) begin
       beats_delivered++;
       deliver(cli_rx_id, cli_rx_data[65:0]);
       if (cli_rx_two)
@@ -1047,7 +1058,8 @@ module tb_dalry;
     logic [31:0] status;
     longint start;
     start = now;
-    if (core_rst_n && now - core_release_time < 8) begin
+    // STATUS trails the core by two APB edges, so a reset shorter than that may not show in it yet
+    if (core_rst_n && now - core_release_time < 8 && now - core_assert_time >= 16) begin
       apb_read(16'h0008, status);
       if (now - core_release_time < MIN_INIT_CYCLES && status[8:0] != 0)
         fail($sformatf("STATUS %h %0d cycles after the core reset release, before any slice could initialize",
@@ -1067,13 +1079,15 @@ module tb_dalry;
       fail($sformatf("STATUS %h 64 cycles after cli_tx_ready rose", status));
   endtask
 
-  task automatic core_reset(int phase_ps, int hold_cycles);
-    @(posedge core_clk);
-    #(phase_ps * 1ps);
-    core_rst_n = 0;
+  // bench state at the assertion of the core reset
+  function automatic void note_core_reset();
     in_core_reset = 1;
     awaiting_ready = 1;
-    far.flush();
+    core_assert_time = now;
+    if (far_keeps_sending)
+      far.end_round();
+    else
+      far.flush();
     foreach (tx_mon[s]) begin
       tx_mon[s].restart();
       rx_mon[s].restart();
@@ -1090,12 +1104,34 @@ module tb_dalry;
       streams[k].rx_restart();
     foreach (align_count[s])
       align_count[s] = 0;
+  endfunction
+
+  task automatic core_reset(int phase_ps, int hold_cycles);
+    @(posedge core_clk);
+    #(phase_ps * 1ps);
+    core_rst_n = 0;
+    note_core_reset();
     wait_core_cycles(hold_cycles);
     @(posedge core_clk);
     #(((phase_ps * 7) % core_low_ps) * 1ps);
     core_rst_n = 1;
     in_core_reset = 0;
     core_release_time = now;
+  endtask
+
+  // core reset asserted and released between two edges
+  task automatic core_pulse(int fall_ps, int width_ps);
+    if (fall_ps + width_ps >= core_high_ps + core_low_ps)
+      fail($sformatf("core reset pulse of %0d ps from %0d ps spans an edge", width_ps, fall_ps));
+    @(posedge core_clk);
+    #(fall_ps * 1ps);
+    core_rst_n = 0;
+    note_core_reset();
+    #(width_ps * 1ps);
+    core_rst_n = 1;
+    in_core_reset = 0;
+    core_release_time = now;
+    $display("core reset pulse of %0d ps, %0d ps after the edge of cycle %0d", width_ps, fall_ps, now);
   endtask
 
   // rx scoreboard becomes strict after the acquisition time
@@ -2037,6 +2073,7 @@ module tb_dalry;
     int counts[$];
     int phases[$];
     int group[$];
+    longint held;
     logic [31:0] data;
     check_async_ready = 1;
     far.transit = 200;
@@ -2076,6 +2113,31 @@ module tb_dalry;
       foreach (group[g])
         reg_write(group[g], 'h001, residence_goal[group[g]]);
     end
+
+    // core reset pulses between two edges with mtn_rx offered throughout; before the second both output
+    // buses are held back, so that each has a beat out and more queued at the pulse
+    offer_in_reset = 1;
+    core_pulse(70, 300);
+    wait_init();
+    foreach (group[g])
+      reg_write(group[g], 'h001, residence_goal[group[g]]);
+    set_strict_after(2 * ROUND);
+    run_traffic(ROUND);
+    mtn_ready_pct = 0;
+    cli_rx_ready_pct = 0;
+    held = now;
+    while (!(mtn_tx_valid && cli_rx_valid) && now - held < 2000)
+      @(posedge core_clk);
+    wait_core_cycles(30);
+    mtn_ready_pct = 100;
+    cli_rx_ready_pct = 100;
+    if (!mtn_tx_valid || !cli_rx_valid)
+      fail($sformatf("no beat held for the pulse (mtn_tx_valid %b cli_rx_valid %b)", mtn_tx_valid, cli_rx_valid));
+    core_pulse(260, 540);
+    wait_init();
+    foreach (group[g])
+      reg_write(group[g], 'h001, residence_goal[group[g]]);
+    offer_in_reset = 0;
     set_strict_after(2 * ROUND);
     run_traffic(ROUND / 2);
 
@@ -2754,6 +2816,7 @@ module tb_dalry;
   // directed runs of the second plan review
   `include "review_readout.svh"
   `include "review_control.svh"
+  `include "review_reset.svh"
 
   // sequence
   initial begin
@@ -2772,9 +2835,12 @@ module tb_dalry;
     burst_count = 0;
     strict_time = 0;
     core_release_time = 0;
+    core_assert_time = 0;
     ready_return_time = 0;
     in_core_reset = 1;
     awaiting_ready = 1;
+    offer_in_reset = 0;
+    far_keeps_sending = 0;
     ready_high_cycles = 0;
     ready_offered_cycles = 0;
     bad_id_beats = 0;
@@ -2874,6 +2940,7 @@ module tb_dalry;
       "acquire_470": test_acquire(470);
       "acquire_join": test_acquire(3, 20);
       "large_client": test_large_client();
+      "reset_far_end": test_reset_far_end();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
