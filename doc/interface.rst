@@ -288,7 +288,13 @@ Every MTN beat carries the blocks of sub-slots 2w and 2w+1 of channel
 and the beats of a channel follow in pair order. A sub-slot without a client
 block carries a filler. On ``mtn_tx`` each slice sends 240 beats per round, one
 per pair, at 5 blocks per 34 core cycles, and ``mtn_tx_ready`` can only delay
-them. On ``mtn_rx`` the receiver counts pairs from the last ``sor`` and takes
+them. With ``mtn_tx_ready`` held high, every beat of a channel leaves within a
+band of 48 cycles about that pace, whatever the clients offer. The band covers
+a pair that waits for its queue reads behind a staging burst (up to 20 cycles)
+and two turns of the collector among the slices (8 cycles each at eight
+slices) for the beats that the slice then sends closer together. A slice owes
+up to seven beats while ``mtn_tx_ready`` is low and sends them when it rises,
+so a longer stop delays the channel by the rest. On ``mtn_rx`` the receiver counts pairs from the last ``sor`` and takes
 the pair after 239 as pair 0 when ``sor`` is missing. A beat whose channel is
 NUM_SLICES or more is dropped. The MTN path must deliver each channel's beats
 at the channel rate on average.

@@ -207,10 +207,12 @@ Normal operation
 
 The scheduler starts one pair of sub-slots per pace tick. The pace is 5 blocks
 per 34 cycles from a local rate generator, an accumulator that adds 5 each
-cycle and ticks at every wrap of 68. Ticks are counted, and the pace holds
-while three pairs are pending or in process, while the four-beat egress
-buffer lacks room for them, or while the dry move queue lacks room for two
-moves per such pair plus one pair, so ``mtn_tx_ready`` can only delay it. A
+cycle and ticks at every wrap of 68. The accumulator never stops. Each tick
+owes a pair, and an owed pair starts as soon as no pair is in process, the
+four-beat egress buffer has room for its beat, the dry move queue has room
+for its two moves and ``stale`` is clear. Up to seven pairs are owed, and a
+tick beyond them is dropped, which only a far end holding ``mtn_tx_ready``
+low can cause, so ``mtn_tx_ready`` can only delay the channel. A
 pair start advances ``read_ptr`` (the scheduler's next sub-slot, always even)
 by two, samples and clears the pair's ``full`` bits, and requests the calendar
 word and the bank reads of the full entries. When both are in, the pair is
@@ -260,6 +262,10 @@ hold when it decides:
   taken when the sub-slot was read is stale by then),
 * the move is not void.
 
+The next move is taken from the queue in the cycle the previous move's close
+is granted, so a move takes four cycles while the table port is free, and two
+moves per pair fit in 13.6 cycles with room for the sweep and the readout.
+
 A writer's close after at least one written block leaves the position after
 the last block written, so no earlier dry move of that client is needed. Such
 a close voids every dry move of the client whose sub-slot was sampled before
@@ -272,14 +278,21 @@ Stale-position stall
 --------------------
 
 A position that falls more than BEHIND sub-slots behind ``read_ptr`` looks a
-round ahead, and a block written there would leave after later blocks. The
-scheduler therefore starts no pair while ``stale`` is set. ``stale`` is a
-register, set while the oldest dry move (in process or at the head of the
-queue) lies 12 to 16 sub-slots behind ``read_ptr``, or while the writer
-reports its position at risk. The writer reports it while it owns a loaded
-word and its position, or its position before its first skip, lies 13 to 16
-sub-slots behind ``read_ptr``. A stall is absorbed by the pending pace ticks
-up to three pairs, after which the pace holds.
+round ahead, and a block written there would leave after later blocks. A
+passed position that still needs its dry move must not leave the window
+before the move. The scheduler therefore starts no pair while ``stale`` is
+set, a register set while the oldest dry move (in process or at the head of
+the queue) lies 12 to 16 sub-slots behind ``read_ptr``. The pace runs on
+meanwhile, and the owed pairs start when the move has closed.
+
+A passed position without a queued dry move may leave the window. Its move
+found the link full, or was voided because a pair start read the link full,
+so every other entry of the client is full and a block written there leaves
+after all of them. The writer decides a skipped-to position within a few
+cycles, long before the scheduler can pass the 24 sub-slots of the zone. A
+client whose queue stays full (a client offered above its rate) can thus hold
+its position in the window for long without holding the scheduler, and its
+blocks are dropped until the position has left the window.
 
 Writer overlap
 --------------
@@ -672,7 +685,8 @@ delays every later step, and the order of the steps never changes.
      - Action
      - Owner after the step
    * - T0
-     - A tick is pending, no pair is in process and ``stale`` is clear.
+     - A pair is owed, no pair is in process, the egress buffer and the dry
+       move queue have room for it, and ``stale`` is clear.
        ``read_ptr`` advances by 2, the pair's ``full`` bits are sampled and
        cleared, and the calendar word and the bank reads of the full entries
        are requested.
@@ -692,7 +706,8 @@ delays every later step, and the order of the steps never changes.
      - Action
      - Owner after the step
    * - D0
-     - head of the queue taken, open of c (waits while another requester
+     - head of the queue taken, at the earliest in the cycle the previous
+       move's close is granted, open of c (waits while another requester
        owns word c)
      - dry move owns word c
    * - D1
@@ -906,11 +921,9 @@ they forced, and the RTL's values, are these:
      - the procedure under `Initialization`_
    * - 6
      - The dry move queue never overflows.
-     - the pace holds while the queue lacks room for two moves per pair
-       pending or in process plus one pair
+     - a pair starts only while the queue has room for its two moves
    * - 7
-     - No pair starts while a position or a dry move is about to leave the
-       BEHIND window.
+     - No pair starts while a dry move is about to leave the BEHIND window.
      - ``stale``, 12 to 16 sub-slots behind ``read_ptr``
    * - 8
      - GUARD exceeds the sub-slots started between the writer's zone sample

@@ -178,9 +178,8 @@ begin
       if at_risk(dry_fifo[k].s) then late := true; endif;
     endif;
   endfor;
-  if w_phase = W_OWN then
-    if at_risk(w_copy.wpos) then late := true; endif;
-  endif;
+  -- in the RTL a skipped-to position is decided before the scheduler can pass the zone
+  if w_phase = W_OWN & w_skips > 0 then late := true; endif;
   return late;
 end;
 
@@ -266,8 +265,9 @@ begin
   return w_phase = W_OWN & w_wrote & ahead(w_copy.wpos) < 2;
 end;
 
+-- a pair starts only with room for its two dry moves
 rule "pair tick"
-  (LATE_DRY | !stale_position()) & !passes_written()
+  (LATE_DRY | !stale_position() & dry_count + 2 <= DRYQ) & !passes_written()
 ==>
   depart(read_ptr);
   depart(read_ptr + 1);

@@ -86,7 +86,7 @@ check queue_calendar_change queue_protocol CALENDAR_CHANGE "another client"
 check queue_no_kept_part queue_protocol NO_KEPT_PART "departure order"
 check pipeline table_pipeline "NO_STAGING ONE_BLOCK" pass
 check pipeline_no_kept_part table_pipeline "NO_STAGING ONE_BLOCK NO_KEPT_PART" "departure order"
-check pipeline_long_hold table_pipeline "NO_STAGING ONE_BLOCK LONG_HOLD" "departure order"
+check pipeline_long_hold table_pipeline "ONE_BLOCK LONG_HOLD" "departure order"
 check pipeline_no_link_void table_pipeline "NO_STAGING ONE_BLOCK NO_LINK_VOID" "departure order"
 check pipeline_no_dry_cancel table_pipeline "NO_STAGING ONE_BLOCK NO_DRY_CANCEL" "departure order"
 check pipeline_request_time table_pipeline "NO_STAGING REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"

@@ -102,7 +102,6 @@ var
   w_write_slot : sub;
   w_full_set : boolean;
   w_full_slot : sub;
-  w_at_risk : boolean;
   w_wanted : boolean;
 
   -- writer's next beat
@@ -255,9 +254,8 @@ var
   writer_closed : boolean;
   wrote : boolean;
   wrote_client : client;
-  outstanding : 0..4;
-  hold, tick, launch, compose : boolean;
-  next_stale, next_risk : boolean;
+  tick, launch, compose : boolean;
+  next_stale : boolean;
   full_hit, forbid, link_full : boolean;
   s : sub;
 begin
@@ -268,28 +266,19 @@ begin
   sp := s_phase;
   for c : client do held[c] := lock[c]; endfor;
 
-  outstanding := pending + (busy ? 1 : 0);
-  hold := outstanding >= 3 | dry_count + 2 * outstanding + 2 > DRYQ;
-  tick := !hold & pace = PACE - 1;
-  launch := !busy & pending > 0 & (NO_STALE | !stale);
+  -- the pace never holds, and a pair starts only with room for its two dry moves
+  tick := pace = PACE - 1;
+  launch := !busy & pending > 0 & dry_count + 2 <= DRYQ & (NO_STALE | !stale);
   compose := busy & cal_step = 3 & !read_req[0] & !read_req[1] & !read_pend[0] & !read_pend[1];
 
-  next_stale := w_at_risk;
+  next_stale := false;
   if dp != D_IDLE then
     if late(d_slot, BEHIND - MARGIN) then next_stale := true; endif;
   elsif dry_count > 0 then
     if late(dry_s[0], BEHIND - MARGIN) then next_stale := true; endif;
   endif;
 
-  next_risk := false;
-  if wp = W_HOLD then
-    if late(w_pos, BEHIND - MARGIN + 1) then next_risk := true; endif;
-  endif;
   if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
-    if late(w_pos, BEHIND - MARGIN + 1) then next_risk := true; endif;
-    if w_skips > 0 then
-      if late(w_start, BEHIND - MARGIN + 1) then next_risk := true; endif;
-    endif;
     full_hit := full[w_pos];
     forbid := forbidden(w_pos);
   endif;
@@ -475,8 +464,8 @@ begin
     n_phase := N_WORD;
   endif;
 
-  -- dry move queue
-  if dp = D_IDLE & dry_count > 0 then
+  -- dry move queue, taken also in the cycle the previous move closes
+  if d_phase = D_IDLE & dry_count > 0 then
     d_slot := dry_s[0];
     if REQUEST_TIME_LINK_CHECK then d_go := dry_go[0]; endif;
     d_live := dry_live[0];
@@ -539,10 +528,13 @@ begin
     cal_step := 1;
   endif;
 
-  if !hold then
-    if pace = PACE - 1 then pace := 0; else pace := pace + 1; endif;
+  if pace = PACE - 1 then pace := 0; else pace := pace + 1; endif;
+  -- owed ticks saturate, as the RTL's do at seven
+  if tick & !launch & pending < 3 then
+    pending := pending + 1;
+  elsif launch & !tick then
+    pending := pending - 1;
   endif;
-  pending := pending + (tick ? 1 : 0) - (launch ? 1 : 0);
 
   -- writer
   if wp = W_LOOKUP & !cal_taken then
@@ -647,7 +639,6 @@ begin
 
   -- registered samples
   stale := next_stale;
-  w_at_risk := next_risk;
   w_wanted := wanted;
   if w_phase = W_LOOKUP | w_phase = W_LINK | w_phase = W_ACT then
     if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
@@ -724,7 +715,6 @@ begin
   undefine w_write_slot;
   w_full_set := false;
   undefine w_full_slot;
-  w_at_risk := false;
   w_wanted := false;
   w_spec := false;
   n_phase := N_IDLE;

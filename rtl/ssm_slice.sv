@@ -251,7 +251,6 @@ module ssm_slice (
   logic [6:0]  arm_client;
   logic        stamp_slot_valid;
   logic [8:0]  stamp_slot;
-  logic        position_at_risk;
   logic        capture_valid;
   logic [8:0]  capture_slot;
   logic [31:0] capture_stamp;
@@ -305,7 +304,6 @@ module ssm_slice (
     .arm_client       (arm_client),
     .stamp_slot_valid (stamp_slot_valid),
     .stamp_slot       (stamp_slot),
-    .position_at_risk (position_at_risk),
     .capture_valid    (capture_valid),
     .capture_slot     (capture_slot),
     .capture_stamp    (capture_stamp),
@@ -352,7 +350,6 @@ module ssm_slice (
     .arm_client       (arm_client),
     .stamp_slot_valid (stamp_slot_valid),
     .stamp_slot       (stamp_slot),
-    .position_at_risk (position_at_risk),
     .capture_valid    (capture_valid),
     .capture_slot     (capture_slot),
     .capture_stamp    (capture_stamp),

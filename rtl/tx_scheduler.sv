@@ -39,7 +39,6 @@ module tx_scheduler #(
   output logic [6:0]           arm_client,
   output logic                 stamp_slot_valid,
   output logic [8:0]           stamp_slot,
-  input  logic                 position_at_risk,
   input  logic                 capture_valid,
   input  logic [8:0]           capture_slot,
   input  logic [31:0]          capture_stamp,
@@ -64,11 +63,10 @@ module tx_scheduler #(
   logic [6:0]   pace;
   logic [7:0]   pace_sum;
   logic         pace_wrap;
-  logic         hold;
   logic         tick;
-  logic [1:0]   pending;
+  logic [2:0]   pending;
   logic         busy;
-  logic [2:0]   outstanding;
+  logic         room;
   logic         issue;
 
   // pair in process
@@ -171,23 +169,23 @@ module tx_scheduler #(
     cal_wdata = '0;
   end
 
-  // pace, five sub-slots every 34 cycles
-  assign outstanding = {1'b0, pending} + {2'b00, busy};
-  assign hold = !init_done || (outstanding >= 3'd3)
-             || ({1'b0, egress_count} + {1'b0, outstanding} >= 4'd4)
-             || (6'(dry_count) + {2'b00, outstanding, 1'b0} + 6'd2 > 6'(DRY_DEPTH));
+  // pace, five sub-slots every 34 cycles; a tick that cannot start a pair at once is owed
   assign pace_sum  = {1'b0, pace} + 8'd5;
   assign pace_wrap = pace_sum >= 8'd68;
-  assign tick      = !hold && pace_wrap;
-  assign issue     = !busy && (pending != 2'd0) && !stale;
+  assign tick      = init_done && pace_wrap;
 
+  assign issue = !busy && (pending != 3'd0) && room && !stale;
+
+  // seven owed pairs cover every wait with mtn_tx_ready high; a longer stop of the
+  // far end drops ticks and so delays the channel
   always_ff @(posedge clk) begin
     if (rst) begin
       pace    <= '0;
       pending <= '0;
     end else begin
-      if (!hold) pace <= pace_wrap ? 7'(pace_sum - 8'd68) : pace_sum[6:0];
-      pending <= pending + {1'b0, tick} - {1'b0, issue};
+      if (init_done) pace <= pace_wrap ? 7'(pace_sum - 8'd68) : pace_sum[6:0];
+      if (tick && !issue && pending != 3'd7) pending <= pending + 3'd1;
+      else if (issue && !tick) pending <= pending - 3'd1;
     end
   end
 
@@ -403,13 +401,14 @@ module tx_scheduler #(
   endfunction
 
   // dry move queue
-  // two moves per pair at most and the pace stops before the queue can fill, so eight entries are never exceeded
+  // two moves per pair at most, and a pair starts only with room for two
   assign dry_push        = dry;
   assign dry_push_first  = dry[0] ? {pair_client[0], pair_slot[0], pair_link[0]}
                                   : {pair_client[1], pair_slot[1], pair_link[1]};
   assign dry_push_second = {pair_client[1], pair_slot[1], pair_link[1]};
   assign dry_push_count  = (DRY_BITS+1)'(dry[0]) + (DRY_BITS+1)'(dry[1]);
-  assign dry_pop         = (move_state == 2'd0) && (dry_count != '0);
+  // the next move is taken in the cycle the current one's close is granted
+  assign dry_pop         = ((move_state == 2'd0) || (move_state == 2'd3 && close_gnt)) && (dry_count != '0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -446,8 +445,15 @@ module tx_scheduler #(
 
   always_ff @(posedge clk) begin
     if (rst) stale <= 1'b0;
-    else stale <= position_at_risk ||
-      (oldest_valid && oldest_back[8:0] >= 9'(BEHIND - 4) && oldest_back[8:0] <= 9'(BEHIND));
+    else stale <= oldest_valid && oldest_back[8:0] >= 9'(BEHIND - 4) && oldest_back[8:0] <= 9'(BEHIND);
+  end
+
+  // a pair starts with room for its beat and its two dry moves, taken from the next cycle's counts to keep
+  // the adders off the issue path
+  always_ff @(posedge clk) begin
+    if (rst) room <= 1'b0;
+    else room <= (egress_count + {2'b00, compose} - {2'b00, egress_pop} != 3'd4)
+              && (dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop) <= (DRY_BITS+1)'(DRY_DEPTH - 2));
   end
 
   // dry move read-modify-write
@@ -478,7 +484,8 @@ module tx_scheduler #(
         default: begin
           if (close_gnt) begin
             close_req  <= 1'b0;
-            move_state <= 2'd0;
+            open_req   <= dry_pop;
+            move_state <= dry_pop ? 2'd1 : 2'd0;
           end
         end
       endcase

@@ -53,7 +53,6 @@ module tx_writer #(
   input  logic [6:0]           arm_client,
   input  logic                 stamp_slot_valid,
   input  logic [8:0]           stamp_slot,
-  output logic                 position_at_risk,
   output logic                 capture_valid,
   output logic [8:0]           capture_slot,
   output logic [31:0]          capture_stamp,
@@ -106,8 +105,6 @@ module tx_writer #(
   logic [8:0]   slot_distance_q;
   logic [8:0]   stamp_distance_q;
   logic         forbidden_q;
-  logic [8:0]   start_distance;
-  logic         owned;
 
   logic [65:0]  write_block;
 
@@ -174,20 +171,10 @@ module tx_writer #(
   assign stamp_distance = distance(stamp_slot, read_ptr);
   assign forbidden      = (slot_distance < 9'(GUARD)) || (slot_distance >= 9'(480 - BEHIND));
 
-  // a passed position must not leave the behind window while this word is open
-  assign start_distance = distance(start_pos, read_ptr);
-  assign owned = (state == LOOKUP) || (state == LINK) || (state == ACT) || (state == HOLD);
   assign n_distance = distance(n_word[8:0], read_ptr);
 
   // a re-initialized client waits for its first dry move, which replaces the marker with a position
   assign n_loaded = n_word[9] && n_word[8:0] != TX_AWAIT;
-
-  always_ff @(posedge clk) begin
-    if (rst) position_at_risk <= 1'b0;
-    else position_at_risk <= owned && loaded &&
-      ((slot_distance >= 9'(480 - BEHIND) && slot_distance < 9'(484 - BEHIND)) ||
-       (skips != 5'd0 && start_distance >= 9'(480 - BEHIND) && start_distance < 9'(484 - BEHIND)));
-  end
 
   // a waiting next word whose position is about to leave the behind window is given back, so that
   // a dry move can take it, and opened again; this keeps the scheduler from stalling on it
