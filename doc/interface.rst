@@ -288,12 +288,18 @@ Every MTN beat carries the blocks of sub-slots 2w and 2w+1 of channel
 and the beats of a channel follow in pair order. A sub-slot without a client
 block carries a filler. On ``mtn_tx`` each slice sends 240 beats per round, one
 per pair, at 5 blocks per 34 core cycles, and ``mtn_tx_ready`` can only delay
-them. On ``mtn_rx`` the receiver counts pairs from the last ``sor`` and takes
-the pair after 239 as pair 0 when ``sor`` is missing. After a core reset it
-drops the beats that come before the first ``sor``, without counting them,
-because their pair is not known. A beat whose channel is NUM_SLICES or more is
-dropped. The MTN path must deliver each channel's beats at the channel rate on
-average.
+them. With ``mtn_tx_ready`` held high, every beat of a channel leaves within a
+band of 48 cycles about that pace, whatever the clients offer. The band covers
+a pair that waits for its queue reads behind a staging burst (up to 20 cycles)
+and two turns of the collector among the slices (8 cycles each at eight
+slices) for the beats that the slice then sends closer together. A slice owes
+up to seven beats while ``mtn_tx_ready`` is low and sends them when it rises,
+so a longer stop delays the channel by the rest. On ``mtn_rx`` the receiver
+counts pairs from the last ``sor`` and takes the pair after 239 as pair 0 when
+``sor`` is missing. After a core reset it drops the beats that come before the
+first ``sor``, without counting them, because their pair is not known. A beat
+whose channel is NUM_SLICES or more is dropped. The MTN path must deliver each
+channel's beats at the channel rate on average.
 
 A far end that restarts its round, as at its own core reset, stops its beats
 and resumes with ``sor`` at pair 0. The receiver realigns on that ``sor``, but

@@ -2817,6 +2817,7 @@ module tb_dalry;
   `include "review_readout.svh"
   `include "review_control.svh"
   `include "review_reset.svh"
+  `include "review_pace.svh"
 
   // sequence
   initial begin
@@ -2864,6 +2865,7 @@ module tb_dalry;
     check_async_ready = 0;
     align_watch = 0;
     polling = 0;
+    pace_watch = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2941,6 +2943,8 @@ module tb_dalry;
       "acquire_join": test_acquire(3, 20);
       "large_client": test_large_client();
       "reset_far_end": test_reset_far_end();
+      "tx_pace": test_tx_pace();
+      "tx_pace_dry": test_tx_pace_dry();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
