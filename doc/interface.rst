@@ -278,7 +278,10 @@ but no block is lost unless a client's queue is full. A queue counts as full
 for a block whose next entry the scheduler passed less than 16 sub-slots
 before, because that entry is not written again until it has left the
 scheduler's behind window (``tx_wait`` bench run with ``+burst_pair=1``: the
-third block of a burst into an empty queue of three sub-slots is dropped).
+third block of a burst into an empty queue of three sub-slots is dropped). It
+also counts as full for a block that would take a sub-slot left empty for a
+stamp (see `Stamp blocks`_) before that sub-slot has left (``stamp_burst``
+bench run).
 
 MTN bus
 -------
@@ -300,6 +303,12 @@ A stamp sub-slot carries a stamp block or a filler. The stamp block has sync
 header 10 and the fields below. It always leaves in a stamp sub-slot of the
 same round before the block it stamps. The receiver takes a block in a stamp
 sub-slot as a stamp only when its sync header is 10 and its type 0xD5.
+
+A lone block of a client can leave in the client's next sub-slot, one gap late
+and with a filler in the sub-slot it would have taken, so that a client whose
+blocks keep one phase against the stamp sub-slots still has a stamp sub-slot
+before one of them (*Dalry-SSM specification*, *Stamps and clock recovery*).
+This happens at most once per pass of the arming for a client.
 
 .. list-table::
    :header-rows: 1

@@ -233,6 +233,9 @@ calendar entry of the client's write position s and decides in this order:
 #. Otherwise the block is written to s with the valid bit set, ``full[s]`` is
    set, and the position moves to the link of s.
 
+A block of the armed client can also skip, go back or be dropped for its
+stamp, as given under `Stamps and clock recovery`_.
+
 A client whose transmit loaded bit is 0 has its whole beat dropped and counted
 in ``TX_UNLOADED_DROPS``. The position is written back when the beat's last
 block is done, with a write only if a block was written since the word was
@@ -340,6 +343,23 @@ precedes its block on the channel. An arming that has not sent its stamp when
 240 pairs (one round) have been composed since the arming or the capture is
 abandoned and counted in ``STAMPS_ABANDONED``. A stamp sub-slot without a
 captured stamp carries a filler.
+
+A client that sends each block just before its sub-slot, at a rate locked to
+the channel, keeps its phase against the stamp sub-slots, and all its blocks
+may lie before k when they are written. An arming that has waited 128 to 223
+pairs without a capture therefore moves one block of its client past k. The
+block skips once from s to the link of s when d(s) <= d(k), 2 <= d(k) < 128,
+it is the last block of its beat and no beat of the same client is staged
+behind it, because the later blocks of a burst reach past k by themselves. At
+K >= 4, k always lies within 128 sub-slots of ``read_ptr``. The block is
+written and captured at the link if the link lies beyond k and its entry is
+free and the client's, and otherwise it goes back to s and is written there. The window ends 16
+pairs before abandonment, so a block moved for an arming is captured for it.
+The captured block leaves one gap late, with a filler in s, and a client is
+moved at most once per pass. While the capture is held, a block of the armed
+client at a sub-slot at or before k is dropped and counted in
+``TX_FULL_DROPS``, because it would leave before the captured block. Until s
+has left, the client's queue therefore holds one block fewer.
 
 The stamp block has sync header 10. Its payload carries the type 0xD5 in bits
 9 to 2, the client in bits 16 to 10, the departure sub-slot in bits 25 to 17,

@@ -249,6 +249,8 @@ module ssm_slice (
   logic [8:0]  full_set_slot;
   logic        arm_valid;
   logic [6:0]  arm_client;
+  logic        arm_late;
+  logic        arm_held;
   logic        stamp_slot_valid;
   logic [8:0]  stamp_slot;
   logic        position_at_risk;
@@ -303,6 +305,8 @@ module ssm_slice (
     .full_set_slot    (full_set_slot),
     .arm_valid        (arm_valid),
     .arm_client       (arm_client),
+    .arm_late         (arm_late),
+    .arm_held         (arm_held),
     .stamp_slot_valid (stamp_slot_valid),
     .stamp_slot       (stamp_slot),
     .position_at_risk (position_at_risk),
@@ -350,6 +354,8 @@ module ssm_slice (
     .full_set_slot    (full_set_slot),
     .arm_valid        (arm_valid),
     .arm_client       (arm_client),
+    .arm_late         (arm_late),
+    .arm_held         (arm_held),
     .stamp_slot_valid (stamp_slot_valid),
     .stamp_slot       (stamp_slot),
     .position_at_risk (position_at_risk),

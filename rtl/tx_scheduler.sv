@@ -37,6 +37,8 @@ module tx_scheduler #(
   input  logic [8:0]           full_set_slot,
   output logic                 arm_valid,
   output logic [6:0]           arm_client,
+  output logic                 arm_late,
+  output logic                 arm_held,
   output logic                 stamp_slot_valid,
   output logic [8:0]           stamp_slot,
   input  logic                 position_at_risk,
@@ -369,6 +371,10 @@ module tx_scheduler #(
 
   assign arm_valid  = armed && !held;
   assign arm_client = armed_client;
+  assign arm_held   = held;
+
+  // an arming 128 to 223 pairs old, so that a capture it leads to comes well before abandonment
+  assign arm_late   = age[7] && !(age[6] && age[5]);
 
   // stamp sub-slots of the last round
   assign stamp_base = (pair_ptr == 9'd0) ? 4'd0 : stamp_seen;

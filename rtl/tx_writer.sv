@@ -51,6 +51,8 @@ module tx_writer #(
   output logic [8:0]           full_set_slot,
   input  logic                 arm_valid,
   input  logic [6:0]           arm_client,
+  input  logic                 arm_late,
+  input  logic                 arm_held,
   input  logic                 stamp_slot_valid,
   input  logic [8:0]           stamp_slot,
   output logic                 position_at_risk,
@@ -103,9 +105,12 @@ module tx_writer #(
   logic [8:0]   slot_distance;
   logic [8:0]   stamp_distance;
   logic         forbidden;
-  logic [8:0]   slot_distance_q;
-  logic [8:0]   stamp_distance_q;
   logic         forbidden_q;
+  logic         before_stamp;
+  logic         beyond_stamp_q;
+  logic         stamp_skip_q;
+  logic         stamp_full_q;
+  logic         stamp_skipped;
   logic [8:0]   start_distance;
   logic         owned;
 
@@ -116,6 +121,7 @@ module tx_writer #(
   logic         act_ready;
   logic         do_write;
   logic         do_skip;
+  logic         do_return;
   logic         do_drop_full;
   logic         do_drop_unloaded;
   logic         block_done;
@@ -194,10 +200,19 @@ module tx_writer #(
   assign n_risk = n_valid && n_opened && !n_release && n_loaded
                && n_distance >= 9'(480 - BEHIND) && n_distance < 9'(484 - BEHIND);
 
+  // the armed client's position at or before the next stamp sub-slot
+  assign before_stamp = stamp_slot_valid && (arm_client == client) && (stamp_distance >= 9'd2)
+                     && (stamp_distance < 9'd128) && (slot_distance <= stamp_distance);
+
+  // A client sending just in time keeps its phase against the stamp sub-slots and may never be captured, so a
+  // lone block of a late arming skips once to be captured beyond the stamp sub-slot, or goes back. The skipped
+  // sub-slot must then take no later block of the client while the capture is held, as that block would leave first.
   always_ff @(posedge clk) begin
-    slot_distance_q  <= slot_distance;
-    stamp_distance_q <= stamp_distance;
-    forbidden_q      <= forbidden;
+    forbidden_q    <= forbidden;
+    beyond_stamp_q <= (stamp_distance >= 9'd2) && (slot_distance > stamp_distance);
+    stamp_skip_q   <= arm_valid && arm_late && before_stamp && last_block
+                   && !(n_valid && n_client == client);
+    stamp_full_q   <= arm_held && before_stamp;
   end
 
   // staging read completion
@@ -211,15 +226,19 @@ module tx_writer #(
   always_comb begin
     do_write         = 1'b0;
     do_skip          = 1'b0;
+    do_return        = 1'b0;
     do_drop_full     = 1'b0;
     do_drop_unloaded = 1'b0;
     if (state == LOOKUP && !loaded) begin
       do_drop_unloaded = 1'b1;
     end else if (state == ACT && act_ready) begin
-      if (full_hit) do_drop_full = 1'b1;
+      if (stamp_skipped && (full_hit || !entry_ok || !beyond_stamp_q)) do_return = 1'b1;
+      else if (full_hit) do_drop_full = 1'b1;
       else if (!entry_ok) do_drop_unloaded = 1'b1;
       else if (forbidden_q && skips == 5'(SKIP_LIMIT)) do_drop_full = 1'b1;
       else if (forbidden_q) do_skip = 1'b1;
+      else if (stamp_full_q) do_drop_full = 1'b1;
+      else if (stamp_skip_q && skips == 5'd0) do_skip = 1'b1;
       else do_write = 1'b1;
     end
   end
@@ -227,9 +246,8 @@ module tx_writer #(
   assign block_done = do_write | do_drop_full | do_drop_unloaded;
   // a drop leaves the position where the block started
   assign next_pos   = (do_write | do_skip) ? entry[8:0]
-                    : ((do_drop_full | do_drop_unloaded) && skips != 5'd0) ? start_pos : wpos;
-  assign capture_ok = arm_valid && (arm_client == client) && stamp_slot_valid
-                   && (stamp_distance_q >= 9'd2) && (slot_distance_q > stamp_distance_q);
+                    : (((do_drop_full | do_drop_unloaded) && skips != 5'd0) || do_return) ? start_pos : wpos;
+  assign capture_ok = arm_valid && (arm_client == client) && stamp_slot_valid && beyond_stamp_q;
 
   // a close after a written block voids the scheduler's earlier dry moves of this client
   assign close_now    = state == CLOSE && close_req[sel] && close_gnt[sel];
@@ -311,6 +329,10 @@ module tx_writer #(
           if (do_skip) begin
             cal_req <= !(spec && cal_gnt);
             state   <= (spec && cal_gnt) ? LINK : LOOKUP;
+          end
+          if (do_return) begin
+            cal_req <= 1'b1;
+            state   <= LOOKUP;
           end
         end
 
@@ -421,7 +443,9 @@ module tx_writer #(
 
     if (do_skip) skips <= skips + 5'd1;
     if (do_skip && skips == 5'd0) start_pos <= wpos;
-    if (do_skip || block_done) wpos <= next_pos;
+    if (do_skip || do_return || block_done) wpos <= next_pos;
+    if (do_skip && !forbidden_q) stamp_skipped <= 1'b1;
+    if (n_load || do_return || block_done) stamp_skipped <= 1'b0;
     if (do_write) changed <= 1'b1;
     if (block_done) begin
       index <= 1'b1;
@@ -443,7 +467,7 @@ module tx_writer #(
     end
 
     if (spec_issue) cal_addr <= wpos[0] ? cal_rdata[24:17] : cal_rdata[8:1];
-    if (do_skip || (block_done && !last_block)) cal_addr <= next_pos[8:1];
+    if (do_skip || do_return || (block_done && !last_block)) cal_addr <= next_pos[8:1];
     if (n_load) cal_addr <= n_word[8:1];
     if (carry) cal_addr <= wpos[8:1];
 

@@ -2754,6 +2754,7 @@ module tb_dalry;
   // directed runs of the second plan review
   `include "review_readout.svh"
   `include "review_control.svh"
+  `include "review_stamp.svh"
 
   // sequence
   initial begin
@@ -2874,6 +2875,8 @@ module tb_dalry;
       "acquire_470": test_acquire(470);
       "acquire_join": test_acquire(3, 20);
       "large_client": test_large_client();
+      "stamp_phase": test_stamp_phase();
+      "stamp_burst": test_stamp_burst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
