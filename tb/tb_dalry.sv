@@ -2818,6 +2818,7 @@ module tb_dalry;
   `include "review_control.svh"
   `include "review_reset.svh"
   `include "review_pace.svh"
+  `include "review_stamp.svh"
 
   // sequence
   initial begin
@@ -2945,6 +2946,8 @@ module tb_dalry;
       "reset_far_end": test_reset_far_end();
       "tx_pace": test_tx_pace();
       "tx_pace_dry": test_tx_pace_dry();
+      "stamp_phase": test_stamp_phase();
+      "stamp_burst": test_stamp_burst();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
