@@ -730,17 +730,18 @@ Outcomes of meeting requests
      - Returns the row as of its grant. The order against traffic is free.
    * - ``REINIT`` of a client while its traffic runs
      - Its transmit blocks are dropped and counted until its write position
-       is loaded, and its readout stops until its read position is loaded.
-       The walk waits one round after clearing the word, then finds the
-       read position from the extractor's next pair and loads it about
-       1,200 cycles later. The write position is loaded by the client's next
-       dry move, at its first sub-slot after the scheduler, at most one gap
-       after that, and ``STATUS[1]`` falls 128 cycles later, some 4,600 to
-       5,800 cycles after the write in all. From then on a burst of the
-       client's whole queue depth is written in order. Other clients are not
-       affected. The walk's final write sets the client's forget bit, so
-       its next measurement learns a new reference. A write to ``REINIT``
-       during a walk is ignored.
+       is loaded, and its readout stops. The walk waits one round after
+       clearing the word, then reads the calendars for about 1,200 cycles
+       and loads the word in a final write. The readout starts again on the
+       client's first block written after that write, so blocks that arrive
+       during the walk are lost. The write position is loaded by the
+       client's next dry move, at its first sub-slot after the scheduler, at
+       most one gap after that, and ``STATUS[1]`` falls 128 cycles later,
+       some 4,600 to 5,800 cycles after the write in all. From then on a
+       burst of the client's whole queue depth is written in order. Other
+       clients are not affected. The walk's final write sets the client's
+       forget bit, so its next measurement learns a new reference. A write
+       to ``REINIT`` during a walk is ignored.
    * - Beats of different clients or slices on ``cli_rx`` or ``mtn_tx``
      - The order is free. Each client's blocks keep their order.
 

@@ -410,11 +410,17 @@ running client adds the integrator to the phase, moves the whole sub-slots of
 the sum into the client's pending count, and sets the client's bit in the
 readout's 128-bit pending bitmap.
 
-A client starts in three steps, so that its readout begins about one sweep
-period behind the extractor, never in phase with it:
+A client starts in three steps, so that its readout begins on the client's
+first block and about one sweep period behind the extractor, never in phase
+with it:
 
-#. The extractor's writes of client blocks set the client's bit in a 128-bit
-   ``started`` vector, which a core reset or the client's ``REINIT`` clears.
+#. The extractor's write of the client's first block since a core reset or
+   the walk's final write of the client sets the client's bit in a 128-bit
+   ``started`` vector and queues the block's sub-slot. The readout takes the
+   queue of four starts ahead of its claims. It opens the client's word and,
+   if the receive loaded bit is set and the synced bit is not, writes the
+   sub-slot as the read position. A first block that finds the queue full
+   leaves the ``started`` bit clear, so the client starts on a later block.
 #. The first sweep visit that finds the receive loaded bit and the
    ``started`` bit sets the word's running bit (bit 62) and adds nothing. Only
    later visits add pending sub-slots. While the synced bit (bit 63) is 0,
@@ -428,15 +434,26 @@ period behind the extractor, never in phase with it:
    one sweep period of sub-slots. The close of that claim sets the phase to
    1 - 2^-12 sub-slot.
 
+The position comes from the extractor rather than from the walk, because the
+entry at a position loaded by the walk can have been written again before
+the first claim, with a block newer than blocks of the client that lie
+further along its links. The queue is taken within a few tens of cycles,
+long before the first adding visit, so the first claim finds the first block
+at the read position and every block from it on is read in order.
+
 A client of three sub-slots accrues 0.94 sub-slots per visit. Without the
 pending sub-slot of step 2 its first claim could wait for a second adding
 visit and read its first block up to 3,840 cycles after the write, past the
-readable life. The phase set at the start makes the next sub-slot fall due at
-the next visit, so the first block counts as released a whole visit late. The
-residence of the blocks after it then lies at most the readout's service time
-above the start block's age, at most 1,102 + 1,088 + 768 = 2,958 cycles at
-six slices, inside the life until the loop's first measurement. A random
-phase could put the later blocks up to a further visit late.
+readable life. At the visit before the one whose claim starts the client,
+the first block was younger than 81 pairs, because that visit's claim left
+it there or because that visit set the running bit less than a sweep period
+after the block's write. The phase set at the start makes the next sub-slot
+fall due at the next visit, so the first block counts as released a whole
+visit late. The residence of the blocks after it then lies at most the
+readout's service time above the start block's age, at most 1,102 + 1,088 +
+768 = 2,958 cycles at six slices, inside the life until the loop's first
+measurement. A random phase could put the later blocks up to a further visit
+late.
 
 The readout picks clients with a pending bit in round-robin order while its
 egress buffer (output register and three beats) has room for two beats. Its
@@ -455,22 +472,28 @@ pairs it wrote last, whose writes may still be in the pipeline. A claim whose
 read position lies there closes without a write and is tried again, and a
 claim stops before a link that lies there.
 
-The guard alone does not stop a readout that trails the extractor by less
-than the client's gap, because the link from the last entry read can jump
-over the guard to an entry that still holds the block read a round earlier.
-Each of the 480 entries therefore has an unread bit, set by the extractor's
-write and cleared when the readout takes the entry. A claim that reaches an
-entry whose bit is clear closes there with its read position and pending
-count unchanged, and the client waits for its next sweep visit. The readout
-therefore never passes the extractor, whatever its rate. Empty entries passed
-before a client's first block leave their bits set, because that search can
-pass an entry of the current round before older entries of the last one, and
-the entry must then be read again after the start. In the first round after
-the start the start rule alone keeps the readout behind the extractor, since
-the pending count then holds at most one sweep period of sub-slots while the
-first block is at least 81 pairs old. A link outside the round, or an
-entry of another client, clears the receive loaded bit, which only
-``REINIT`` or a core reset restores.
+The guard alone does not keep the readout behind the extractor. The extractor
+writes every entry once per pair it receives, so an entry's age in pairs
+follows from its sub-slot. Along a client's links the ages fall until a link
+crosses the extractor's next pair, and the entries beyond it were written a
+round earlier. A claim that takes an entry and finds its link older than that
+entry has crossed the extractor, and the linked entry and every entry from
+there round to the one taken hold blocks that must not follow it. The claim
+then closes with the linked entry as its read position and discards that entry
+without reading it. Each of the 480 entries has an unread bit, set by the
+extractor's write and cleared when the readout takes or discards the entry. A
+claim that reaches an entry whose bit is clear closes there with its read
+position and pending count unchanged, and the client waits for its next sweep
+visit, so the readout waits at a discarded entry until the extractor writes it
+again. No claim therefore reads an entry older than the last entry taken, and
+the readout never passes the extractor, whatever its rate. A readout that
+trails the extractor by less than the client's gap finds the linked entry
+already taken. A readout that has fallen more than a round behind at some
+entries, for example after a long stall of ``cli_rx_ready``, loses the blocks
+it discards but keeps the client's order (``rx_order`` bench run). Empty
+entries passed before a client's first block leave their bits set. A link
+outside the round, or an entry of another client, clears the receive loaded
+bit, which only ``REINIT`` or a core reset restores.
 
 
 Initialization
@@ -490,14 +513,16 @@ cycles from the release of ``core_rst_n`` to ``cli_tx_ready``.
 
 A write of a client number to a slice's ``REINIT`` register re-initializes
 that client alone while the others run. The walk first writes the client's
-word to 0, which clears both loaded bits and the running and synced bits and
-clears the client's ``started`` bit. It then waits one round (3,264 cycles),
-so that every block the client still had queued has left. It then reads all
-240 words of both calendars, the receive calendar from the extractor's next
-pair. In one final write it loads the first receive occurrence as the read
-position, 1,285 per receive occurrence as the integrator, zero phase and
-pending count, and the loaded bits of the positions found. The reading takes
-about 1,200 cycles.
+word to 0, which clears both loaded bits and the running and synced bits. It
+then waits one round (3,264 cycles), so that every block the client still had
+queued has left. It then reads all 240 words of both calendars, the receive
+calendar from the extractor's next pair. In one final write it loads the first
+receive occurrence as the read position, 1,285 per receive occurrence as the
+integrator, zero phase and pending count, and the loaded bits of the positions
+found. The reading takes about 1,200 cycles. The final write clears the
+client's ``started`` bit and drops a start queued for it, so the readout
+starts again, as under `Receive readout`_, on the client's first block written
+after that write, whose sub-slot replaces the read position found by the walk.
 
 The final write also sets the client's forget bit in clock recovery, a
 register of one bit per client. The client's next measurement treats its
@@ -735,7 +760,8 @@ delays every later step, and the order of the steps never changes.
      - Action
      - Owner after the step
    * - Q0
-     - client picked (two pipeline stages), open of c
+     - client picked (two pipeline stages), open of c. A queued start goes
+       first, and its close writes the start's sub-slot as the read position.
      - readout owns word c
    * - Q1
      - Word registered. Calendar word and bank entry of the read position
@@ -746,7 +772,8 @@ delays every later step, and the order of the steps never changes.
    * - Q2
      - For each entry, up to four: entry and link registered, the next
        entry's reads issued as soon as the link arrives, valid blocks sent in
-       beats of two, marked entries looked up one cycle later.
+       beats of two, marked entries looked up one cycle later. A link older
+       than the entry taken ends the claim, and its entry is discarded.
      - readout owns word c
    * - Q3
      - close with the read position, the pending count and the synced bit
@@ -1544,20 +1571,20 @@ the simulator and seed 1:
      - Window errors
      - Highest residence
    * - ``acquire_3``
-     - 53.4
-     - 337
-     - +32 to +56
-     - 1,937
+     - 50.5
+     - 327
+     - +28 to +52
+     - 1,925
    * - ``acquire_16``
-     - 51.8
+     - 52.2
      - 189
-     - +6 to +28
-     - 1,931
+     - +49 to +60
+     - 1,961
    * - ``acquire_join``
-     - 51.8
-     - 331
-     - +5 to +31
-     - 1,901
+     - 50.3
+     - 326
+     - +31 to +49
+     - 1,979
 
 In ``acquire_join`` one other client runs alone for 20 rounds before the
 watched client of 3 sub-slots and the other 126 start. The runs for 3 and 16

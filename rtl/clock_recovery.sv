@@ -14,11 +14,8 @@ module clock_recovery (
   input  logic [11:0] meas_residence,
   input  logic [19:0] meas_accrued,
 
-  // client blocks written by the extractor, and re-init
-  input  logic [1:0]      block_written,
-  input  logic [1:0][6:0] block_client,
-  input  logic            reinit_valid,
-  input  logic [6:0]      reinit_client,
+  // clients whose first block has started their readout, and re-init
+  input  logic [127:0]    started,
   input  logic            reinit_loaded,
   input  logic [6:0]      reinit_loaded_client,
 
@@ -81,23 +78,6 @@ module clock_recovery (
         sweep_owed <= sweep_owed + 4'd1;
       end else if (!sweep_tick && sweep_start) begin
         sweep_owed <= sweep_owed - 4'd1;
-      end
-    end
-  end
-
-  // clients whose first block was written since their initialization
-  logic [127:0] started;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      started <= '0;
-    end else begin
-      for (int c = 0; c < 128; c++) begin
-        if ((block_written[0] && block_client[0] == 7'(c)) || (block_written[1] && block_client[1] == 7'(c))) begin
-          started[c] <= 1'b1;
-        end else if (reinit_valid && reinit_client == 7'(c)) begin
-          started[c] <= 1'b0;
-        end
       end
     end
   end

@@ -25,6 +25,7 @@ module rx_extract (
   // client blocks written, for the readout start
   output logic [1:0]        block_written,
   output logic [1:0][6:0]   block_client,
+  output logic [7:0]        block_pair,
 
   // mark lookup from the readout
   input  logic              mark_lookup_valid,
@@ -283,6 +284,7 @@ module rx_extract (
       mark_drop      <= 1'b0;
       block_written  <= '0;
       block_client   <= '0;
+      block_pair     <= '0;
     end else begin
       bank_req       <= {2{beat_valid}};
       bank_addr      <= {2{beat_pair}};
@@ -297,6 +299,7 @@ module rx_extract (
         block_written[h] <= beat_valid && is_client[h] && block_valid[h];
         block_client[h]  <= beat_entries[16*h+9 +: 7];
       end
+      block_pair     <= beat_pair;
       stamp_received <= beat_valid && new_stamp;
       mark_drop      <= beat_valid && new_stamp && (new_second || !new_in_range
                                                     || (allocate_wanted && !allocate_found));

@@ -12,6 +12,14 @@ module rx_readout (
   input  logic              extract_write,
   input  logic [7:0]        extract_write_pair,
 
+  // client blocks written, and the walk's final write of a client
+  input  logic [1:0]        block_written,
+  input  logic [1:0][6:0]   block_client,
+  input  logic [7:0]        block_pair,
+  input  logic              reinit_loaded,
+  input  logic [6:0]        reinit_loaded_client,
+  output logic [127:0]      started,
+
   // table requester 4
   output logic              open_req,
   output logic [6:0]        open_client,
@@ -217,6 +225,89 @@ module rx_readout (
     end
   end
 
+  // A client's first block since a core reset or its walk's final write is queued, and the readout loads its
+  // sub-slot as the read position ahead of any claim. A block that finds the queue full leaves the started bit
+  // clear, so the client starts on a later block.
+  localparam int STARTS = 4;
+
+  logic [STARTS-1:0]      start_held;
+  logic [STARTS-1:0][6:0] start_client;
+  logic [STARTS-1:0][8:0] start_subslot;
+  logic [1:0]             start_wanted;
+  logic [1:0]             start_new;
+  logic [1:0][STARTS-1:0] start_slot;
+  logic [1:0][STARTS-1:0] start_free;
+  logic                   start_ready;
+  logic [1:0]             start_pick;
+  logic                   placing;
+  logic [1:0]             place_slot;
+  logic                   place_match;
+  logic                   place_done;
+
+  function automatic logic [STARTS-1:0] lowest(input logic [STARTS-1:0] free);
+    return free & ~(free - STARTS'(1));
+  endfunction
+
+  // the high half of a beat is not a first block when the low half is one of the same client
+  assign start_wanted[0] = block_written[0] && !started[block_client[0]];
+  assign start_wanted[1] = block_written[1] && !started[block_client[1]]
+                        && !(block_written[0] && block_client[0] == block_client[1]);
+  assign start_free[0]   = ~start_held;
+  assign start_free[1]   = ~start_held & ~start_slot[0];
+  assign start_slot[0]   = start_wanted[0] ? lowest(start_free[0]) : '0;
+  assign start_slot[1]   = start_wanted[1] ? lowest(start_free[1]) : '0;
+  assign start_new[0]    = start_slot[0] != '0;
+  assign start_new[1]    = start_slot[1] != '0;
+
+  always_comb begin
+    start_ready = 1'b0;
+    start_pick  = '0;
+    for (int i = STARTS - 1; i >= 0; i--) begin
+      if (start_held[i]) begin
+        start_ready = 1'b1;
+        start_pick  = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started <= '0;
+    end else begin
+      for (int c = 0; c < 128; c++) begin
+        if ((start_new[0] && block_client[0] == 7'(c)) || (start_new[1] && block_client[1] == 7'(c))) begin
+          started[c] <= 1'b1;
+        end else if (reinit_loaded && reinit_loaded_client == 7'(c)) begin
+          started[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // a start queued before the walk's final write of its client is dropped
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_held    <= '0;
+      start_client  <= '0;
+      start_subslot <= '0;
+    end else begin
+      for (int i = 0; i < STARTS; i++) begin
+        if (start_slot[0][i]) begin
+          start_held[i]    <= 1'b1;
+          start_client[i]  <= block_client[0];
+          start_subslot[i] <= {block_pair, 1'b0};
+        end else if (start_slot[1][i]) begin
+          start_held[i]    <= 1'b1;
+          start_client[i]  <= block_client[1];
+          start_subslot[i] <= {block_pair, 1'b1};
+        end else if ((place_done && place_match && place_slot == 2'(i))
+                     || (reinit_loaded && reinit_loaded_client == start_client[i])) begin
+          start_held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // claim sequence, up to CLAIM_ENTRIES entries of one client
   typedef enum logic [2:0] {
     IDLE,
@@ -278,6 +369,9 @@ module rx_readout (
   logic         recent_valid;
   logic [1:0]   recent_age;
   logic [6:0]   recent_client;
+  logic         discard;
+  logic         link_behind;
+  logic         crossed;
 
   // pairs written since an entry's pair, 0 for the pair written next
   function automatic logic [7:0] age(input logic [7:0] now_pair, input logic [7:0] pair);
@@ -305,6 +399,7 @@ module rx_readout (
   assign rpos_blocked = blocked(pair_now, claim_word[18:11]);
   assign link_blocked = blocked(pair_now, fetched_link[8:1]);
   assign entry_aged   = age(pair_now, fetch_subslot[8:1]) >= 8'(SYNC_PAIRS);
+  assign link_behind  = age(pair_now, fetched_link[8:1]) > age(pair_now, fetch_subslot[8:1]);
 
   // a link outside the round, or a sub-slot of another client, loses the position
   // until the next re-init
@@ -325,7 +420,10 @@ module rx_readout (
   assign pending_less = pending - 8'd1;
   assign pending_next = (synced || !entry_counts) ? pending - {7'd0, entry_counts}
                       : (pending_less > claim_word[47:40]) ? claim_word[47:40] : pending_less;
-  assign take_next    = loaded_next && !link_blocked && fetches != 2'(CLAIM_ENTRIES - 1)
+  // a link to an entry older than the one just taken has crossed the extractor, and every entry from there
+  // round to this one holds an older round; the claim closes on that entry and discards it
+  assign crossed      = loaded_next && !link_blocked && synced_next && link_behind;
+  assign take_next    = loaded_next && !link_blocked && !crossed && fetches != 2'(CLAIM_ENTRIES - 1)
                      && (!synced_next || pending_next != 8'd0);
 
   // the next entry is requested as soon as the link arrives, and dropped if the claim ends
@@ -355,6 +453,10 @@ module rx_readout (
   // next claim, right after a close; a client just cleared is left out until its bitmap bit has settled
   assign claim_next = init_done && pick_valid && egress_room
                    && !(recent_valid && recent_client == pick_client);
+
+  // the start being placed is still queued, and not dropped by a walk meanwhile
+  assign place_match = start_held[place_slot] && start_client[place_slot] == open_client;
+  assign place_done  = state == WORD && word_valid && placing;
 
   logic [67:0] bank_entry;
 
@@ -400,8 +502,12 @@ module rx_readout (
       recent_valid   <= 1'b0;
       recent_age     <= '0;
       recent_client  <= '0;
+      discard        <= 1'b0;
+      placing        <= 1'b0;
+      place_slot     <= '0;
     end else begin
       clear_valid <= 1'b0;
+      discard     <= 1'b0;
       if (recent_age != 2'd0) begin
         recent_age <= recent_age - 2'd1;
       end else begin
@@ -433,7 +539,13 @@ module rx_readout (
 
       case (state)
         IDLE: begin
-          if (claim_next) begin
+          if (init_done && start_ready) begin
+            open_req    <= 1'b1;
+            open_client <= start_client[start_pick];
+            placing     <= 1'b1;
+            place_slot  <= start_pick;
+            state       <= OPEN;
+          end else if (claim_next) begin
             open_req    <= 1'b1;
             open_client <= pick_client;
             last_pick   <= pick_client;
@@ -449,7 +561,14 @@ module rx_readout (
 
         // the first entry is requested with the word and dropped if the claim ends at once
         WORD: begin
-          if (word_valid) begin
+          // a start goes only into a loaded word whose readout has not started
+          if (word_valid && placing) begin
+            close_req   <= 1'b1;
+            close_write <= place_match && word[19] && !word[63];
+            close_word  <= {word[63:19], start_subslot[place_slot], word[9:0]};
+            close_clear <= 1'b0;
+            state       <= CLOSE;
+          end else if (word_valid) begin
             claim_word          <= word;
             synced              <= word[63];
             starting            <= 1'b0;
@@ -534,15 +653,17 @@ module rx_readout (
                   bank_addr[fetched_link[0]] <= fetched_link[8:1];
                 end
               end else begin
-                cal_req     <= 1'b0;
-                bank_req    <= '0;
-                close_req   <= 1'b1;
-                close_write <= 1'b1;
-                close_word  <= {synced_next, claim_word[62], start_phase, claim_word[47:28],
-                                loaded_next ? pending_next : 8'd0,
-                                loaded_next, fetched_link, claim_word[9:0]};
-                close_clear <= !loaded_next || pending_next == 8'd0;
-                state       <= CLOSE;
+                cal_req       <= 1'b0;
+                bank_req      <= '0;
+                fetch_subslot <= fetched_link;
+                discard       <= crossed;
+                close_req     <= 1'b1;
+                close_write   <= 1'b1;
+                close_word    <= {synced_next, claim_word[62], start_phase, claim_word[47:28],
+                                  loaded_next ? pending_next : 8'd0,
+                                  loaded_next, fetched_link, claim_word[9:0]};
+                close_clear   <= !loaded_next || pending_next == 8'd0;
+                state         <= CLOSE;
               end
             end
           end
@@ -559,9 +680,10 @@ module rx_readout (
               recent_age    <= 2'd3;
               recent_client <= open_client;
             end
+            placing      <= 1'b0;
             state        <= IDLE;
             // the same client waits a cycle, so that the sweep and the measurement can take its word between claims
-            if (claim_next && pick_client != open_client) begin
+            if (claim_next && !start_ready && pick_client != open_client) begin
               open_req    <= 1'b1;
               open_client <= pick_client;
               last_pick   <= pick_client;
@@ -578,10 +700,8 @@ module rx_readout (
   assign bank_entry = bank_arrive[1] ? bank_rdata[1] : bank_rdata[0];
 
   // entries written since the readout last took them; a claim that reaches an entry not written
-  // since then stops there, because a link can jump past the extractor when the readout trails it
-  // by less than the client's gap. Empty entries passed before the first block are not taken,
-  // because the search for a starting block can pass entries of the next round before those of the
-  // last, and each is read again once the client has started.
+  // since then stops there. A discarded entry is cleared the cycle after the claim's decision, from
+  // the position it closes with, so that the readout waits there for the entry's next write.
   logic [479:0] unread;
   logic         entry_taken;
 
@@ -594,7 +714,7 @@ module rx_readout (
       for (int s = 0; s < 480; s++) begin
         if (extract_write && extract_write_pair == 8'(s / 2)) begin
           unread[s] <= 1'b1;
-        end else if (entry_taken && fetch_subslot == 9'(s)) begin
+        end else if ((entry_taken || discard) && fetch_subslot == 9'(s)) begin
           unread[s] <= 1'b0;
         end
       end

@@ -377,6 +377,8 @@ module ssm_slice (
   logic        mark_drop;
   logic [1:0]      block_written;
   logic [1:0][6:0] block_client;
+  logic [7:0]      block_pair;
+  logic [127:0]    started;
 
   rx_extract u_rx_extract (
     .clk                 (core_clk),
@@ -397,6 +399,7 @@ module ssm_slice (
     .next_pair           (rx_next_pair),
     .block_written       (block_written),
     .block_client        (block_client),
+    .block_pair          (block_pair),
     .mark_lookup_valid   (mark_lookup_valid),
     .mark_lookup_subslot (mark_lookup_subslot),
     .mark_lookup_hit     (mark_lookup_hit),
@@ -429,6 +432,12 @@ module ssm_slice (
     .extract_pair        (rx_next_pair),
     .extract_write       (extract_req[0]),
     .extract_write_pair  (extract_addr[0]),
+    .block_written       (block_written),
+    .block_client        (block_client),
+    .block_pair          (block_pair),
+    .reinit_loaded       (reinit_loaded),
+    .reinit_loaded_client (reinit_loaded_client),
+    .started             (started),
     .open_req            (open_req[4]),
     .open_client         (open_client[4]),
     .open_gnt            (open_gnt[4]),
@@ -491,10 +500,7 @@ module ssm_slice (
     .meas_delay           (meas_delay),
     .meas_residence       (meas_residence),
     .meas_accrued         (meas_accrued),
-    .block_written        (block_written),
-    .block_client         (block_client),
-    .reinit_valid         (reinit_valid),
-    .reinit_client        (reinit_client),
+    .started              (started),
     .reinit_loaded        (reinit_loaded),
     .reinit_loaded_client (reinit_loaded_client),
     .reference_req        (reference_req),

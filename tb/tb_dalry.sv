@@ -2754,6 +2754,7 @@ module tb_dalry;
   // directed runs of the second plan review
   `include "review_readout.svh"
   `include "review_control.svh"
+  `include "review_start.svh"
 
   // sequence
   initial begin
@@ -2798,6 +2799,7 @@ module tb_dalry;
     check_async_ready = 0;
     align_watch = 0;
     polling = 0;
+    restart_watch = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2874,6 +2876,9 @@ module tb_dalry;
       "acquire_470": test_acquire(470);
       "acquire_join": test_acquire(3, 20);
       "large_client": test_large_client();
+      "rx_start": test_rx_start();
+      "rx_reinit_start": test_rx_reinit_start();
+      "rx_order": test_rx_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
