@@ -2819,6 +2819,7 @@ module tb_dalry;
   `include "review_reset.svh"
   `include "review_pace.svh"
   `include "review_stamp.svh"
+  `include "review_start.svh"
 
   // sequence
   initial begin
@@ -2867,6 +2868,7 @@ module tb_dalry;
     align_watch = 0;
     polling = 0;
     pace_watch = 0;
+    restart_watch = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2948,6 +2950,9 @@ module tb_dalry;
       "tx_pace_dry": test_tx_pace_dry();
       "stamp_phase": test_stamp_phase();
       "stamp_burst": test_stamp_burst();
+      "rx_start": test_rx_start();
+      "rx_reinit_start": test_rx_reinit_start();
+      "rx_order": test_rx_order();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
