@@ -159,9 +159,10 @@ simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 # variables start at 0 here; the four-state start is covered by check-x-reset and gate simulation.
 BENCH_SIM_DIR ?= build/bench_sim
 BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
-# directed runs of the plan reviews, outside sign-off's list to keep its runs short
+# directed runs of the plan reviews, outside sign-off's list to keep its runs short; a run named NAME@8
+# runs on the eight-slice bench
 BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn backlog_build backlog_drain \
-	large_client
+	large_client reset_far_end tx_pace tx_pace_dry@8 stamp_phase stamp_burst rx_start rx_reinit_start rx_order
 # The loop's acquisition runs last over 1,200 rounds among 128 clients, about seven minutes each, so they
 # stay out of CI.
 BENCH_LOOP_RUNS ?= acquire_3 acquire_16 acquire_join acquire_470
@@ -175,14 +176,15 @@ bench-loop:
 	@$(MAKE) --no-print-directory --keep-going bench-sim BENCH_SIM_DIR=build/bench_loop BENCH_SIM_RUNS="$(BENCH_LOOP_RUNS)"
 bench-sim:
 	@rm -rf $(BENCH_SIM_DIR) && mkdir -p $(BENCH_SIM_DIR)
-	@printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard models/*.sv)) tb/ssm_model.sv tb/tb_dalry.sv > $(BENCH_SIM_DIR)/files.f
+	@printf '%s\n' $(RTL_SOURCES) $(sort $(wildcard models/*.sv)) tb/ssm_model.sv tb/tb_dalry.sv tb/tb_dalry8.sv \
+		> $(BENCH_SIM_DIR)/files.f
 	@printf -- "-v %s\n" $(BENCH_SIM_CELLS) >> $(BENCH_SIM_DIR)/files.f
 	@echo "+incdir+tb" >> $(BENCH_SIM_DIR)/files.f
 	@for run in $(BENCH_SIM_RUNS); do \
-		start=$$(date +%s); \
-		$(call simulate,$(BENCH_SIM_DIR)/files.f,tb_dalry,1) --timescale 1ns/1ps --x-initial 0 \
-			+test=$$run +period_ns=0.941 > $(BENCH_SIM_DIR)/$$run.log 2>&1 && status=0 || status=$$?; \
-		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_SIM_DIR)/$$run.log | tail -1); \
+		start=$$(date +%s); test=$${run%@8}; top=tb_dalry; [ "$$test" = "$$run" ] || top=tb_dalry8; \
+		$(call simulate,$(BENCH_SIM_DIR)/files.f,$$top,1) --timescale 1ns/1ps --x-initial 0 \
+			+test=$$test +period_ns=0.941 > $(BENCH_SIM_DIR)/$$test.log 2>&1 && status=0 || status=$$?; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_SIM_DIR)/$$test.log | tail -1); \
 		echo "$$run: exit $$status after $$(( $$(date +%s) - start )) s, $$result"; \
 		[ $$status = 0 ] && [ "$$result" = "BENCH PASS" ] || exit 1; \
 	done
