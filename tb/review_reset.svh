@@ -1,3 +1,5 @@
+  int counting_slices;
+
   // beats of a channel taken on mtn_rx after the next core reset, up to the first start of round
   task automatic count_before_sor(int slice);
     int taken;
@@ -16,6 +18,7 @@
              slice, taken, now);
     if (taken == 0)
       fail($sformatf("slice %0d: the first beat taken after the core reset was the start of round", slice));
+    counting_slices--;
   endtask
 
   // Core resets of 3 and 58 cycles in mid-traffic with the far end sending through them. It finishes its
@@ -54,6 +57,7 @@
         @(posedge core_clk);
       foreach (group[g]) begin
         automatic int s = group[g];
+        counting_slices++;
         fork
           count_before_sor(s);
         join_none
@@ -65,7 +69,7 @@
       foreach (active[k])
         streams[active[k]].strict_delivered = 0;
       set_strict_after(far.transit + 2 * ROUND);
-      wait fork;
+      wait (counting_slices == 0);
     end
     run_traffic(3 * ROUND);
     drain_and_check(1, 1);

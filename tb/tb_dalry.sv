@@ -2868,6 +2868,7 @@ module tb_dalry;
     align_watch = 0;
     polling = 0;
     pace_watch = 0;
+    counting_slices = 0;
     restart_watch = 0;
     num_slices = 8;
     far = new(100);
