@@ -9,8 +9,9 @@ later in the plan by the specification's derivations, the protocol models, the
 testbench and the layout runs follow in the same form (R16 to R22), then the
 cases of a second review of the plan after them (R23 to R27), a finding of
 the review of the R23 change (R28), the cases of the review of the R28
-change (R29 to R35), the transmit stop of a large client (R36) and the cases
-of the review of its fix (R37 to R40). Each gives
+change (R29 to R35), the transmit stop of a large client (R36), the cases
+of the review of its fix (R37 to R40) and faults found at the ports by
+directed runs at six and eight slices (R41 to R47). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -440,6 +441,74 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        configuration waits for it would bound the wait at one beat or one
        claim; it stays open in ``signoff/pending``.
      - ``+test=reinit_traffic`` (the wait is not measured)
+   * - R41
+     - Twelve clients of 20 sub-slots start at their own points of round 1
+       after a reset. Client 70's read position, its first calendar
+       sub-slot 7, holds round 2's block by the first claim, which is sent
+       as the start block, and its first four blocks in sub-slots 391 to 463
+       are never read.
+     - high
+     - A client's first block after it is loaded is queued (client,
+       sub-slot) in a 4-entry start queue, and the readout writes that
+       sub-slot as the read position, so the start is always that block.
+     - ``+test=rx_start``
+   * - R42
+     - ``REINIT`` of a client with traffic running. The walk took the read
+       position from the extractor's next pair 1,200 cycles before its final
+       write, and the first claim sent a start block 2,755 cycles old.
+     - medium
+     - ``started`` is cleared at the walk's final write, which also drops
+       the client's queued starts, and the start is the client's first block
+       after that write (R41).
+     - ``+test=rx_reinit_start``
+   * - R43
+     - ``cli_rx_ready`` low for 3,100 cycles with clients of 3 sub-slots.
+       The entry at the read position holds the newest block while the next
+       entries still hold unread blocks of the round before, which are sent
+       after it.
+     - high
+     - An entry's age follows from its sub-slot. A claim that finds the link
+       of a taken entry older than that entry closes there and discards the
+       linked entry, and the readout waits until the extractor writes it
+       again.
+     - ``+test=rx_order``
+   * - R44
+     - A core reset in mid-traffic with the far end still sending. The
+       first beat taken after the ready rise is of a pair in mid-round and
+       is taken as pair 0, so blocks are written into other sub-slots'
+       entries and read out on other clients.
+     - high
+     - The extractor drops every beat until the first ``sor`` after a reset.
+     - ``+test=reset_far_end``
+   * - R45
+     - Twelve clients of 16 sub-slots at K = 8 write each block just before
+       its sub-slot. No stamp sub-slot lies between ``read_ptr`` and their
+       blocks, so six are never captured and every pass loses a round to
+       their abandoned armings.
+     - high
+     - An arming 128 to 223 pairs old moves one lone block of its client
+       past k, and a block at or before k is dropped while the capture is
+       held (*Stamps and clock recovery*).
+     - ``+test=stamp_phase``, ``+test=stamp_burst``
+   * - R46
+     - A client of 206 sub-slots offered 275% of its rate. Its write
+       position sits 13 to 16 sub-slots behind ``read_ptr`` while the writer
+       holds its word, ``stale`` stops the scheduler and the pace holds, so
+       the slice sends 206 to 217 pairs a round. With every client stopping
+       at once, the hold for dry-move room loses beats at eight slices.
+     - high
+     - The pace never holds. Ticks are owed (up to seven pairs), the writer
+       no longer reports its position at risk, and a dry move takes 4 cycles.
+     - ``+test=tx_pace``, ``+test=tx_pace_dry`` (eight slices), model base
+       and ``--long``
+   * - R47
+     - ``core_rst_n`` asserted between two edges. ``mtn_rx_ready`` is 1 from
+       the next edge to the one after, so a beat is taken in reset, and
+       ``mtn_tx_valid`` and ``cli_rx_valid`` fall only at the second edge.
+     - high
+     - The MTN port and both collectors take the synchronized core reset,
+       not its copy one edge later.
+     - ``+test=reset`` (pulses shorter than a cycle)
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the

@@ -267,6 +267,18 @@ On ``cli_rx`` the block sends each client's blocks in order, one or two per
 beat, with ``cli_rx_two`` at 1 for two and bits 131:66 at 0 otherwise. The
 order between clients, and between slices, is free.
 
+A stall of ``cli_rx_ready`` adds its length to the receive residence of every
+waiting block. No block is lost while the stall stays within the margin above
+G that the loop's error leaves, 293.6 cycles less the client's error bound B
+at six slices (*Dalry-SSM specification*, *Receive residence window* and
+*Loop figures*). With 128 clients at K = 8 that is about 65 cycles for a
+client of 3 sub-slots (B = 229), 207 cycles for one of 16 and 238 cycles for
+one of 470. At eight slices the margin is 165.6 cycles, which a client of 3
+sub-slots does not have. A longer stall loses the blocks whose residence
+passes the end of the readable life, and with them the client's later
+blocks of that round, but each client's blocks keep their order
+(``rx_order`` bench run).
+
 A single-block beat is legal, but it uses a whole beat slot. Six slices carry
 up to 6 x 480 blocks per round, 0.88 blocks per cycle, against one beat per
 cycle, so the client bus carries full load even with single-block beats only
