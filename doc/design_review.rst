@@ -183,9 +183,9 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - A readout that starts with the extractor's first write reads entries
        in phase with it, repeating some blocks and losing others.
      - high
-     - The sweep adds pending only from the visit after the client's first
-       block, the readout starts on a block at least 81 pairs old, and it
-       keeps off the pairs next to the extractor's write position.
+     - The sweep adds the integrator only from the second visit after the
+       client's first block, the readout starts on a block at least 81 pairs
+       old, and it keeps off the pairs next to the extractor's write position.
      - ``+test=workload``, ``+test=ppm``, ``+test=stamps``, ``+test=order``.
        The ``workload`` run still loses one receive block.
    * - R20

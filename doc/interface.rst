@@ -759,7 +759,8 @@ Outcomes of meeting requests
        clearing the word, then reads the calendars for about 1,200 cycles
        and loads the word in a final write. The readout starts again on the
        client's first block written after that write, so blocks that arrive
-       during the walk are lost. The write position is loaded by the
+       during the walk are lost, and sends that block on ``cli_rx`` about 81
+       pairs (1,102 cycles) after its write. The write position is loaded by the
        client's next dry move, at its first sub-slot after the scheduler, at
        most one gap after that, and ``STATUS[1]`` falls 128 cycles later,
        some 4,600 to 5,800 cycles after the write in all. For a client in no

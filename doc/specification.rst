@@ -462,16 +462,21 @@ with it:
    sub-slot as the read position. A first block that finds the queue full
    leaves the ``started`` bit clear, so the client starts on a later block.
 #. The first sweep visit that finds the receive loaded bit and the
-   ``started`` bit sets the word's running bit (bit 62) and adds nothing. Only
-   later visits add pending sub-slots. While the synced bit (bit 63) is 0,
-   every such visit leaves at least one pending sub-slot and so sets the
-   bitmap bit.
+   ``started`` bit sets the word's running bit (bit 62) and adds nothing from
+   the integrator. Only later visits add the integrator. While the synced bit
+   (bit 63) is 0, every visit to a client with both bits, the first included,
+   leaves at least one pending sub-slot and so sets the bitmap bit.
 #. Until its synced bit is set, the readout passes empty entries
    without using the pending count, and it stops at a valid entry younger
    than 81 pairs (1,102 cycles, about one sweep period) and keeps its position
    there. An entry's age is the extractor's next pair less the entry's pair,
    modulo 240, so an entry is 81 pairs old once the extractor has taken 80
-   later pairs. The first valid entry at least 81 pairs old is sent, sets the
+   later pairs. A claim that stops there loads the readout's start hold, if
+   it is free, with the client and the pair at which the entry is 81 pairs
+   old. When the extractor's next pair reaches that pair, the hold sets the
+   client's bitmap bit in the next cycle in which the sweep sets none, and is
+   free again. A client that found the hold taken is claimed again at its
+   next visit. The first valid entry at least 81 pairs old is sent, sets the
    synced bit, and cuts the pending count to at most the integrator's whole
    part, one sweep period of sub-slots. The close of that claim sets the phase
    to 1 - 2^-12 sub-slot.
@@ -479,23 +484,36 @@ with it:
 The position comes from the extractor rather than from the walk, because the
 entry at a position loaded by the walk can have been written again before
 the first claim, with a block newer than blocks of the client that lie
-further along its links. The queue is taken within a few tens of cycles,
-long before the first adding visit, so the first claim finds the first block
-at the read position and every block from it on is read in order.
+further along its links. The queue is taken within a few tens of cycles and
+ahead of the claim of the first visit, so the first claim finds the first
+block at the read position and every block from it on is read in order.
+
+The first visit comes less than a sweep period after the first block's write,
+so its claim finds the block younger than 81 pairs and loads the hold. The
+start block is then read within the readout's service time of being 81 pairs
+old (about 1,110 cycles after its arrival in the ``rx_reinit_start`` and
+``rx_prompt_start`` bench runs). One hold serves every ``REINIT``, because a
+slice runs one walk at a time, a walk takes more than a round, and the hold
+is free again once the start block is 81 pairs old. Clients that start
+together after a core reset contend for the hold, and one that finds it taken
+starts at the first visit at which its block is 81 pairs old, at most 1,102 +
+1,024 cycles after the write plus the service time.
 
 A client of three sub-slots accrues 0.94 sub-slots per visit. Without the
 pending sub-slot of step 2 its first claim could wait for a second adding
 visit and read its first block up to 3,840 cycles after the write, past the
-readable life. At the visit before the one whose claim starts the client,
-the first block was younger than 81 pairs, because that visit's claim left
-it there or because that visit set the running bit less than a sweep period
-after the block's write. The phase set at the start makes the next sub-slot
-fall due at the next visit, so the first block counts as released a whole
-visit late. The residence of the blocks after it then lies at most the
-readout's service time above the start block's age, at most 1,102 + 1,088 +
-768 = 2,958 cycles at six slices, inside the life until the loop's first
-measurement. A random phase could put the later blocks up to a further visit
-late.
+readable life. The blocks after the start block are released from the first
+visit after the start on. The phase set at the start makes the next sub-slot
+fall due at that visit, so the start block counts as released there. That
+visit comes at most a sweep period after one at which the start block was
+younger than 81 pairs: the first visit when the hold started the client, and
+otherwise the visit before the one whose claim started it. The residence of
+the blocks after the start block therefore lies at most the readout's service
+time above 1,102 + 1,024 cycles, at most 1,102 + 1,024 + 768 = 2,894 cycles
+at six slices, inside the life until the loop's first measurement. A start
+from the hold reads its start block up to a sweep period younger than the
+blocks after it. A random phase could put the later blocks up to a further
+visit late.
 
 The readout picks clients with a pending bit in round-robin order while its
 egress buffer (output register and three beats) has room for two beats. Its
@@ -562,9 +580,10 @@ calendar from the extractor's next pair. In one final write it loads the first
 receive occurrence as the read position, 1,285 per receive occurrence as the
 integrator, zero phase and pending count, and the loaded bits of the positions
 found. The reading takes about 1,200 cycles. The final write clears the
-client's ``started`` bit and drops a start queued for it, so the readout
-starts again, as under `Receive readout`_, on the client's first block written
-after that write, whose sub-slot replaces the read position found by the walk.
+client's ``started`` bit and drops a start queued for it and the start hold
+if it holds the client, so the readout starts again, as under
+`Receive readout`_, on the client's first block written after that write,
+whose sub-slot replaces the read position found by the walk.
 
 The final write also sets the client's forget bit in clock recovery, a
 register of one bit per client. The client's next measurement treats its
@@ -838,10 +857,10 @@ delays every later step, and the order of the steps never changes.
        without a write.
      - sweep owns the word
    * - S2
-     - A client ready to run gets its running bit. A running client has
-       phase and integrator added, and pending at least 1 while it is not
-       synced. Close with write, and the bitmap bit is set when the pending
-       count is not 0.
+     - A client ready to run gets its running bit and one pending sub-slot.
+       A running client has phase and integrator added, and pending at least
+       1 while it is not synced. Close with write, and the bitmap bit is set
+       when the pending count is not 0.
      - word free
    * - M0
      - measurement taken from the queue, open of the client and read of its

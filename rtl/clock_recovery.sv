@@ -168,8 +168,8 @@ module clock_recovery (
           end
         end
 
-        // no pending before the first block, then one visit more before the readout starts,
-        // so that it starts one to two sweep periods behind the extractor
+        // the visit that makes a client running adds nothing, so that the blocks after its first are released from
+        // the next visit on, and leaves one pending sub-slot for the readout to find the first block
         SWEEP_UPDATE: begin
           sweep_close_req <= 1'b1;
           if (sweep_running) begin
@@ -178,7 +178,8 @@ module clock_recovery (
                                   sweep_pending, sweep_word[19:0]};
           end else begin
             sweep_close_write <= sweep_word[19] && sweep_started;
-            sweep_close_word  <= {sweep_word[63], sweep_word[19] && sweep_started, sweep_word[61:0]};
+            sweep_close_word  <= {sweep_word[63], sweep_word[19] && sweep_started, sweep_word[61:28], 8'd1,
+                                  sweep_word[19:0]};
           end
           sweep_state <= SWEEP_CLOSE;
         end
@@ -187,7 +188,7 @@ module clock_recovery (
           if (sweep_close_gnt) begin
             sweep_close_req   <= 1'b0;
             sweep_close_write <= 1'b0;
-            pend_set_valid    <= sweep_running && sweep_close_word[27:20] != 8'd0;
+            pend_set_valid    <= sweep_close_write && sweep_close_word[27:20] != 8'd0;
             pend_set_client   <= sweep_open_client;
             sweep_open_client <= sweep_open_client + 7'd1;
             sweep_state       <= SWEEP_IDLE;

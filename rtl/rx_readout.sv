@@ -74,17 +74,19 @@ module rx_readout (
   output logic              last_valid
 );
 
-  // pending bitmap
+  // pending bitmap, set by the sweep or by a hold that falls due
   logic [127:0] pending_map;
   logic         clear_valid;
   logic [6:0]   clear_client;
+  logic         set_valid;
+  logic [6:0]   set_client;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_map <= '0;
     end else begin
       for (int c = 0; c < 128; c++) begin
-        if (pend_set_valid && pend_set_client == 7'(c)) begin
+        if (set_valid && set_client == 7'(c)) begin
           pending_map[c] <= 1'b1;
         end else if (clear_valid && clear_client == 7'(c)) begin
           pending_map[c] <= 1'b0;
@@ -413,8 +415,7 @@ module rx_readout (
   assign entry_sends  = entry_valid && entry_counts;
   assign synced_next  = synced || entry_counts;
   // the claim that starts a client leaves the phase just below a whole sub-slot, so that the next one falls due
-  // at the next visit; the first block then counts as released a whole visit late, and the residence of the
-  // blocks after it cannot reach past the start's by more than the readout's service time
+  // at the next visit, and the blocks after the first are released as if the first had been released there
   assign start_phase  = (starting || (!synced && synced_next)) ? 14'h0fff : claim_word[61:48];
   // the start keeps at most one sweep period of pending count, so a small client does not read a round ahead
   assign pending_less = pending - 8'd1;
@@ -457,6 +458,46 @@ module rx_readout (
   // the start being placed is still queued, and not dropped by a walk meanwhile
   assign place_match = start_held[place_slot] && start_client[place_slot] == open_client;
   assign place_done  = state == WORD && word_valid && placing;
+
+  // A claim that stops at a client's first block while it is younger than SYNC_PAIRS holds the client and the
+  // pair at which that block is SYNC_PAIRS old, and sets the client's bitmap bit again at that pair rather than
+  // leave it to the next sweep visit. A stop that finds the hold taken waits for the visit, and the walk's final
+  // write of the client drops the hold.
+  logic       hold_valid;
+  logic       hold_due;
+  logic [6:0] hold_client;
+  logic [7:0] hold_pair;
+  logic       young_stop;
+  logic [8:0] due_pair;
+  logic       hold_fire;
+
+  assign due_pair   = {1'b0, fetch_subslot[8:1]} + 9'(SYNC_PAIRS);
+  assign hold_fire  = hold_due && !pend_set_valid;
+  assign set_valid  = pend_set_valid || hold_fire;
+  assign set_client = pend_set_valid ? pend_set_client : hold_client;
+
+  // the stop is taken in the cycle after the decision, while the claim still holds the sub-slot
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      young_stop  <= 1'b0;
+      hold_valid  <= 1'b0;
+      hold_due    <= 1'b0;
+      hold_client <= '0;
+      hold_pair   <= '0;
+    end else begin
+      young_stop <= fetched && state == FETCH && entry_wait;
+      if (hold_fire || (hold_valid && reinit_loaded && reinit_loaded_client == hold_client)) begin
+        hold_valid <= 1'b0;
+        hold_due   <= 1'b0;
+      end else if (hold_valid && hold_pair == pair_now) begin
+        hold_due <= 1'b1;
+      end else if (young_stop && !hold_valid) begin
+        hold_valid  <= 1'b1;
+        hold_client <= open_client;
+        hold_pair   <= due_pair >= 9'd240 ? 8'(due_pair - 9'd240) : due_pair[7:0];
+      end
+    end
+  end
 
   logic [67:0] bank_entry;
 
@@ -611,7 +652,8 @@ module rx_readout (
           end
         end
 
-        // a recent block of a client not yet started: keep the position and wait for the next sweep visit
+        // a recent block of a client not yet started: keep the position and hold the client until the block is old
+        // enough, or until the next sweep visit when no hold is free
         FETCH: begin
           if (spec_issue) begin
             spec_out                <= 1'b1;

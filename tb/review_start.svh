@@ -108,9 +108,9 @@
         end
     end
 
-  // the readout starts on a block at least 81 pairs old and at most one sweep period older than that, with room
-  // for the pipelines and the readout's service in a lightly loaded slice
-  localparam int START_AGE_LIMIT = 1102 + 1024 + 100;
+  // the readout claims the start block once it is 81 pairs old, with room for the pipelines and the readout's
+  // service in a lightly loaded slice
+  localparam int START_AGE_LIMIT = 1102 + 100;
 
   // REINIT of a client whose blocks still arrive, the far end's transit holding them back for more than a round
   task automatic reinit_with_arrivals(int slice, int client);

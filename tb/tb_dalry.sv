@@ -2820,6 +2820,7 @@ module tb_dalry;
   `include "review_pace.svh"
   `include "review_stamp.svh"
   `include "review_start.svh"
+  `include "review_prompt.svh"
 
   // sequence
   initial begin
@@ -2869,6 +2870,7 @@ module tb_dalry;
     polling = 0;
     pace_watch = 0;
     restart_watch = 0;
+    prompt_watch = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2953,6 +2955,7 @@ module tb_dalry;
       "rx_start": test_rx_start();
       "rx_reinit_start": test_rx_reinit_start();
       "rx_order": test_rx_order();
+      "rx_prompt_start": test_rx_prompt_start();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
