@@ -2813,7 +2813,8 @@ module tb_dalry;
     reg_expect(3, 'h000, 32'h7, 32'h1, "STATUS after core reset");
   endtask
 
-  // directed runs of the second plan review
+  // directed runs of the plan reviews; sign-off's bench is built without REVIEW_RUNS, which leaves their tasks
+  // out of its compile
   `include "review_readout.svh"
   `include "review_control.svh"
   `include "review_reset.svh"
@@ -2935,11 +2936,12 @@ module tb_dalry;
       "ppm": test_ppm();
       "order": test_order();
       "apb": test_apb();
+      "stamp_keep": test_stamp_keep();
+`ifdef REVIEW_RUNS
       "tx_wait": test_tx_wait();
       "rx_pass": test_rx_pass();
       "reinit_traffic": test_reinit_traffic();
       "reassign": test_reassign();
-      "stamp_keep": test_stamp_keep();
       "backlog_build": test_backlog_build();
       "backlog_drain": test_backlog_drain();
       "ref_relearn": test_ref_relearn();
@@ -2957,6 +2959,7 @@ module tb_dalry;
       "rx_reinit_start": test_rx_reinit_start();
       "rx_order": test_rx_order();
       "rx_prompt_start": test_rx_prompt_start();
+`endif
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
