@@ -162,7 +162,8 @@ BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
 # directed runs of the plan reviews, outside sign-off's list to keep its runs short; a run named NAME@8
 # runs on the eight-slice bench
 BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn backlog_build backlog_drain \
-	large_client reset_far_end tx_pace tx_pace_dry@8 stamp_phase stamp_burst rx_start rx_reinit_start rx_order
+	large_client reset_far_end tx_pace tx_pace_dry@8 stamp_phase stamp_burst rx_start rx_reinit_start rx_order \
+	rx_prompt_start
 # The loop's acquisition runs last over 1,200 rounds among 128 clients, about seven minutes each, so they
 # stay out of CI.
 BENCH_LOOP_RUNS ?= acquire_3 acquire_16 acquire_join acquire_470
@@ -180,6 +181,7 @@ bench-sim:
 		> $(BENCH_SIM_DIR)/files.f
 	@printf -- "-v %s\n" $(BENCH_SIM_CELLS) >> $(BENCH_SIM_DIR)/files.f
 	@echo "+incdir+tb" >> $(BENCH_SIM_DIR)/files.f
+	@echo "+define+REVIEW_RUNS" >> $(BENCH_SIM_DIR)/files.f
 	@for run in $(BENCH_SIM_RUNS); do \
 		start=$$(date +%s); test=$${run%@8}; top=tb_dalry; [ "$$test" = "$$run" ] || top=tb_dalry8; \
 		$(call simulate,$(BENCH_SIM_DIR)/files.f,$$top,1) --timescale 1ns/1ps --x-initial 0 \
