@@ -245,9 +245,9 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        one.
      - high
      - The walk leaves a marker, and the client's next dry move loads the link
-       of its sub-slot. The walk stays busy until then and for 128 cycles
-       more.
-     - ``+test=reinit_traffic``
+       of its sub-slot. The walk stays busy until then and for eight more
+       pair starts of the scheduler.
+     - ``+test=reinit_traffic``, ``+test=reinit_stall``
    * - R26
      - A sub-slot moved from client A to client B still holds A's last block
        in the receive queue one round after A stops, and B's readout follows

@@ -536,7 +536,9 @@ fields read 0 and ignore writes.
      - ``TX_FULL_DROPS``
      - ro
      - 0
-     - blocks dropped at a full entry or at the skip limit
+     - blocks dropped at a full entry, at the skip limit, or at a sub-slot
+       at or before the stamp sub-slot while the stamp of their client is
+       held (*Dalry-SSM specification*, *Stamps and clock recovery*)
    * - 0x007
      - 0x01C
      - ``TX_UNLOADED_DROPS``
@@ -761,14 +763,16 @@ Outcomes of meeting requests
        client's first block written after that write, so blocks that arrive
        during the walk are lost. The write position is loaded by the
        client's next dry move, at its first sub-slot after the scheduler, at
-       most one gap after that, and ``STATUS[1]`` falls 128 cycles later,
-       some 4,600 to 5,800 cycles after the write in all. For a client in no
-       transmit calendar the walk loads no marker, and ``STATUS[1]`` falls
-       with the walk's final write. A burst of the client's whole queue depth
-       offered as ``STATUS[1]`` falls is written in order. Other clients are
-       not affected. The walk's final write sets the client's forget bit, so
-       its next measurement learns a new reference. A write to ``REINIT``
-       during a walk is ignored.
+       most one gap after that. ``STATUS[1]`` falls when the scheduler has
+       started eight more pairs, about 110 cycles later with ``mtn_tx_ready``
+       high, some 4,600 to 5,800 cycles after the write in all, and later by
+       any stop of ``mtn_tx_ready``. For a client in no transmit calendar the
+       walk loads no marker, and ``STATUS[1]`` falls with the walk's final
+       write. A burst of the client's whole queue depth offered as
+       ``STATUS[1]`` falls is written in order (``reinit_stall`` bench run).
+       Other clients are not affected. The walk's final write sets the
+       client's forget bit, so its next measurement learns a new reference.
+       A write to ``REINIT`` during a walk is ignored.
    * - Beats of different clients or slices on ``cli_rx`` or ``mtn_tx``
      - The order is free. Each client's blocks keep their order.
 

@@ -373,10 +373,15 @@ written and captured at the link if the link lies beyond k and its entry is
 free and the client's, and otherwise it goes back to s and is written there. The window ends 16
 pairs before abandonment, so a block moved for an arming is captured for it.
 The captured block leaves one gap late, with a filler in s, and a client is
-moved at most once per pass. While the capture is held, a block of the armed
-client at a sub-slot at or before k is dropped and counted in
-``TX_FULL_DROPS``, because it would leave before the captured block. Until s
-has left, the client's queue therefore holds one block fewer.
+moved at most once per pass. The writer is given the next stamp sub-slot only
+after the compose that sends the stamp, so k stays the captured stamp
+sub-slot while the capture is held. A block of the armed client at a sub-slot
+at or before k is then dropped and counted in ``TX_FULL_DROPS`` while
+2 <= d(k) < 128, because it would leave before the captured block. When the
+scheduler reaches k, s lies in the forbidden zone, where no block is written,
+or further behind ``read_ptr``, where a block leaves after the captured block,
+a round later. Until s has left, the client's queue therefore holds one block
+fewer, and no other block is dropped for a stamp (``stamp_big`` bench run).
 
 The stamp block has sync header 10. Its payload carries the type 0xD5 in bits
 9 to 2, the client in bits 16 to 10, the departure sub-slot in bits 25 to 17,
@@ -584,11 +589,15 @@ in order with the scheduler's own updates. A position taken from the walk's
 reading could instead lie past the client's next sub-slot, which a burst
 would then fill first, so that its third block left before its first. The
 walk stays busy (``STATUS[1]``) until the dry move has loaded the position
-and for 128 cycles more, so that the sub-slot just passed has left the
-behind window and a burst of the client's whole queue depth finds every entry
-writable. While the loaded bit is 0 or the position holds the marker, the
-client's transmit blocks are dropped and counted, and while its receive
-loaded bit is 0 the sweep gives it no pending sub-slots.
+and the scheduler has started BEHIND/2 = 8 more pairs. The sub-slot that the
+move passed lies at least one sub-slot behind ``read_ptr`` at the load, so it
+then lies at least 17 behind and has left the behind window, and a burst of
+the client's whole queue depth finds every entry writable. The walk counts
+pair starts rather than cycles, because a far end that holds ``mtn_tx_ready``
+low stops the scheduler (``reinit_stall`` bench run). While the loaded bit is
+0 or the position holds the marker, the client's transmit blocks are dropped
+and counted, and while its receive loaded bit is 0 the sweep gives it no
+pending sub-slots.
 
 A calendar entry may change owner only while both the old and the new client
 are idle and hold no queued block, because a writer that holds a position in

@@ -1,4 +1,6 @@
-module client_state (
+module client_state #(
+  parameter int BEHIND = 16
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -32,6 +34,7 @@ module client_state (
   input  logic             reinit_valid,
   input  logic [6:0]       reinit_client,
   input  logic [7:0]       rx_next_pair,
+  input  logic             pair_started,
   output logic             reinit_busy,
   output logic             reinit_loaded,
   output logic [6:0]       reinit_loaded_client,
@@ -587,19 +590,20 @@ module client_state (
           end
         end
 
-        // Busy until a dry move has replaced the marker with a position, and then for 128 cycles
-        // more, so that the sub-slot the scheduler has just passed has left the behind window and
-        // a burst of the whole queue depth finds every entry writable.
+        // Busy until a dry move has replaced the marker with a position, and then for BEHIND/2 more
+        // pair starts. The sub-slot the move passed lies at least one behind read_ptr at the load, so
+        // it has then left the behind window, however long mtn_tx_ready held the scheduler, and a
+        // burst of the whole queue depth finds every entry writable.
         REINIT_AWAIT: begin
           if (position_loaded) begin
-            reinit_wait <= 12'd128;
+            reinit_wait <= 12'(BEHIND / 2);
             state       <= REINIT_SETTLE;
           end
         end
 
         REINIT_SETTLE: begin
           if (reinit_wait != 12'd0) begin
-            reinit_wait <= reinit_wait - 12'd1;
+            if (pair_started) reinit_wait <= reinit_wait - 12'd1;
           end else begin
             reinit_busy <= 1'b0;
             state       <= IDLE;

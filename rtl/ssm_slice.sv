@@ -172,13 +172,14 @@ module ssm_slice (
   logic [1:0]       writer_wanted;
 
   logic [8:0]  read_ptr;
+  logic        pair_started;
   logic [7:0]  rx_next_pair;
   logic        reinit_valid;
   logic [6:0]  reinit_client;
   logic        reinit_loaded;
   logic [6:0]  reinit_loaded_client;
 
-  client_state u_client_state (
+  client_state #(.BEHIND(BEHIND)) u_client_state (
     .clk                  (core_clk),
     .rst                  (rst),
     .open_req             (open_req),
@@ -206,6 +207,7 @@ module ssm_slice (
     .reinit_valid         (reinit_valid),
     .reinit_client        (reinit_client),
     .rx_next_pair         (rx_next_pair),
+    .pair_started         (pair_started),
     .reinit_busy          (reinit_busy),
     .reinit_loaded        (reinit_loaded),
     .reinit_loaded_client (reinit_loaded_client),
@@ -346,6 +348,7 @@ module ssm_slice (
     .close_word       (close_word[2]),
     .close_gnt        (close_gnt[2]),
     .read_ptr         (read_ptr),
+    .pair_started     (pair_started),
     .full_slot        (full_slot),
     .full_hit         (full_hit),
     .full_set         (full_set),

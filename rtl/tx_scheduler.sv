@@ -31,6 +31,7 @@ module tx_scheduler #(
   input  logic                 close_gnt,
 
   output logic [8:0]           read_ptr,
+  output logic                 pair_started,
   input  logic [8:0]           full_slot,
   output logic                 full_hit,
   input  logic                 full_set,
@@ -195,6 +196,7 @@ module tx_scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_ptr     <= '0;
+      pair_started <= 1'b0;
       busy         <= 1'b0;
       cal_req      <= 1'b0;
       cal_pending  <= 1'b0;
@@ -209,6 +211,7 @@ module tx_scheduler #(
       if (cal_pending) have_cal <= 1'b1;
       read_pending <= read_req & read_gnt;
       read_req     <= read_req & ~read_gnt;
+      pair_started <= issue;
 
       if (full_set) full[full_set_slot] <= 1'b1;
       full_hit <= full[full_slot];

@@ -494,6 +494,10 @@
       st.strict_delivered = 0;
       st.kind = SRC_PACED;
     end
+
+    // a client below its rate can pass the moved entry empty in every round, so the new owner resumes with a
+    // few blocks queued
+    new_stream.backlog = 6;
     set_strict_after(2 * ROUND);
     run_traffic(3 * ROUND);
     if (old_stream.departed == old_departed || new_stream.departed == new_departed)

@@ -170,3 +170,100 @@
     drain_and_check(1, 1);
     report_streams();
   endtask
+
+  // The twelve clients of stamp_phase on slice 1 beside one client of the other 280 sub-slots, and one client of
+  // 470 sub-slots alone on slice 2, both large clients sent at 99% of their rate in single-block beats. A large
+  // client writes a block every 7 to 12 cycles a few sub-slots ahead of the scheduler, so its blocks lie before
+  // and after the stamp sub-slot of each of its captures. No block of theirs may be dropped.
+  localparam int BIG_CLIENT = 60;
+  localparam int HUGE_SLICE = 2;
+  localparam int HUGE_CLIENT = 5;
+
+  task automatic test_stamp_big();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int slice;
+    int rounds;
+    int load;
+    int keys[$];
+    longint stamps_from[$];
+    logic [31:0] drops_from[MAX_SLICES];
+    logic [31:0] drops[MAX_SLICES];
+    client_stream list[$];
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 16;
+    if (!$value$plusargs("big_load=%d", load))
+      load = 99;
+    slice = PHASE_SLICE;
+    far.transit = 300;
+
+    tx_cal[slice].clear();
+    tx_cal[slice].place_stamps(8, 6);
+    for (int c = 10; c < 22; c++) begin
+      ids.push_back(c);
+      counts.push_back(16);
+    end
+    tx_cal[slice].fill(ids, counts);
+    foreach (tx_cal[slice].owner[s])
+      if (tx_cal[slice].owner[s] == OWNER_FREE)
+        tx_cal[slice].owner[s] = BIG_CLIENT;
+    tx_cal[slice].build_links();
+    rx_cal[slice].copy_from(tx_cal[slice]);
+    configured[slice] = 1;
+    target[slice] = TX_RES_PACED + far.transit + RX_GOAL;
+    acquire_calendar(HUGE_SLICE, HUGE_CLIENT, 470, 0);
+    target[HUGE_SLICE] = TX_RES_PACED + far.transit + RX_GOAL;
+    configure(target);
+
+    foreach (ids[i]) begin
+      client_stream st;
+      st = add_stream(slice, ids[i], SRC_PACED, 0.0);
+      feed_schedule[gid(slice, ids[i])] = '{};
+      for (int s = 0; s < SUBSLOTS; s++)
+        if (tx_cal[slice].owner[s] == ids[i])
+          feed_schedule[gid(slice, ids[i])].push_back(s / 2 - PHASE_LEAD_PAIRS);
+      list.push_back(st);
+    end
+    void'(add_stream(slice, BIG_CLIENT, SRC_PACED, real'(load) / 100.0));
+    void'(add_stream(HUGE_SLICE, HUGE_CLIENT, SRC_PACED, real'(load) / 100.0));
+    keys = '{gid(slice, BIG_CLIENT), gid(HUGE_SLICE, HUGE_CLIENT)};
+    two_pct = 0;
+    allow_tx_drops = 0;
+    set_strict_after(2 * ROUND);
+    traffic_on = 1;
+    feeding = 1;
+    foreach (list[i]) begin
+      automatic client_stream st = list[i];
+      fork
+        feed_scheduled(slice, st);
+      join_none
+    end
+
+    wait_core_cycles(ROUND);
+    foreach (keys[i])
+      stamps_from.push_back(streams[keys[i]].stamps_sent);
+    reg_read(slice, 'h006, drops_from[slice]);
+    reg_read(HUGE_SLICE, 'h006, drops_from[HUGE_SLICE]);
+    wait_core_cycles(longint'(rounds) * ROUND);
+    reg_read(slice, 'h006, drops[slice]);
+    reg_read(HUGE_SLICE, 'h006, drops[HUGE_SLICE]);
+    feeding = 0;
+
+    foreach (keys[i]) begin
+      client_stream st;
+      st = streams[keys[i]];
+      $display("stamp_big: client %0d.%0d of %0d sub-slots at %0d%% of its rate stamped %0d times in %0d rounds, TX_FULL_DROPS of slice %0d %0d -> %0d",
+               st.slice, st.client, st.subslots, load, st.stamps_sent - stamps_from[i], rounds, st.slice,
+               drops_from[st.slice], drops[st.slice]);
+      if (st.stamps_sent - stamps_from[i] < 2)
+        fail($sformatf("stamp_big: client %0d.%0d stamped %0d times in %0d rounds, so its captures were not reached",
+                       st.slice, st.client, st.stamps_sent - stamps_from[i], rounds));
+      if (drops[st.slice] != drops_from[st.slice])
+        fail($sformatf("stamp_big: slice %0d dropped %0d blocks while every client sent within its rate", st.slice,
+                       drops[st.slice] - drops_from[st.slice]));
+    end
+    drain_and_check(1, 1);
+    check_delivery_counts();
+    report_streams();
+  endtask

@@ -2820,6 +2820,7 @@ module tb_dalry;
   `include "review_pace.svh"
   `include "review_stamp.svh"
   `include "review_start.svh"
+  `include "review_reinit.svh"
 
   // sequence
   initial begin
@@ -2951,9 +2952,11 @@ module tb_dalry;
       "tx_pace_dry": test_tx_pace_dry();
       "stamp_phase": test_stamp_phase();
       "stamp_burst": test_stamp_burst();
+      "stamp_big": test_stamp_big();
       "rx_start": test_rx_start();
       "rx_reinit_start": test_rx_reinit_start();
       "rx_order": test_rx_order();
+      "reinit_stall": test_reinit_stall();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finished = 1;
