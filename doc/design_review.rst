@@ -10,8 +10,9 @@ testbench and the layout runs follow in the same form (R16 to R22), then the
 cases of a second review of the plan after them (R23 to R27), a finding of
 the review of the R23 change (R28), the cases of the review of the R28
 change (R29 to R35), the transmit stop of a large client (R36), the cases
-of the review of its fix (R37 to R40) and faults found at the ports by
-directed runs at six and eight slices (R41 to R47). Each gives
+of the review of its fix (R37 to R40), faults found at the ports by
+directed runs at six and eight slices (R41 to R47) and the cases of the
+review of their fixes (R48 to R55). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -509,6 +510,77 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - The MTN port and both collectors take the synchronized core reset,
        not its copy one edge later.
      - ``+test=reset`` (pulses shorter than a cycle)
+   * - R48
+     - A 470-sub-slot client armed and captured writes a block at d = 20
+       between the start of the stamp sub-slot's pair and its compose, when
+       d(k) is 478, so the drop rule for blocks at or before k drops a block
+       while the queue has room.
+     - none
+     - No fault: the rule applies only while 2 <= d(k) < 128, and k stays
+       the captured sub-slot while the capture is held. A copy of the writer
+       without the bound fails ``stamp_big``.
+     - ``+test=stamp_big``
+   * - R49
+     - ``REINIT`` of a client of 3 sub-slots. ``mtn_tx_ready`` falls 20
+       cycles after the dry move loads the write position, the scheduler
+       stops with the passed sub-slot 12 behind, ``STATUS[1]`` falls 128
+       cycles after the load, and the third block of a burst of the queue
+       depth is dropped.
+     - high
+     - ``STATUS[1]`` falls after eight pair starts from the load, so the
+       passed sub-slot is at least 17 behind whatever ``mtn_tx_ready`` does.
+     - ``+test=reinit_stall``
+   * - R50
+     - At eight slices the readout's service time of 1,024 cycles puts the
+       blocks after a start at up to 1,102 + 1,024 + 1,024 = 3,150 cycles,
+       past the readable life, before the loop's first measurement.
+     - medium
+     - None. The block is built with six slices, where the bound is 2,894
+       cycles. The specification states the eight-slice figure.
+     - ``+test=rx_prompt_start`` (six slices)
+   * - R51
+     - A ``cli_rx_ready`` stall that expires the entry at a client's read
+       position makes the readout wait there until it is rewritten, and the
+       client's later blocks of that round, still readable, are then
+       discarded as older than it.
+     - medium
+     - None. Order is kept and the loss is stated with the stall that the
+       window tolerates (*Dalry-SSM interface*, *Client bus*). Advancing past
+       the expired entry by calendar reads alone would keep those blocks.
+     - ``+test=rx_order``
+   * - R52
+     - At K = 1 a client whose blocks are written 10 sub-slots ahead can be
+       armed at a pair from which the move window never finds k within 128
+       sub-slots, so the arming is abandoned in those passes.
+     - medium
+     - The capture rule is stated for K >= 4, and the shortfall at K of 1 to
+       3 in *Stamps and clock recovery*.
+     - ``+test=stamp_phase`` (K = 8)
+   * - R53
+     - A client locked to the channel whose block was moved for its stamp
+       keeps the gap, so its transmit residence steps up by one gap and the
+       loop, once measured, drives its receive residence below G until the
+       reference follows.
+     - medium
+     - Stated in *Stamps and clock recovery*. The step is at most one gap
+       once per client, and the residence stays within the readable life.
+     - ``+test=stamp_phase``, ``+test=acquire_16``
+   * - R54
+     - The waiting word's give-back fires at 13 to 16 sub-slots behind, but
+       ``stale`` stops the scheduler at 12 behind for an even position, so
+       the give-back cannot fire there.
+     - low
+     - None. The owed pace ticks absorb a stall of a few pairs, and no run
+       has shown one.
+     - ``+test=tx_pace``, ``+test=tx_pace_dry``
+   * - R55
+     - The documents did not say whether a young stop clears the bitmap bit,
+       that the link of the last entry of a claim is judged by age, or every
+       cause that counts in ``TX_FULL_DROPS``.
+     - low
+     - Each is stated (*Receive readout*, *Dalry-SSM interface*, *Slice
+       registers*).
+     - ``+test=rx_order``
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the

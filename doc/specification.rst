@@ -368,12 +368,19 @@ pairs without a capture therefore moves one block of its client past k. The
 block skips once from s to the link of s when d(s) <= d(k), 2 <= d(k) < 128,
 it is the last block of its beat and no beat of the same client is staged
 behind it, because the later blocks of a burst reach past k by themselves. At
-K >= 4, k always lies within 128 sub-slots of ``read_ptr``. The block is
+K >= 4, k always lies within 128 sub-slots of ``read_ptr``. At K of 1 to 3
+the window can pass without k coming within 128 sub-slots while the client
+has a block to move, so such a client can miss its stamp in some passes. The block is
 written and captured at the link if the link lies beyond k and its entry is
 free and the client's, and otherwise it goes back to s and is written there. The window ends 16
 pairs before abandonment, so a block moved for an arming is captured for it.
 The captured block leaves one gap late, with a filler in s, and a client is
-moved at most once per pass. The writer is given the next stamp sub-slot only
+moved at most once per pass. A client that goes on sending at a rate locked
+to the channel keeps that gap, so its later blocks also leave one gap later
+and its transmit residence steps up by one gap. Its stamps measure the step
+as a rise of D - R, which the reference follows at its slow rate (see
+`Reference and trim`_), so the client's receive residence sits up to one gap
+below G until then. The writer is given the next stamp sub-slot only
 after the compose that sends the stamp, so k stays the captured stamp
 sub-slot while the capture is held. A block of the armed client at a sub-slot
 at or before k is then dropped and counted in ``TX_FULL_DROPS`` while
@@ -476,7 +483,8 @@ with it:
    than 81 pairs (1,102 cycles, about one sweep period) and keeps its position
    there. An entry's age is the extractor's next pair less the entry's pair,
    modulo 240, so an entry is 81 pairs old once the extractor has taken 80
-   later pairs. A claim that stops there loads the readout's start hold, if
+   later pairs. A claim that stops there clears the client's bitmap bit at
+   its close, and loads the readout's start hold, if
    it is free, with the client and the pair at which the entry is 81 pairs
    old. When the extractor's next pair reaches that pair, the hold sets the
    client's bitmap bit in the next cycle in which the sweep sets none, and is
@@ -515,7 +523,10 @@ younger than 81 pairs: the first visit when the hold started the client, and
 otherwise the visit before the one whose claim started it. The residence of
 the blocks after the start block therefore lies at most the readout's service
 time above 1,102 + 1,024 cycles, at most 1,102 + 1,024 + 768 = 2,894 cycles
-at six slices, inside the life until the loop's first measurement. A start
+at six slices, inside the life until the loop's first measurement. At eight
+slices the service time of 1,024 cycles gives 3,150 cycles, past the life of
+3,141.6, so a block after the start can then be lost before the first
+measurement. A start
 from the hold reads its start block up to a sweep period younger than the
 blocks after it. A random phase could put the later blocks up to a further
 visit late.
@@ -545,7 +556,8 @@ round earlier. A claim that takes an entry and finds its link older than that
 entry has crossed the extractor, and the linked entry and every entry from
 there round to the one taken hold blocks that must not follow it. The claim
 then closes with the linked entry as its read position and discards that entry
-without reading it. Each of the 480 entries has an unread bit, set by the
+without reading it. The link of a claim's last entry is judged the same way,
+whether the claim ends on its four entries or on its pending count. Each of the 480 entries has an unread bit, set by the
 extractor's write and cleared when the readout takes or discards the entry. A
 claim that reaches an entry whose bit is clear closes there with its read
 position and pending count unchanged, and the client waits for its next sweep
