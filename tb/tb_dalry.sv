@@ -485,6 +485,9 @@ module tb_dalry;
     return data;
   endfunction
 
+  // sub-slot of each block taken on mtn_rx until its delivery
+  int rx_subslot_of[int][int unsigned];
+
   // receive side of the channel
   function automatic void check_rx_block(int slice, int subslot, logic [65:0] block);
     int owner;
@@ -532,6 +535,7 @@ module tb_dalry;
       if (gid(slice, owner) == trace_key)
         $display("trace %0d: mtn_rx sub-slot %0d seq %0d%s", now, subslot, seq, mark >= 0 ? " marked" : "");
       st.rx_seq.push_back(seq);
+      rx_subslot_of[gid(slice, owner)][seq] = subslot;
       st.rx_arrival.push_back(now);
       st.rx_marked.push_back(mark >= 0);
       st.rx_stamp.push_back(mark >= 0 ? rx_marks[slice][mark].stamp : 0);
@@ -611,6 +615,50 @@ module tb_dalry;
           count++;
       end
     return count;
+  endfunction
+
+  // A start at a later sweep visit cuts the pending count to the integrator's whole part, so the sub-slots after
+  // the start block that one sweep period makes due are released with it and served within the readout's service
+  // time. The phase can leave a sub-slot or two to the next visit. A start from the hold is read within the
+  // service time of 81 pairs and is not judged.
+  localparam int START_FROM_HOLD = 1102 + 768;
+  localparam int START_SHORT = 2;
+  bit burst_wait[int][int unsigned];
+  longint burst_deadline[int];
+
+  function automatic void check_start_burst(client_stream st, int key, int unsigned seq);
+    int whole;
+    int left;
+    int first;
+    bit owned[int];
+    if (burst_wait.exists(key) && burst_wait[key].num() != 0) begin
+      if (now > burst_deadline[key]) begin
+        if (burst_wait[key].num() > START_SHORT)
+          fail($sformatf("client %0d.%0d: %0d blocks released by its start not delivered within %0d cycles",
+                         st.slice, st.client, burst_wait[key].num(), num_slices > 6 ? 1024 : 768));
+        burst_wait[key].delete();
+      end else if (burst_wait[key].exists(seq))
+        burst_wait[key].delete(seq);
+    end
+    if (st.rx_any || now - st.rx_arrival[0] <= START_FROM_HOLD || !rx_subslot_of.exists(key)
+        || !rx_subslot_of[key].exists(seq))
+      return;
+    whole = rx_cal[st.slice].count(st.client) * 1285 / 4096;
+    first = rx_subslot_of[key][seq];
+    left = whole;
+    for (int d = 1; d < SUBSLOTS && left > 0; d++)
+      if (rx_cal[st.slice].owner[(first + d) % SUBSLOTS] == st.client) begin
+        owned[(first + d) % SUBSLOTS] = 1;
+        left--;
+      end
+    burst_wait[key].delete();
+    for (int i = 1; i < st.rx_seq.size(); i++) begin
+      if (!rx_subslot_of[key].exists(st.rx_seq[i]) || !owned.exists(rx_subslot_of[key][st.rx_seq[i]])
+          || st.rx_arrival[i] > now - 120)
+        break;
+      burst_wait[key][st.rx_seq[i]] = 1;
+    end
+    burst_deadline[key] = now + (num_slices > 6 ? 1024 : 768);
   endfunction
 
   // client delivery
@@ -700,6 +748,9 @@ module tb_dalry;
                  seq, st.stamped_residence.exists(seq) ? st.stamped_residence[seq] : -1,
                  last_measure_residence[bslice], last_measure_delay[bslice]);
     end
+    check_start_burst(st, gid(bslice, bclient), seq);
+    if (rx_subslot_of.exists(gid(bslice, bclient)))
+      rx_subslot_of[gid(bslice, bclient)].delete(seq);
     if (st.stamped_residence.exists(seq))
       st.stamped_residence.delete(seq);
     if (gid(bslice, bclient) == acquire_key) begin
