@@ -113,6 +113,7 @@ module tb_dalry;
   longint strict_time;
   longint core_release_time;
   longint core_assert_time;
+  bit reset_edges_judged;
   longint ready_return_time;
   bit in_core_reset;
   bit awaiting_ready;
@@ -792,8 +793,9 @@ module tb_dalry;
         fail($sformatf("%s beat taken %0d cycles after core reset release, before initialization could end",
                        mtn_rx_valid && mtn_rx_ready ? "mtn_rx" : "cli_tx", now - core_release_time));
     end
-    // an output may hand over its beat at the first edge of a core reset, however short, and none after it
-    if (awaiting_ready && now - core_assert_time >= 2
+    // an output may hand over its beat at the first edge of a core reset, however short, and none after it.
+    // The power-up reset is not judged: it is asserted before the first edge, from registers that start unknown.
+    if (awaiting_ready && reset_edges_judged && now - core_assert_time >= 2
         && (!core_rst_n || now - core_release_time < MIN_INIT_CYCLES)) begin
       if (mtn_tx_valid && mtn_tx_ready)
         fail($sformatf("mtn_tx beat taken at edge %0d of a core reset", now - core_assert_time));
@@ -1132,6 +1134,7 @@ module tb_dalry;
 
   // bench state at the assertion of the core reset
   function automatic void note_core_reset();
+    reset_edges_judged = 1;
     in_core_reset = 1;
     awaiting_ready = 1;
     core_assert_time = now;
@@ -2893,6 +2896,7 @@ module tb_dalry;
     strict_time = 0;
     core_release_time = 0;
     core_assert_time = 0;
+    reset_edges_judged = 0;
     ready_return_time = 0;
     in_core_reset = 1;
     awaiting_ready = 1;
