@@ -1460,10 +1460,10 @@ module tb_dalry;
   // A moved stamp saturates the error, which is limited to 1,023 cycles, so its measurement moves the phase by
   // exactly the proportional step at that error, kp x 1,023 x the rate taken from the integrator's leading one and
   // the two bits below it, over 2^18 and rounded. Whole sub-slots of the step go to pending, which the readout
-  // and sweep visits in between also change, so only the phase's fraction is compared, with the visits' sums. A
-  // negative step of more than a sub-slot may find pending short and leave the phase at its floor of -2
-  // sub-slots. The integral step depends on the pass time, so only its sign and its limit of integrator/128 are
-  // checked.
+  // and sweep visits in between also change, so only the phase's fraction is compared, with the visits' sums.
+  // What pending cannot give stays in the phase down to its floor of -2 sub-slots, and visits only raise the
+  // phase, so the floor is accepted only where the old phase plus the step lies below it. The integral step
+  // depends on the pass time, so only its sign and its limit of integrator/128 are checked.
   localparam int LOOP_KP = 16;
   localparam int ERROR_LIMIT = 1023;
 
@@ -1503,7 +1503,7 @@ module tb_dalry;
       for (int post = 0; post + pre <= 6; post++) begin
         if (((phase_after - phase_before - step - pre * rate - post * longint'(new_word[47:28])) % 4096 + 4096) % 4096 == 0)
           phase_ok = 1;
-        if (step < -4096 && ((phase_after + 8192 - post * longint'(new_word[47:28])) % 4096 + 4096) % 4096 == 0)
+        if (phase_before + step < -8192 && ((phase_after + 8192 - post * longint'(new_word[47:28])) % 4096 + 4096) % 4096 == 0)
           phase_ok = 1;
       end
     if (!phase_ok)
