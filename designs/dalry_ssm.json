@@ -72,7 +72,8 @@
       "+test=ppm",
       "+test=order",
       "+test=apb",
-      "+test=stamp_keep +burst_slice=1 +saturated_slice=5"
+      "+test=stamp_keep +burst_slice=1 +saturated_slice=5",
+      "+test=rx_turns"
     ]
   },
   "spec": "doc/specification.rst",

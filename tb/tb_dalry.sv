@@ -898,6 +898,8 @@ module tb_dalry;
     // client receive
     if (cli_rx_valid && cli_rx_ready && core_rst_n && now - core_assert_time >= 2) begin
       beats_delivered++;
+      if (turn_watch)
+        turn_beat(cli_rx_id, cli_rx_two);
       deliver(cli_rx_id, cli_rx_data[65:0]);
       if (cli_rx_two)
         deliver(cli_rx_id, cli_rx_data[131:66]);
@@ -2864,6 +2866,122 @@ module tb_dalry;
     reg_expect(3, 'h000, 32'h7, 32'h1, "STATUS after core reset");
   endtask
 
+  // Slice 0 with six clients from 80 to 112 and a block in every sub-slot. cli_rx_ready is held at 0 for more than
+  // a sweep period, and the beats queued at the stall come out first. A client whose oldest waiting block is then
+  // older than any residence it showed before the stall has blocks due, and the round robin must serve it before
+  // any other client has had three claims.
+  localparam int TURN_SLICE = 0;
+  localparam int TURN_STALL = 1300;
+  localparam int TURN_MARGIN = 100;
+  localparam int TURN_QUEUED = 16;
+  localparam int TURN_BLOCKS = 12;
+  bit turn_watch;
+  int turn_beats;
+  bit turn_due[int];
+  longint turn_longest[int];
+  longint turn_first[int];
+  int turn_blocks[int];
+  int turn_most;
+
+  function automatic void turn_beat(logic [9:0] id, bit two);
+    int client;
+    if (int'(id[9:7]) != TURN_SLICE)
+      return;
+    client = int'(id[6:0]);
+    turn_beats++;
+    if (turn_beats < TURN_QUEUED)
+      return;
+    if (turn_beats == TURN_QUEUED) begin
+      foreach (turn_longest[c]) begin
+        client_stream st;
+        st = streams[gid(TURN_SLICE, c)];
+        if (st.rx_arrival.size() != 0 && now - st.rx_arrival[0] > turn_longest[c] + TURN_MARGIN)
+          turn_due[c] = 1;
+      end
+      return;
+    end
+    if (turn_due.exists(client) && !turn_first.exists(client)) begin
+      turn_first[client] = now;
+      foreach (turn_blocks[other]) begin
+        if (turn_blocks[other] > turn_most)
+          turn_most = turn_blocks[other];
+        if (turn_blocks[other] > TURN_BLOCKS)
+          fail($sformatf("rx_turns: client %0d.%0d first served after %0d blocks of client %0d.%0d since the stall, more than %0d",
+                         TURN_SLICE, client, turn_blocks[other], TURN_SLICE, other, TURN_BLOCKS));
+      end
+    end
+    if (!turn_blocks.exists(client))
+      turn_blocks[client] = 0;
+    turn_blocks[client] += two ? 2 : 1;
+  endfunction
+
+  task automatic test_rx_turns();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    longint disorder;
+    far.transit = 300;
+    ids = '{80, 81, 91, 96, 100, 112};
+    counts = '{40, 120, 40, 100, 60, 60};
+    standard_calendar(TURN_SLICE, 0, ids, counts);
+    target[TURN_SLICE] = TX_RES_SATURATED + far.transit + RX_GOAL;
+    configure(target);
+    foreach (ids[i])
+      void'(add_stream(TURN_SLICE, ids[i], SRC_SATURATED, 1.0));
+    two_pct = 50;
+    allow_tx_drops = 1;
+    set_strict_after(ROUND);
+    run_traffic(ROUND);
+
+    // longest wait of each client's oldest block
+    turn_longest.delete();
+    foreach (ids[i])
+      turn_longest[ids[i]] = 0;
+    repeat (2 * ROUND) begin
+      @(posedge core_clk);
+      foreach (ids[i]) begin
+        client_stream st;
+        st = streams[gid(TURN_SLICE, ids[i])];
+        if (st.rx_arrival.size() != 0 && now - st.rx_arrival[0] > turn_longest[ids[i]])
+          turn_longest[ids[i]] = now - st.rx_arrival[0];
+      end
+    end
+
+    // blocks past the readable life may be lost over the stall, but not reordered
+    foreach (streams[k]) begin
+      streams[k].rx_synced = 0;
+      streams[k].strict_delivered = 0;
+    end
+    strict_time = now + 100 * ROUND;
+    cli_rx_ready_pct = 0;
+    wait_core_cycles(TURN_STALL);
+    turn_beats = 0;
+    turn_due.delete();
+    turn_first.delete();
+    turn_blocks.delete();
+    turn_most = 0;
+    turn_watch = 1;
+    cli_rx_ready_pct = 100;
+    wait_core_cycles(1500);
+    turn_watch = 0;
+    foreach (ids[i])
+      if (turn_due.exists(ids[i]) && !turn_first.exists(ids[i]))
+        fail($sformatf("rx_turns: client %0d.%0d not served within 1,500 cycles of the stall", TURN_SLICE, ids[i]));
+    $display("rx_turns: %0d beats after the stall, %0d clients with blocks due, %0d judged, at most %0d blocks of another client before one's first",
+             turn_beats, turn_due.num(), turn_first.num(), turn_most);
+    disorder = 0;
+    foreach (streams[k])
+      disorder += streams[k].acquisition_disorder;
+    if (disorder != 0)
+      fail($sformatf("rx_turns: %0d blocks delivered after a newer block of their client", disorder));
+
+    strict_time = now;
+    run_traffic(ROUND);
+    drain_and_check(1, 1);
+    check_delivery_counts();
+    report_streams();
+  endtask
+
   // directed runs of the plan reviews; sign-off's bench is built without REVIEW_RUNS, which leaves their tasks
   // out of its compile
   `include "review_readout.svh"
@@ -2925,6 +3043,7 @@ module tb_dalry;
     counting_slices = 0;
     restart_watch = 0;
     prompt_watch = 0;
+    turn_watch = 0;
     num_slices = 8;
     far = new(100);
     for (int s = 0; s < MAX_SLICES; s++) begin
@@ -2989,6 +3108,7 @@ module tb_dalry;
       "order": test_order();
       "apb": test_apb();
       "stamp_keep": test_stamp_keep();
+      "rx_turns": test_rx_turns();
 `ifdef REVIEW_RUNS
       "tx_wait": test_tx_wait();
       "rx_pass": test_rx_pass();
