@@ -158,7 +158,7 @@ simulate = poppy sim --threads $(SIM_THREADS) -f $(1) --top $(2) --seed $(3)
 # Its processes loop at time 0 from an unknown start ("processes wake each other without end"), so
 # variables start at 0 here; the four-state start is covered by check-x-reset and gate simulation.
 BENCH_SIM_DIR ?= build/bench_sim
-BENCH_SIM_RUNS ?= workload reset stamps ppm order apb
+BENCH_SIM_RUNS ?= workload reset stamps ppm order apb rx_turns
 # directed runs of the plan reviews, outside sign-off's list to keep its runs short; a run named NAME@8
 # runs on the eight-slice bench
 BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn backlog_build backlog_drain \
