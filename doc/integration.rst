@@ -350,9 +350,9 @@ Scan and test
 Top chain k (0 to 11) passes through chain k mod 2 of slice k/2 and then a
 share of the top's core-domain registers. Chains 12 to 15 hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
-latch. In run r13 chains 0 to 11 held 5,765 to 5,767 flops (each slice chain
-5,283 or 5,284), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
-full load takes 5,767 shift cycles.
+latch. In run r15 chains 0 to 11 held 5,844 to 5,846 flops (each slice chain
+5,362 or 5,363), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
+full load takes 5,846 shift cycles.
 
 The tester changes ``core_rst_n`` and ``apb_presetn`` only while the clocks
 are stopped, because the shift constraints bound the reset pins to one period
@@ -393,7 +393,7 @@ Status and open items
 =====================
 
 The block is not signed off. No ``make signoff`` run has yet passed at every
-level, and the README gives the latest run's figures (run r13). Each item below stays
+level, and the README gives the latest run's figures (run r15). Each item below stays
 open in the README or in ``signoff/pending`` and bears on the chip as
 described.
 
@@ -403,29 +403,41 @@ described.
 
    * - Item
      - Bearing on integration
-   * - Sign-off of the frozen build
-     - Run r13 laid out and signed off the RTL with the loop change of R28.
-       The README gives each level's verdict from that run and what stayed
-       open.
-   * - Sign-off of the ECO build
-     - In run r13 the ECO's setup repair rebuilt logic in the slice, which
-       the frozen build's rules forbid, and the ECO script was fixed so that
-       its repair rebuilds no logic. The README gives the verdicts of
-       the ECO levels from the run after that fix.
-   * - Clients of about 400 sub-slots or more
-     - The transmit stop of a single large client is fixed in the RTL after
-       run r13 (design review R36, run r14), which has passed the testbench
-       but has not been laid out, so the hand-off views of ``855f5c5`` do
-       not contain it. A block built from those views should give no client
-       more than 240 sub-slots, the largest seen to run at full rate there.
+   * - Sign-off of both builds
+     - Run r15 laid out and signed off the RTL with the repairs of design
+       review R41 to R49. The README gives each level's verdict and what
+       stayed open. The timing, power and physical checks of the slice
+       passed at both builds.
+   * - Hand-off views
+     - The last hand-off was built from ``855f5c5``, before the repairs of
+       R36 and R41 to R49, whose port behaviour differs (reset of the port
+       registers, the receiver after a reset, the transmit pace). Rebuild
+       the views from the release commit with ``make handoff``.
+   * - ``cli_rx_ready`` stalls
+     - A client's blocks are kept through a stall of ``cli_rx_ready`` of
+       about 65 cycles for a client of 3 sub-slots among 128 and up to about
+       238 for large clients at six slices (*Dalry-SSM interface*, *Client
+       bus*). A longer stall loses blocks but keeps each client's order.
+   * - ``mtn_tx`` pace and far-end restarts
+     - With ``mtn_tx_ready`` at 1 each channel's beats leave within 48 cycles
+       of the pace of 5 blocks per 34 cycles, and a slice owes up to seven
+       beats while ``mtn_tx_ready`` is low. After a core reset the receiver
+       drops beats until the first ``sor``. After a far end restarts its
+       round, software writes ``REINIT`` for each receiving client of the
+       channel (*Dalry-SSM interface*, *MTN bus*).
+   * - Eight slices and small K
+     - The block is built with six slices and run at K = 8. At eight slices
+       the blocks after a receive start can pass the readable life before
+       the loop's first measurement (design review R50), and at K of 1 to 3
+       a client can miss its stamp in some passes (R52).
    * - Table accesses behind a large client's readout
      - A ``MEM_CTRL`` table access or a ``REINIT`` walk can wait up to about
        a sweep period behind back-to-back readout claims of a large client
        (design review R40, open). Software should allow for it.
    * - Slice starting utilization
-     - 62.2% in the frozen outline against the specification's 54% (62.3%
-       with the change of R36). The outline stays frozen, so the views and
-       the chip's floorplan are not affected.
+     - 62.8% in the frozen outline against the specification's 54%. The
+       outline stays frozen, so the views and the chip's floorplan are not
+       affected.
 
 ``make handoff`` was run from a clean clone of ``855f5c5``, which built both
 levels and both builds from synthesis and wrote every view and its manifest in

@@ -411,3 +411,44 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - not run
      - 10,499.5 (cells and macros)
      - ``r14_large_client.rst``
+   * - r15
+     - ``ssm_slice``
+     - routed and signed off (``76d6272``); sign-off failed on gate simulation (testbench rule) and
+       mutants (22 of 30)
+     - +37.5 (sign-off timing)
+     - 0
+     - +10.4 (sign-off timing)
+     - 9 tracks
+     - 0 router markers
+     - 17,421 (die)
+     - ``r15_port_repairs.rst``
+   * - r15
+     - ``dalry_ssm``
+     - routed and signed off (``76d6272``); sign-off failed only on levels
+     - +41.1 (sign-off timing), +25.7 (flat)
+     - 0
+     - +9.9 (sign-off timing), +10.1 (flat)
+     - 33 tracks
+     - 0 router markers
+     - 162,450 (die)
+     - ``r15_port_repairs.rst``
+   * - r15
+     - ``ssm_slice_eco``
+     - ECO (``76d6272``); sign-off failed on gate simulation and mutants, as the frozen slice
+     - +30.8 (sign-off timing)
+     - 0
+     - +6.9 (sign-off timing)
+     - not read
+     - see the record
+     - 17,421 (die)
+     - ``r15_port_repairs.rst``
+   * - r15
+     - ``dalry_ssm_eco``
+     - ECO (``76d6272``); sign-off failed only on levels
+     - +28.9 (sign-off timing), +27.1 (flat)
+     - 0
+     - +5.9 (sign-off timing), +6.2 (flat)
+     - not read
+     - see the record
+     - 162,450 (die)
+     - ``r15_port_repairs.rst``
