@@ -176,3 +176,12 @@ by the next pair's write, which the young guard makes redundant.
 
 Not run or not judged: the tops' levels check needs the slices' runs to pass; the hand-off was not
 built from this run.
+
+Run r16, ``make signoff`` from a clean clone of ``1d1155d`` (the RTL of r15 with the testbench of
+``a26e188`` and the checks above), rebuilt the same layouts and gave::
+
+    SIGNOFF PASS ssm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ssm_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with gate simulation 14 of 14, mutants passing in about 3,470 s, and power in 3,718 s. The tops'
+runs were stopped before their verdicts when the work was landed.

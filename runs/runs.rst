@@ -452,3 +452,13 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - see the record
      - 162,450 (die)
      - ``r15_port_repairs.rst``
+   * - r16
+     - ``ssm_slice``, ``ssm_slice_eco``
+     - signed off (``1d1155d``): SIGNOFF PASS at both; the tops' runs stopped before a verdict
+     - +37.5, +30.8 (sign-off timing)
+     - 0
+     - +10.4, +6.9 (sign-off timing)
+     - as r15
+     - 0 router markers
+     - 17,421 (die)
+     - ``r15_port_repairs.rst``
