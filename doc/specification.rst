@@ -232,6 +232,9 @@ calendar entry of the client's write position s and decides in this order:
    ``TX_FULL_DROPS``.
 #. If the entry of s is not a client sub-slot of this client, the block is
    dropped and counted in ``TX_UNLOADED_DROPS``.
+#. If the block has skipped and s lies more than BEHIND sub-slots behind
+   ``read_ptr``, the position goes back to where the block started (see
+   `Stale-position stall`_).
 #. If s lies in the forbidden zone after 24 skips, the block is dropped and
    counted in ``TX_FULL_DROPS``.
 #. If s lies in the forbidden zone, the block skips and the position moves to
@@ -295,11 +298,27 @@ meanwhile, and the owed pairs start when the move has closed.
 A passed position without a queued dry move may leave the window. Its move
 found the link full, or was voided because a pair start read the link full,
 so every other entry of the client is full and a block written there leaves
-after all of them. The writer decides a skipped-to position within a few
-cycles, long before the scheduler can pass the 24 sub-slots of the zone. A
-client whose queue stays full (a client offered above its rate) can thus hold
-its position in the window for long without holding the scheduler, and its
-blocks are dropped until the position has left the window.
+after all of them. A client whose queue stays full (a client offered above its
+rate) can thus hold its position in the window for long without holding the
+scheduler, and its blocks are dropped until the position has left the window.
+
+Pairs keep starting while a block skips along its client's links, one
+decision per entry, so the first entry that the block skipped can leave the
+BEHIND window before a later entry of the chain is decided. Both then leave in
+the next round with the first one earlier, and a block written to the later
+entry would leave the first one empty for a newer block, which would leave
+ahead of it. A block that has skipped is therefore never written to an entry
+that lies more than BEHIND and less than 240 sub-slots behind ``read_ptr``.
+The position goes back to the block's first position, which lies further
+behind and is free, and the block is written there. An entry that the chain
+reaches ahead of ``read_ptr`` leaves in this round, before every skipped
+entry, and is written as usual. A chain spans at most about 200 sub-slots
+(the zone, the pairs started while it runs and one gap of at most 160), so
+the two cases never meet. The decision judges the zone on the current
+``read_ptr``. The writer registers the zone of its position for ``read_ptr``
+and for one pair later and takes the second when ``read_ptr`` has moved
+since, because a stale zone could skip an entry that has just left the
+window.
 
 Writer overlap
 --------------
@@ -757,8 +776,9 @@ delays every later step, and the order of the steps never changes.
        read.
      - writer owns word c
    * - W2
-     - Decision on the block with ``full[s]`` and the zone sampled one cycle
-       earlier: drop, skip (back to W1 with the link) or write. A write is
+     - Decision on the block with ``full[s]`` sampled one cycle earlier and
+       the zone of the current ``read_ptr``: drop, skip (back to W1 with the
+       link), go back to the first skipped position (back to W0) or write. A write is
        requested in the next cycle, and ``full[s]`` is set at the end of
        that cycle.
      - writer owns word c and the right to write s, then the scheduler owns s
@@ -1032,9 +1052,9 @@ they forced, and the RTL's values, are these:
 
 Both updates of a client's write position, the writer's advance and the dry
 move, pass through the table in grant order, and neither can start while the
-other owns the word. The zone is sampled one cycle before the writer's
-decision and the full bit is set two cycles after it, within which the
-scheduler starts at most one pair. A dry move that still finds its sub-slot as
+other owns the word. The zone is judged on ``read_ptr`` in the cycle of the
+writer's decision and the full bit is set two cycles after it, within which
+the scheduler starts at most one pair. A dry move that still finds its sub-slot as
 the position after the writer has passed it is caught by rules 2 and 3.
 
 When the extractor takes a stamp and writes its block in the same beat

@@ -104,7 +104,17 @@ module tx_writer #(
   logic [8:0]   slot_distance;
   logic [8:0]   stamp_distance;
   logic         forbidden;
+  logic         forbidden_next;
   logic         forbidden_q;
+  logic         forbidden_next_q;
+  logic         passed;
+  logic         passed_next;
+  logic         passed_q;
+  logic         passed_next_q;
+  logic [8:0]   read_ptr_q;
+  logic         read_moved;
+  logic         zone_now;
+  logic         passed_now;
   logic         before_stamp;
   logic         beyond_stamp_q;
   logic         stamp_skip_q;
@@ -177,6 +187,20 @@ module tx_writer #(
   assign stamp_distance = distance(stamp_slot, read_ptr);
   assign forbidden      = (slot_distance < 9'(GUARD)) || (slot_distance >= 9'(480 - BEHIND));
 
+  // A chain of skips spans pair starts, so its first entry can leave the behind window before a later entry
+  // is decided. A later entry that has left the window too leaves after the first one, so the block goes back
+  // to the first one instead. Half a round tells such an entry from one ahead of read_ptr.
+  assign passed         = (slot_distance >= 9'd240) && (slot_distance < 9'(480 - BEHIND));
+
+  // the same, one pair start later
+  assign forbidden_next = (slot_distance < 9'(GUARD + 2)) || (slot_distance >= 9'(482 - BEHIND));
+  assign passed_next    = (slot_distance >= 9'd242) && (slot_distance < 9'(482 - BEHIND));
+
+  // the zone of the decision is that of the current read_ptr, which moves by at most one pair a cycle
+  assign read_moved = read_ptr != read_ptr_q;
+  assign zone_now   = read_moved ? forbidden_next_q : forbidden_q;
+  assign passed_now = read_moved ? passed_next_q : passed_q;
+
   assign n_distance = distance(n_word[8:0], read_ptr);
 
   // a re-initialized client waits for its first dry move, which replaces the marker with a position
@@ -195,11 +219,15 @@ module tx_writer #(
   // lone block of a late arming skips once to be captured beyond the stamp sub-slot, or goes back. The skipped
   // sub-slot must then take no later block of the client while the capture is held, as that block would leave first.
   always_ff @(posedge clk) begin
-    forbidden_q    <= forbidden;
-    beyond_stamp_q <= (stamp_distance >= 9'd2) && (slot_distance > stamp_distance);
-    stamp_skip_q   <= arm_valid && arm_late && before_stamp && last_block
-                   && !(n_valid && n_client == client);
-    stamp_full_q   <= arm_held && before_stamp;
+    read_ptr_q       <= read_ptr;
+    forbidden_q      <= forbidden;
+    forbidden_next_q <= forbidden_next;
+    passed_q         <= passed;
+    passed_next_q    <= passed_next;
+    beyond_stamp_q   <= (stamp_distance >= 9'd2) && (slot_distance > stamp_distance);
+    stamp_skip_q     <= arm_valid && arm_late && before_stamp && last_block
+                     && !(n_valid && n_client == client);
+    stamp_full_q     <= arm_held && before_stamp;
   end
 
   // staging read completion
@@ -222,8 +250,9 @@ module tx_writer #(
       if (stamp_skipped && (full_hit || !entry_ok || !beyond_stamp_q)) do_return = 1'b1;
       else if (full_hit) do_drop_full = 1'b1;
       else if (!entry_ok) do_drop_unloaded = 1'b1;
-      else if (forbidden_q && skips == 5'(SKIP_LIMIT)) do_drop_full = 1'b1;
-      else if (forbidden_q) do_skip = 1'b1;
+      else if (skips != 5'd0 && !stamp_skipped && passed_now && wpos != start_pos) do_return = 1'b1;
+      else if (zone_now && skips == 5'(SKIP_LIMIT)) do_drop_full = 1'b1;
+      else if (zone_now) do_skip = 1'b1;
       else if (stamp_full_q) do_drop_full = 1'b1;
       else if (stamp_skip_q && skips == 5'd0) do_skip = 1'b1;
       else do_write = 1'b1;
@@ -431,7 +460,7 @@ module tx_writer #(
     if (do_skip) skips <= skips + 5'd1;
     if (do_skip && skips == 5'd0) start_pos <= wpos;
     if (do_skip || do_return || block_done) wpos <= next_pos;
-    if (do_skip && !forbidden_q) stamp_skipped <= 1'b1;
+    if (do_skip && !zone_now) stamp_skipped <= 1'b1;
     if (n_load || do_return || block_done) stamp_skipped <= 1'b0;
     if (do_write) changed <= 1'b1;
     if (block_done) begin
