@@ -142,3 +142,171 @@
     check_delivery_counts();
     report_streams();
   endtask
+
+  // Calendar whose large clients hold both sub-slots of most of their pairs, spread over the round. The small
+  // clients are spread evenly first, because a client of three sub-slots has no room to move within the gap
+  // rule. Each pair then goes to the large client furthest behind its even share, which takes the pair's free
+  // sub-slots.
+  function automatic void neighbour_calendar(int slice, int big_ids[$], int big_counts[$], int small_ids[$],
+                                             int small_counts[$]);
+    int given[$];
+    tx_cal[slice].clear();
+    tx_cal[slice].place_stamps(8, 7 + slice);
+    tx_cal[slice].fill(small_ids, small_counts);
+    foreach (big_ids[i])
+      given.push_back(0);
+    for (int w = 0; w < PAIRS; w++) begin
+      int pick;
+      real lag;
+      pick = -1;
+      foreach (big_ids[i]) begin
+        real due;
+        due = real'(big_counts[i]) * (w + 1) / PAIRS - given[i];
+        if (given[i] < big_counts[i] && due > -1.0 && (pick < 0 || due > lag)) begin
+          pick = i;
+          lag = due;
+        end
+      end
+      if (pick < 0)
+        continue;
+      for (int h = 0; h < 2; h++)
+        if (tx_cal[slice].owner[2 * w + h] == OWNER_FREE && given[pick] < big_counts[pick]) begin
+          tx_cal[slice].owner[2 * w + h] = big_ids[pick];
+          given[pick]++;
+        end
+    end
+    tx_cal[slice].build_links();
+    rx_cal[slice].copy_from(tx_cal[slice]);
+    configured[slice] = 1;
+  endfunction
+
+  // Every client of the slices is offered 110 to 250% of its rate, so that all queues stay full and the
+  // writer's position of each client sits at a sub-slot just sent, inside the window behind read_ptr. Large
+  // clients with neighbouring sub-slots then skip along their links while pairs start. The default bench runs
+  // slice 0 alone, and the eight-slice bench (tb_dalry8) every slice. A slice takes little more than its
+  // channel rate from the client port, shared evenly among the clients that have blocks, so the calendars keep
+  // some of the round free and no client above 150 sub-slots, to leave every client more than its rate.
+  localparam real FULL_ORDER_OFFER = 1.05;
+  localparam real FULL_ORDER_SHARE = 0.9;
+
+  task automatic test_tx_full_order();
+    int target[MAX_SLICES];
+    int slices;
+    int rounds;
+    longint sent_before[int];
+    longint taken_before[int];
+    longint window;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 12;
+    slices = num_slices == MAX_SLICES ? MAX_SLICES : 1;
+    far.transit = 300;
+
+    // calendars
+    for (int s = 0; s < slices; s++) begin
+      int ids[$];
+      int big_ids[$];
+      int big_counts[$];
+      int small_ids[$];
+      int small_counts[$];
+      int total;
+      for (int c = 0; c < CLIENTS; c++)
+        ids.push_back(c);
+      ids.shuffle();
+      if (slices == 1) begin
+        big_counts = '{$urandom_range(120, 150), $urandom_range(100, 120), $urandom_range(100, 110)};
+        small_counts = '{3, $urandom_range(4, 12), $urandom_range(10, 20)};
+      end else if (s % 2 == 0) begin
+        big_counts = '{$urandom_range(100, 140), $urandom_range(100, 130)};
+        small_counts = '{3, $urandom_range(4, 12), $urandom_range(10, 30)};
+      end else begin
+        big_counts = '{$urandom_range(100, 120), $urandom_range(100, 120), $urandom_range(100, 110)};
+        small_counts = '{3, $urandom_range(4, 12)};
+      end
+      total = 0;
+      foreach (big_counts[i]) begin
+        big_ids.push_back(ids.pop_front());
+        total += big_counts[i];
+      end
+      foreach (small_counts[i]) begin
+        small_ids.push_back(ids.pop_front());
+        total += small_counts[i];
+      end
+      if (total > SUBSLOTS - 16)
+        small_counts[small_counts.size() - 1] -= total - (SUBSLOTS - 16);
+      neighbour_calendar(s, big_ids, big_counts, small_ids, small_counts);
+      target[s] = TX_RES_SATURATED + far.transit + RX_GOAL;
+      begin
+        int list[$];
+        string text;
+        int neighbours;
+        tx_cal[s].clients(list);
+        text = "";
+        foreach (list[i]) begin
+          neighbours = 0;
+          for (int w = 0; w < PAIRS; w++)
+            if (tx_cal[s].owner[2 * w] == list[i] && tx_cal[s].owner[2 * w + 1] == list[i])
+              neighbours++;
+          text = {text, $sformatf(" %0d:%0d(%0d pairs)", list[i], tx_cal[s].count(list[i]), neighbours)};
+        end
+        $display("tx_full_order: slice %0d calendar, client:sub-slots%s", s, text);
+      end
+    end
+    configure(target);
+
+    // offers
+    for (int s = 0; s < slices; s++) begin
+      int list[$];
+      tx_cal[s].clients(list);
+      foreach (list[i]) begin
+        client_stream st;
+        st = add_stream(s, list[i], SRC_PACED, 1.1 + real'($urandom_range(1400)) / 1000.0);
+        st.allowance = real'($urandom_range(999)) / 1000.0;
+        st.allowance_cap = 8.0;
+      end
+    end
+    two_pct = 50;
+    allow_tx_drops = 1;
+    traffic_on = 1;
+    wait_core_cycles(2 * ROUND);
+    set_strict_after(ROUND);
+
+    // window
+    foreach (streams[k]) begin
+      sent_before[k] = streams[k].departed;
+      taken_before[k] = streams[k].offered;
+    end
+    window = now;
+    wait_core_cycles(rounds * ROUND);
+    window = now - window;
+    for (int s = 0; s < slices; s++) begin
+      longint sent;
+      longint due;
+      sent = 0;
+      due = 0;
+      foreach (streams[k])
+        if (streams[k].slice == s) begin
+          client_stream st;
+          longint rate;
+          st = streams[k];
+          rate = st.subslots * window / ROUND;
+          sent += st.departed - sent_before[k];
+          due += rate;
+          $display("tx_full_order: client %0d.%0d of %0d sub-slots took %0d blocks and sent %0d, %0d at its rate",
+                   s, st.client, st.subslots, st.offered - taken_before[k], st.departed - sent_before[k], rate);
+          if (st.offered - taken_before[k] < FULL_ORDER_OFFER * rate)
+            fail($sformatf("tx_full_order: client %0d.%0d took %0d blocks, below %0.2f of its rate of %0d", s,
+                           st.client, st.offered - taken_before[k], FULL_ORDER_OFFER, rate));
+          else if (st.departed - sent_before[k] < FULL_ORDER_SHARE * rate)
+            fail($sformatf("tx_full_order: client %0d.%0d sent %0d blocks, below %0.2f of its rate of %0d", s,
+                           st.client, st.departed - sent_before[k], FULL_ORDER_SHARE, rate));
+        end
+      $display("tx_full_order: slice %0d sent %0d client blocks in %0d cycles, %0d at the rate", s, sent, window,
+               due);
+      if (sent < FULL_ORDER_SHARE * due)
+        fail($sformatf("tx_full_order: slice %0d sent %0d client blocks, below %0.2f of %0d", s, sent,
+                       FULL_ORDER_SHARE, due));
+    end
+    drain_and_check(1, 1);
+    check_delivery_counts();
+    report_streams();
+  endtask

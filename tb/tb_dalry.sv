@@ -387,12 +387,13 @@ module tb_dalry;
         return;
       end
       st = streams.exists(gid(slice, owner)) ? streams[gid(slice, owner)] : null;
-      if (st == null || !st.take_time.exists(seq)) begin
-        fail($sformatf("slice %0d client %0d seq %0d sent but never taken", slice, owner, seq));
+      // order goes first, because a send prunes the take times up to its own block
+      if (st != null && st.tx_any && seq <= st.tx_last) begin
+        fail($sformatf("slice %0d client %0d order: seq %0d after %0d", slice, owner, seq, st.tx_last));
         return;
       end
-      if (st.tx_any && seq <= st.tx_last) begin
-        fail($sformatf("slice %0d client %0d order: seq %0d after %0d", slice, owner, seq, st.tx_last));
+      if (st == null || !st.take_time.exists(seq)) begin
+        fail($sformatf("slice %0d client %0d seq %0d sent but never taken", slice, owner, seq));
         return;
       end
       if (st.tx_any && seq != st.tx_last + 1 && !allow_tx_drops && st.tx_last_take > core_release_time)
@@ -3129,6 +3130,7 @@ module tb_dalry;
       "reset_far_end": test_reset_far_end();
       "tx_pace": test_tx_pace();
       "tx_pace_dry": test_tx_pace_dry();
+      "tx_full_order": test_tx_full_order();
       "stamp_phase": test_stamp_phase();
       "stamp_burst": test_stamp_burst();
       "stamp_big": test_stamp_big();
