@@ -11,8 +11,9 @@ cases of a second review of the plan after them (R23 to R27), a finding of
 the review of the R23 change (R28), the cases of the review of the R28
 change (R29 to R35), the transmit stop of a large client (R36), the cases
 of the review of its fix (R37 to R40), faults found at the ports by
-directed runs at six and eight slices (R41 to R47) and the cases of the
-review of their fixes (R48 to R55). Each gives
+directed runs at six and eight slices (R41 to R47), the cases of the
+review of their fixes (R48 to R55) and a transmit order fault of clients
+whose queues stay full, found by a directed run after R46 (R56). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -581,6 +582,19 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
      - Each is stated (*Receive readout*, *Dalry-SSM interface*, *Slice
        registers*).
      - ``+test=rx_order``
+   * - R56
+     - Every client offered 110 to 250% of its rate, client 44 holding
+       sub-slots 88 and 89. Its position is 88, 16 behind ``read_ptr``, and
+       its block skips to 89. A pair starts, 89 is now 17 behind and is
+       written, and 88 stays empty. A round later a newer block is written
+       into 88 and leaves ahead of the older one in 89. A zone judged a
+       cycle old skips an entry that has just left the window in the same
+       way.
+     - high
+     - The zone is judged on the current ``read_ptr``, and a block that
+       has skipped goes back to its first position instead of writing an
+       entry more than BEHIND behind ``read_ptr`` (*Stale-position stall*).
+     - ``+test=tx_full_order`` (one slice and eight slices)
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the
@@ -631,3 +645,15 @@ writer run. It recomputed 6.94 cycles per beat, 5.3 per beat in a run, 118
 claims of about 11.6 cycles and the share of about half the round. It also
 found the slice's cells above what the frozen outline holds at 54%, which is
 the open utilization row, and to which the change adds 151 cells.
+
+The review of the R56 change found no fault in the RTL. It corrected the
+specification's statement of the rule, which read literally would have sent
+a block back again after its return and would have covered a block moved for
+its stamp, and the reason given for entries written ahead of ``read_ptr``.
+It worked these cases, which closed: the zone for one pair later at the wrap
+from 478 to 0; the return in each of the cycles a pair can start in (the
+decision judges the entry 16 behind and skips, or 17 behind and returns); a
+return that never repeats and never meets the skip limit; a two-block beat
+and a writer run after a return; the stamp skip and its own return; dry moves
+and ``stale``, the next beat's give-back and ``REINIT``; and the full bit set
+two cycles after the decision, inside GUARD.

@@ -232,7 +232,8 @@ calendar entry of the client's write position s and decides in this order:
    ``TX_FULL_DROPS``.
 #. If the entry of s is not a client sub-slot of this client, the block is
    dropped and counted in ``TX_UNLOADED_DROPS``.
-#. If the block has skipped and s lies more than BEHIND sub-slots behind
+#. If the block has skipped for the zone, s is not where the block started,
+   and s lies more than BEHIND and at most 240 sub-slots behind
    ``read_ptr``, the position goes back to where the block started (see
    `Stale-position stall`_).
 #. If s lies in the forbidden zone after 24 skips, the block is dropped and
@@ -303,22 +304,29 @@ rate) can thus hold its position in the window for long without holding the
 scheduler, and its blocks are dropped until the position has left the window.
 
 Pairs keep starting while a block skips along its client's links, one
-decision per entry, so the first entry that the block skipped can leave the
-BEHIND window before a later entry of the chain is decided. Both then leave in
-the next round with the first one earlier, and a block written to the later
-entry would leave the first one empty for a newer block, which would leave
-ahead of it. A block that has skipped is therefore never written to an entry
-that lies more than BEHIND and less than 240 sub-slots behind ``read_ptr``.
-The position goes back to the block's first position, which lies further
-behind and is free, and the block is written there. An entry that the chain
-reaches ahead of ``read_ptr`` leaves in this round, before every skipped
-entry, and is written as usual. A chain spans at most about 200 sub-slots
-(the zone, the pairs started while it runs and one gap of at most 160), so
-the two cases never meet. The decision judges the zone on the current
-``read_ptr``. The writer registers the zone of its position for ``read_ptr``
-and for one pair later and takes the second when ``read_ptr`` has moved
-since, because a stale zone could skip an entry that has just left the
-window.
+decision per entry, so the first entry that the block skipped in the BEHIND
+window can leave the window before a later entry of the chain is decided.
+Both then leave in the next round with the first one earlier, and a block
+written to the later entry would leave the first one empty for a newer block,
+which would leave ahead of it. When a block that has skipped for the zone
+reaches a later entry of its chain that lies more than BEHIND and at most 240
+sub-slots behind ``read_ptr``, the position therefore goes back to the
+block's first position, which lies further behind and is free, and the block
+is written there. A block moved for its stamp (see `Stamps and clock
+recovery`_) follows its own rule instead.
+
+An entry that the chain reaches ahead of ``read_ptr`` is written as usual.
+The entries it skipped ahead of ``read_ptr`` leave empty in this round and
+those behind it leave in the next round, so the position reaches them only
+after the written entry has left. Between two decisions of one chain
+``read_ptr`` moves by a pair or two, so a later entry that has passed lies
+only a few sub-slots beyond BEHIND, while an entry written ahead lies at most
+GUARD - 1 + 160 = 167 sub-slots ahead. Half a round separates the two cases.
+
+The decision judges the zone on the current ``read_ptr``. The writer
+registers the zone of its position for ``read_ptr`` and for one pair later
+and takes the second when ``read_ptr`` has moved since, because a zone a
+cycle old could skip an entry that has just left the window.
 
 Writer overlap
 --------------
@@ -778,7 +786,8 @@ delays every later step, and the order of the steps never changes.
    * - W2
      - Decision on the block with ``full[s]`` sampled one cycle earlier and
        the zone of the current ``read_ptr``: drop, skip (back to W1 with the
-       link), go back to the first skipped position (back to W0) or write. A write is
+       link), go back to the first skipped position (to the calendar read of
+       W0) or write. A write is
        requested in the next cycle, and ``full[s]`` is set at the end of
        that cycle.
      - writer owns word c and the right to write s, then the scheduler owns s
