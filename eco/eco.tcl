@@ -192,47 +192,65 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair on the new wires
-set before_repair [dict create]
-foreach inst [$block getInsts] {
-  dict set before_repair [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-# The frozen build's logic may change only by sizes, buffers, inverter pairs, clones and swaps of like
-# pins. Without -skip_pin_swap the repair also rebuilt cones of logic in the slice's clock recovery
-# (run r13), which the sign-off's frozen check rejects.
-repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -skip_cell_moves -skip_pin_swap
-
-# The repairs see no edge on a net held constant. With the case values lifted, a second pass reaches the
-# test_mode and scan_en trees, where the added capacitance put five pins of the top 6 ps over the slew
-# limit (run r11).
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-set repaired {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $before_repair $name] || [dict get $before_repair $name] ne [[$inst getMaster] getName] } {
-    lappend repaired $inst
+# Each repair pass works on the global route's wires. The cells that it adds or resizes are legalized, and
+# their nets are routed again.
+proc repair_pass { body } {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-utl::info FLW 105 "[llength $repaired] cells added or resized by repair"
-legalize $repaired
-set repair_nets [dict create]
-foreach inst $repaired {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
-      dict set repair_nets [$net getName] $net
+  global_route -start_incremental
+  uplevel 1 $body
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
     }
   }
+  legalize $changed
+  set nets [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  drop_wires [dict values $nets]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  return [lmap inst $changed { $inst getName }]
 }
-drop_wires [dict values $repair_nets]
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+
+# repair on the new wires
+set repaired [repair_pass {
+  repair_design -slew_margin 10 -cap_margin 10
+  # The frozen build's logic may change only by sizes, buffers, inverter pairs, clones and swaps of like
+  # pins. Without -skip_pin_swap the repair also rebuilt cones of logic in the slice's clock recovery
+  # (run r13), which the sign-off's frozen check rejects.
+  repair_timing -setup -hold -setup_margin 10 -hold_margin 5 -skip_cell_moves -skip_pin_swap
+
+  # The repairs see no edge on a net held constant. With the case values lifted, a second pass reaches the
+  # test_mode and scan_en trees, where the added capacitance put five pins of the top 6 ps over the slew
+  # limit (run r11).
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+}]
+
+# The slew pass and the global route after it moved delays that the timing repair had balanced, and left
+# an MTN input path of the top 227 ps short on the global route's wires (run r17). A setup pass on those
+# wires mends what they broke.
+set repaired [concat $repaired [repair_pass {
+  repair_timing -setup -setup_margin 10 -skip_cell_moves -skip_pin_swap
+}]]
+set repaired [lsort -unique $repaired]
+utl::info FLW 105 "[llength $repaired] cells added or resized by repair"
 
 # routing and fill
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
