@@ -1058,6 +1058,11 @@ they forced, and the RTL's values, are these:
    * - 9
      - The skip limit covers every sub-slot one client can hold in the zone.
      - 24 = GUARD + BEHIND
+   * - 10
+     - A block that has skipped goes back to the first entry of its chain
+       when the entry it reaches has left the BEHIND window.
+     - more than BEHIND and at most 240 sub-slots behind ``read_ptr``, on
+       the zone of the decision cycle
 
 Both updates of a client's write position, the writer's advance and the dry
 move, pass through the table in grant order, and neither can start while the

@@ -93,5 +93,7 @@ check pipeline_request_time table_pipeline "NO_STAGING REQUEST_TIME_LINK_CHECK N
 check pipeline_no_stale table_pipeline NO_STALE "departure order"
 check pipeline_no_zone table_pipeline NO_ZONE "departure order"
 check pipeline_no_ownership table_pipeline NO_OWNERSHIP "departure order"
+check pipeline_neighbours table_pipeline "NO_STAGING ONE_BLOCK NEIGHBOURS" pass
+check pipeline_no_passed_return table_pipeline "NO_STAGING ONE_BLOCK NEIGHBOURS NO_PASSED_RETURN" "departure order"
 
 exit $status

@@ -27,6 +27,8 @@ const
   NO_LINK_VOID : false;
   NO_KEPT_PART : false;
   LONG_HOLD : false;
+  NO_PASSED_RETURN : false;
+  NEIGHBOURS : false;
 
 type
   sub : 0..N-1;
@@ -97,7 +99,6 @@ var
   w_changed : boolean;
   w_close_write : boolean;
   w_full_hit : boolean;
-  w_forbidden : boolean;
   w_write_req : boolean;
   w_write_slot : sub;
   w_full_set : boolean;
@@ -118,6 +119,14 @@ var
 
 function holder(s : sub) : 0..CLIENTS;
 begin
+  -- client 0 takes both sub-slots of pair 4
+  if NEIGHBOURS then
+    switch s
+    case 0, 5, 8, 9: return 0;
+    case 1, 10: return 1;
+    else return CLIENTS;
+    endswitch;
+  endif;
   switch s
   case 0, 5, 8: return 0;
   case 1, 10: return 1;
@@ -149,6 +158,18 @@ begin
   return ahead < guard() | ahead >= N - BEHIND;
 end;
 
+-- The RTL takes the entry reached as passed when it lies between BEHIND and half a round behind
+-- read_ptr. At N = 12 the zone is half the round, so a chain can come round all of a client's
+-- sub-slots (1, 10, 1, 10) and reach an entry that leaves before a first entry still in the zone,
+-- which the threshold would send the block back to. The model returns exactly when the entry
+-- reached would leave after the first entry, both outside the zone. A legal RTL calendar spreads a
+-- client over at least 320 sub-slots, so a chain cannot come round there and the two agree.
+function back_to_start(s : sub; first : sub) : boolean;
+begin
+  if s = first | forbidden(s) | forbidden(first) then return false; endif;
+  return (s + N - read_ptr) % N > (first + N - read_ptr) % N;
+end;
+
 -- a passed position close to leaving the behind window
 function late(p : sub; low : 0..N) : boolean;
 var back : 0..N-1;
@@ -160,19 +181,26 @@ end;
 -- a departure moves the client's tags down by one, so that states differing only by a shift of
 -- the tags are stored once
 procedure depart(s : sub);
-var c : client;
+var c : client; rank : 0..1;
 begin
   c := holder(s);
   if !bank[s].valid then
     error "bank read of an empty entry";
   endif;
-  if bank[s].tag != 0 then
+
+  -- The pair's two blocks leave in sub-slot order at the compose, whichever bank read is granted
+  -- first, so an odd sub-slot read before the even one of the same client ranks second.
+  rank := 0;
+  if s % 2 = 1 & read_req[0] & holder(s - 1) = c then rank := 1; endif;
+  if bank[s].tag != rank then
     error "block leaves out of order";
   endif;
   bank[s].valid := false;
   undefine bank[s].tag;
   for t : sub do
-    if bank[t].valid & holder(t) = c then bank[t].tag := (bank[t].tag + SEQS - 1) % SEQS; endif;
+    if bank[t].valid & holder(t) = c & bank[t].tag > rank then
+      bank[t].tag := bank[t].tag - 1;
+    endif;
   endfor;
   next_tag[c] := (next_tag[c] + SEQS - 1) % SEQS;
 end;
@@ -256,7 +284,7 @@ var
   wrote_client : client;
   tick, launch, compose : boolean;
   next_stale : boolean;
-  full_hit, forbid, link_full : boolean;
+  full_hit, forbid, link_full, back : boolean;
   s : sub;
 begin
   -- state seen during this cycle
@@ -281,6 +309,11 @@ begin
   if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
     full_hit := full[w_pos];
     forbid := forbidden(w_pos);
+  endif;
+
+  -- the return, like the zone, on the read pointer of the decision cycle
+  if wp = W_ACT then
+    back := !NO_PASSED_RETURN & w_skips > 0 & back_to_start(w_pos, w_start);
   endif;
 
   if dp = D_WORD then
@@ -552,12 +585,15 @@ begin
         w_pos := w_start;
       endif;
       block_done(false, false, staged);
-    elsif w_forbidden & w_skips = SKIPS then
+    elsif back then
+      w_pos := w_start;
+      w_phase := W_LOOKUP;
+    elsif forbid & w_skips = SKIPS then
       if !WRITTEN_POSITION then
         w_pos := w_start;
       endif;
       block_done(false, false, staged);
-    elsif w_forbidden then
+    elsif forbid then
       if w_skips = 0 then w_start := w_pos; endif;
       w_skips := w_skips + 1;
       w_pos := link(w_pos);
@@ -643,14 +679,11 @@ begin
   if w_phase = W_LOOKUP | w_phase = W_LINK | w_phase = W_ACT then
     if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
       w_full_hit := full_hit;
-      w_forbidden := forbid;
     else
       undefine w_full_hit;
-      undefine w_forbidden;
     endif;
   else
     undefine w_full_hit;
-    undefine w_forbidden;
   endif;
 end;
 end;
@@ -710,7 +743,6 @@ begin
   undefine w_changed;
   undefine w_close_write;
   undefine w_full_hit;
-  undefine w_forbidden;
   w_write_req := false;
   undefine w_write_slot;
   w_full_set := false;
