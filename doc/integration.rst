@@ -392,10 +392,10 @@ abstract obstructs on every layer outside the keep-out.
 Status and open items
 =====================
 
-The block is not signed off. No ``make signoff`` run has yet passed at every
-level, and the README gives the latest run's figures (run r15). Each item below stays
-open in the README or in ``signoff/pending`` and bears on the chip as
-described.
+Run r18 passed sign-off at every level, frozen and after the ECO, and the
+README gives its figures. The block is not signed off in full, because the
+slice's starting utilization target is missed. Each item below stays open in
+the README or in ``signoff/pending`` and bears on the chip as described.
 
 .. list-table::
    :header-rows: 1
@@ -403,16 +403,18 @@ described.
 
    * - Item
      - Bearing on integration
-   * - Sign-off of both builds
-     - Run r15 laid out and signed off the RTL with the repairs of design
-       review R41 to R49. The README gives each level's verdict and what
-       stayed open. The timing, power and physical checks of the slice
-       passed at both builds.
+   * - Slice utilization
+     - The slice's starting utilization is 63.0% in its frozen outline
+       against the specification's 54%. The outline, pins and macros are
+       unchanged, and the slice routes with no router marker, so the views
+       are unaffected.
    * - Hand-off views
-     - The last hand-off was built from ``855f5c5``, before the repairs of
-       R36 and R41 to R49, whose port behaviour differs (reset of the port
-       registers, the receiver after a reset, the transmit pace). Rebuild
-       the views from the release commit with ``make handoff``.
+     - Release 1.0's views were built by ``make handoff`` from a clean clone
+       of ``02131bc``, whose netlists and DEF files equal those of r18.
+   * - Top hold margin
+     - The top's least hold slack after the 8 ps uncertainty is +1.8 ps at
+       FF in sign-off, at its own port registers. A chip-level ECO near the
+       client port should recheck hold there.
    * - ``cli_rx_ready`` stalls
      - A client's blocks are kept through a stall of ``cli_rx_ready`` of
        about 65 cycles for a client of 3 sub-slots among 128 and up to about

@@ -462,3 +462,63 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers
      - 17,421 (die)
      - ``r15_port_repairs.rst``
+   * - r17
+     - ``ssm_slice``
+     - signed off (``793eb16``): SIGNOFF PASS; the run was stopped after this verdict
+     - +55.8 (sign-off timing)
+     - 0
+     - +10.3 (sign-off timing)
+     - 2 (global route)
+     - 0 router markers
+     - 17,421 (die)
+     - ``r17_full_queue_order.rst``
+   * - r17
+     - ``dalry_ssm_eco``
+     - ECO (``793eb16``); flat timing failed at the MTN inputs, no sign-off
+     - -113.0 (flat)
+     - -161.3 (flat)
+     - +6.6 (flat, SS)
+     - not read
+     - not judged
+     - 162,450 (die)
+     - ``r17_full_queue_order.rst``
+   * - r18
+     - ``ssm_slice``
+     - signed off (``82a16a1``): SIGNOFF PASS
+     - +55.8 (sign-off timing); +52.6 (flow)
+     - 0
+     - +10.3 (sign-off timing)
+     - 2 (global route)
+     - 0 router markers
+     - 17,421 (die)
+     - ``r17_full_queue_order.rst``
+   * - r18
+     - ``dalry_ssm``
+     - signed off (``82a16a1``): SIGNOFF PASS
+     - +39.8 (sign-off timing), +43.9 (flat)
+     - 0
+     - +1.8 (sign-off timing), +5.0 (flat, FF)
+     - 36 (global route)
+     - 0 router markers
+     - 162,450 (die)
+     - ``r17_full_queue_order.rst``
+   * - r18
+     - ``ssm_slice_eco``
+     - ECO and sign-off (``82a16a1``): SIGNOFF PASS
+     - +30.5 (sign-off timing)
+     - 0
+     - +6.6 (sign-off timing)
+     - not read
+     - 0 router markers
+     - 17,421 (die)
+     - ``r17_full_queue_order.rst``
+   * - r18
+     - ``dalry_ssm_eco``
+     - ECO and sign-off (``82a16a1``): SIGNOFF PASS
+     - +37.9 (sign-off timing), +25.9 (flat)
+     - 0
+     - +2.6 (sign-off timing), +6.7 (flat, FF)
+     - not read
+     - 0 router markers
+     - 162,450 (die)
+     - ``r17_full_queue_order.rst``

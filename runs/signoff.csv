@@ -1,65 +1,65 @@
 name,figure,value
 dalry_ssm,bench_measure_end_ns,95744.1
 dalry_ssm,bench_measure_start_ns,83459.1
-dalry_ssm,bench_slice_gbps,10.271
-dalry_ssm,cell_area_um2,5232.27
+dalry_ssm,bench_slice_gbps,10.265
+dalry_ssm,cell_area_um2,5244.83
 dalry_ssm,core_area_um2,161925
 dalry_ssm,die_area_um2,162450
 dalry_ssm,excepted_endpoints,10056
 dalry_ssm,exceptions,19
-dalry_ssm,hold_slack_ns,0.009871
+dalry_ssm,hold_slack_ns,0.0018
 dalry_ssm,max_delays_ns,12.823
 dalry_ssm,period_ns,0.941
-dalry_ssm,power_mw,497.997
-dalry_ssm,setup_slack_ns,0.04113
+dalry_ssm,power_mw,497.856
+dalry_ssm,setup_slack_ns,0.039775
 dalry_ssm,synth_cells,16482
 dalry_ssm,timed_endpoints,28719
-dalry_ssm,wire_length_um,643392
+dalry_ssm,wire_length_um,645813
 dalry_ssm_eco,bench_measure_end_ns,95744.1
 dalry_ssm_eco,bench_measure_start_ns,83459.1
-dalry_ssm_eco,bench_slice_gbps,10.271
-dalry_ssm_eco,cell_area_um2,5291.23
+dalry_ssm_eco,bench_slice_gbps,10.265
+dalry_ssm_eco,cell_area_um2,5316.22
 dalry_ssm_eco,core_area_um2,161925
 dalry_ssm_eco,die_area_um2,162450
 dalry_ssm_eco,excepted_endpoints,10056
 dalry_ssm_eco,exceptions,19
-dalry_ssm_eco,hold_slack_ns,0.005909
+dalry_ssm_eco,hold_slack_ns,0.002621
 dalry_ssm_eco,max_delays_ns,12.823
 dalry_ssm_eco,period_ns,0.941
-dalry_ssm_eco,power_mw,498.961
-dalry_ssm_eco,setup_slack_ns,0.028854
+dalry_ssm_eco,power_mw,498.812
+dalry_ssm_eco,setup_slack_ns,0.037897
 dalry_ssm_eco,synth_cells,16482
 dalry_ssm_eco,timed_endpoints,28719
-dalry_ssm_eco,wire_length_um,644176
+dalry_ssm_eco,wire_length_um,647983
 ssm_slice,bench_measure_end_ns,95744.1
 ssm_slice,bench_measure_start_ns,83459.1
-ssm_slice,bench_slice_gbps,10.271
-ssm_slice,cell_area_um2,7954.51
+ssm_slice,bench_slice_gbps,10.265
+ssm_slice,cell_area_um2,7930.47
 ssm_slice,core_area_um2,17013.1
 ssm_slice,die_area_um2,17421.1
-ssm_slice,excepted_endpoints,25735
+ssm_slice,excepted_endpoints,25747
 ssm_slice,exceptions,9
-ssm_slice,hold_slack_ns,0.010418
+ssm_slice,hold_slack_ns,0.010302
 ssm_slice,max_delays_ns,10.941
 ssm_slice,period_ns,0.941
-ssm_slice,power_mw,81.2394
-ssm_slice,setup_slack_ns,0.037523
-ssm_slice,synth_cells,45825
-ssm_slice,timed_endpoints,33824
-ssm_slice,wire_length_um,332464
+ssm_slice,power_mw,81.2575
+ssm_slice,setup_slack_ns,0.055835
+ssm_slice,synth_cells,45733
+ssm_slice,timed_endpoints,33860
+ssm_slice,wire_length_um,331944
 ssm_slice_eco,bench_measure_end_ns,95744.1
 ssm_slice_eco,bench_measure_start_ns,83459.1
-ssm_slice_eco,bench_slice_gbps,10.271
-ssm_slice_eco,cell_area_um2,8047.42
+ssm_slice_eco,bench_slice_gbps,10.265
+ssm_slice_eco,cell_area_um2,8042.01
 ssm_slice_eco,core_area_um2,17013.1
 ssm_slice_eco,die_area_um2,17421.1
-ssm_slice_eco,excepted_endpoints,25735
+ssm_slice_eco,excepted_endpoints,25747
 ssm_slice_eco,exceptions,9
-ssm_slice_eco,hold_slack_ns,0.006902
+ssm_slice_eco,hold_slack_ns,0.006605
 ssm_slice_eco,max_delays_ns,10.941
 ssm_slice_eco,period_ns,0.941
-ssm_slice_eco,power_mw,81.3503
-ssm_slice_eco,setup_slack_ns,0.030805
-ssm_slice_eco,synth_cells,45825
-ssm_slice_eco,timed_endpoints,33824
-ssm_slice_eco,wire_length_um,334738
+ssm_slice_eco,power_mw,81.357
+ssm_slice_eco,setup_slack_ns,0.03052
+ssm_slice_eco,synth_cells,45733
+ssm_slice_eco,timed_endpoints,33860
+ssm_slice_eco,wire_length_um,334318
