@@ -93,7 +93,7 @@ machine loaded to about 20 by a CI run beside it for most of that time. Every le
      - Source
    * - slice cells at synthesis
      - 45,836
-     - 45,733
+     - 45,744 (10,603.4 um2)
      - ``cells.txt``
    * - slice starting utilization
      - 62.8%
