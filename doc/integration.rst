@@ -350,9 +350,9 @@ Scan and test
 Top chain k (0 to 11) passes through chain k mod 2 of slice k/2 and then a
 share of the top's core-domain registers. Chains 12 to 15 hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
-latch. In run r15 chains 0 to 11 held 5,844 to 5,846 flops (each slice chain
-5,362 or 5,363), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
-full load takes 5,846 shift cycles.
+latch. In run r18 chains 0 to 11 held 5,850 to 5,852 flops (each slice chain
+5,368 or 5,369), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
+full load takes 5,852 shift cycles.
 
 The tester changes ``core_rst_n`` and ``apb_presetn`` only while the clocks
 are stopped, because the shift constraints bound the reset pins to one period
@@ -436,12 +436,5 @@ the README or in ``signoff/pending`` and bears on the chip as described.
      - A ``MEM_CTRL`` table access or a ``REINIT`` walk can wait up to about
        a sweep period behind back-to-back readout claims of a large client
        (design review R40, open). Software should allow for it.
-   * - Slice starting utilization
-     - 62.8% in the frozen outline against the specification's 54%. The
-       outline stays frozen, so the views and the chip's floorplan are not
-       affected.
 
-``make handoff`` was run from a clean clone of ``855f5c5``, which built both
-levels and both builds from synthesis and wrote every view and its manifest in
-961 s, with the same final DEFs as the sign-off runs of r13. No
-check times the TT views.
+No check times the TT views.

@@ -772,11 +772,17 @@ Outcomes of meeting requests
        is loaded, and its readout stops. The walk waits one round after
        clearing the word, then reads the calendars for about 1,200 cycles
        and loads the word in a final write. The readout starts again on the
-       client's first block written after that write, so blocks that arrive
-       during the walk are lost, and sends that block on ``cli_rx`` about 81
-       pairs (1,102 cycles) after its write. The write position is loaded by the
-       client's next dry move, at its first sub-slot after the scheduler, at
-       most one gap after that. ``STATUS[1]`` falls when the scheduler has
+       client's first block written after that write or, when a sweep visit
+       of the client meets that write, on the block at the position the walk
+       found, written during its reading. Blocks that arrive during the walk
+       before the start block are lost. The start block leaves on ``cli_rx``
+       about 81 pairs (1,102 cycles) after its write or, in a start at the
+       walk's position, at the first claim after the final write if the
+       block is older by then. It leaves up to a sweep period later when
+       another client's start holds the readout's start hold, as when both
+       clients of an owner change resume together. The write position is
+       loaded by the client's next dry move, at its first sub-slot after the
+       scheduler, at most one gap after that. ``STATUS[1]`` falls when the scheduler has
        started eight more pairs, about 110 cycles later with ``mtn_tx_ready``
        high, some 4,600 to 5,800 cycles after the write in all, and later by
        any stop of ``mtn_tx_ready``. For a client in no transmit calendar the

@@ -532,12 +532,12 @@ The first visit comes less than a sweep period after the first block's write,
 so its claim finds the block younger than 81 pairs and loads the hold. The
 start block is then read within the readout's service time of being 81 pairs
 old (about 1,110 cycles after its arrival in the ``rx_reinit_start`` and
-``rx_prompt_start`` bench runs). One hold serves every ``REINIT``, because a
-slice runs one walk at a time, a walk takes more than a round, and the hold
-is free again once the start block is 81 pairs old. Clients that start
-together after a core reset contend for the hold, and one that finds it taken
-starts at the first visit at which its block is 81 pairs old, at most 1,102 +
-1,024 cycles after the write plus the service time.
+``rx_prompt_start`` bench runs). The walks of a slice never overlap, but the
+first blocks of clients after their walks can come together, as after a core
+reset or when both clients of an owner change resume together. A client
+whose first visit finds the hold taken starts at the first visit at which its
+block is 81 pairs old, at most 1,102 + 1,024 cycles after the write plus the
+service time.
 
 A client of three sub-slots accrues 0.94 sub-slots per visit. Without the
 pending sub-slot of step 2 its first claim could wait for a second adding
@@ -627,7 +627,13 @@ found. The reading takes about 1,200 cycles. The final write clears the
 client's ``started`` bit and drops a start queued for it and the start hold
 if it holds the client, so the readout starts again, as under
 `Receive readout`_, on the client's first block written after that write,
-whose sub-slot replaces the read position found by the walk.
+whose sub-slot replaces the read position found by the walk. A sweep visit
+granted the word just after the final write still sees the ``started`` bit
+set, because the visit samples it while it waits for the word and the final
+write clears it two cycles after its close. That visit sets the running bit
+and a pending sub-slot, and the readout then starts at the read position
+found by the walk, on the block written there during the reading, and keeps
+the client's order from it.
 
 The final write also sets the client's forget bit in clock recovery, a
 register of one bit per client. The client's next measurement treats its
@@ -1294,8 +1300,10 @@ At eight slices the spread exceeds the readable life, but the excess falls
 below the start, where the readout waits, and 165.6 cycles are left above G.
 The reference takes a lower learned value at once and rises slowly (see
 `Reference and trim`_), so it settles near the lowest of a client's recent
-learned values, which moves the residence of the client's other blocks
-further to the safe side. No calibration is needed. A system whose MTN path
+learned values. A client whose blocks wait different times before their
+sub-slot, as one offered below its rate, therefore settles below G by up to
+its largest gap, on the safe side (see `Loop figures`_). No calibration is
+needed. A system whose MTN path
 adds jitter beyond the calendar rule's swing can lower G by that amount.
 
 A client starts its readout on a block at least 81 pairs (1,102 cycles) old,
@@ -1662,10 +1670,25 @@ The figures that verification takes from this are:
   40 cycles for a service time spread evenly over 768 cycles (222 cycles over
   the square root of the 31 measurements that the mean in effect averages).
   The table's 3% on W adds about 10 cycles and the sweep position a few.
+  The bound holds for a client whose blocks each wait the same time before
+  their sub-slot, as one offered at exactly its rate.
 * The acquisition runs judge their windows from the 30th measurement, when
   up to a tenth of the initial error can remain, at most 102 cycles for the
   limit of 1,023. They therefore take B + 102 cycles, that is E_u + 156
   (``LOOP_NOISE_BOUND`` = 156).
+* A block of a client offered below its rate waits from 0 to the client's
+  largest gap g (in cycles) before its sub-slot, so its V varies by up to g.
+  The reference follows the lowest V, and each error carries V - ref, from 0
+  to g, so the mean residence settles below G by the mean of V - ref. The
+  spread of V - ref adds a standard deviation of at most g/2 to the noise of
+  W and S, which gives E_n' = 3 x 0.43 x sqrt(42^2 + (g/2)^2) cycles. The
+  window mean then lies from G - g - B' to G + B', with B' = E_u + E_n'. For
+  a client of 16 sub-slots at gaps of 30 (g = 204 cycles) alone at K = 8,
+  E_n' is 142 cycles, and windows judged from the 30th measurement, with the
+  102 cycles above, lie from 449 cycles below G to 245 above. At eight
+  slices the upper end passes the margin of 165.6 cycles that the receive
+  residence window leaves above G. B' is an estimate of the same kind as B,
+  and neither the loop model nor a bench run checks it.
 
 At 128 clients a client of 3 sub-slots has B = 189 cycles at 40 rounds and
 229 cycles at 52, and a client of 16 sub-slots 79 to 87 cycles, inside the
