@@ -1698,7 +1698,7 @@ sub-slots but not one of 3, whose integrator unit alone is 135 cycles or
 more. E_u, E_n and B are estimates from the linear loop and the plan's
 service spread. The loop model checks them with the RTL's arithmetic, and
 the bench measures the window errors of the acquisition runs, in cycles, with
-the simulator and seed 1:
+the simulator and seed 1 (``make bench-loop`` on the RTL of ``e39785a``):
 
 .. list-table::
    :header-rows: 1
@@ -1710,20 +1710,20 @@ the simulator and seed 1:
      - Window errors
      - Highest residence
    * - ``acquire_3``
-     - 50.5
-     - 327
-     - +28 to +52
-     - 1,925
-   * - ``acquire_16``
-     - 52.2
-     - 189
-     - +49 to +60
-     - 1,961
-   * - ``acquire_join``
-     - 50.3
+     - 50.2
      - 326
-     - +31 to +49
-     - 1,979
+     - +25 to +49
+     - 1,919
+   * - ``acquire_16``
+     - 49.3
+     - 187
+     - +28 to +54
+     - 1,985
+   * - ``acquire_join``
+     - 49.9
+     - 325
+     - +29 to +49
+     - 1,991
 
 In ``acquire_join`` one other client runs alone for 20 rounds before the
 watched client of 3 sub-slots and the other 126 start. The runs for 3 and 16

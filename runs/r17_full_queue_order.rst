@@ -146,5 +146,8 @@ case. The frozen top's hold after the 8 ps uncertainty fell to +1.8 ps at FF in 
 +9.9 ps in r15, on the input ``cli_tx_id[6]`` into its port register in ``u_client_port`` (+5.0 ps
 on the same path in the flat check). It passes and is not read further here. ``make handoff`` from a
 clean clone of ``02131bc`` took 450 s and wrote 39 files; its netlists and DEF files of all four
-builds are those of r18. Not run: ``signoff run --release``, and the acquisition runs of
-``make bench-loop`` on this RTL.
+builds are those of r18. ``signoff run --release`` was not run, because it admits no open item and
+``signoff/pending`` holds two. The acquisition runs of ``make bench-loop`` were run afterwards on the
+RTL of ``e39785a``, which is this RTL, and passed with seed 1 (largest window errors +49, +54, +49
+and +62 cycles against bounds of 326, 187, 325 and 156 for ``acquire_3``, ``acquire_16``,
+``acquire_join`` and ``acquire_470``).

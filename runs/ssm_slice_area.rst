@@ -1,7 +1,7 @@
 Cell area of ``ssm_slice`` by module
 ====================================
 
-Written by ``checks/area_by_module.py`` from the synthesis of commit ``f74d477``. The cells of each unit include those of its submodules, at their LEF sizes, which the floorplan check also uses. The memory wrappers' own cells count with the unit that holds them.
+Written by ``checks/area_by_module.py`` from the synthesis of commit ``e39785a``. The cells of each unit include those of its submodules, at their LEF sizes, which the floorplan check also uses. The memory wrappers' own cells count with the unit that holds them.
 
 .. list-table::
    :header-rows: 1
@@ -17,92 +17,92 @@ Written by ``checks/area_by_module.py`` from the synthesis of commit ``f74d477``
      - Other area (um2)
    * - ``tx_scheduler``
      - 1
-     - 10,869
-     - 1,511.4
-     - 24.8%
-     - 2,233
-     - 651.2
-     - 860.2
+     - 10,845
+     - 1,509.8
+     - 22.7%
+     - 2,236
+     - 652.2
+     - 857.6
    * - ``rx_readout``
      - 1
-     - 8,591
-     - 1,237.4
-     - 20.3%
-     - 1,958
-     - 571.0
-     - 666.5
+     - 9,551
+     - 1,372.5
+     - 20.6%
+     - 2,108
+     - 614.7
+     - 757.8
    * - ``clock_recovery``
      - 1
-     - 5,657
-     - 829.2
-     - 13.6%
-     - 1,251
-     - 364.8
-     - 464.4
+     - 7,895
+     - 1,136.8
+     - 17.1%
+     - 1,633
+     - 476.2
+     - 660.6
    * - ``rx_extract``
      - 1
-     - 4,901
-     - 793.4
-     - 13.0%
-     - 1,761
-     - 513.5
-     - 279.8
+     - 4,954
+     - 799.7
+     - 12.0%
+     - 1,770
+     - 516.2
+     - 283.5
    * - ``tx_writer``
      - 1
-     - 2,900
-     - 451.5
-     - 7.4%
-     - 828
-     - 241.5
-     - 210.0
+     - 2,928
+     - 457.9
+     - 6.9%
+     - 825
+     - 240.6
+     - 217.2
    * - ``tx_ingress``
      - 1
-     - 1,992
-     - 401.2
-     - 6.6%
+     - 1,936
+     - 400.2
+     - 6.0%
      - 1,001
      - 291.9
-     - 109.3
+     - 108.3
    * - ``slice_config``
      - 1
-     - 2,565
-     - 372.5
-     - 6.1%
+     - 2,584
+     - 374.1
+     - 5.6%
      - 578
      - 168.5
-     - 203.9
+     - 205.6
    * - ``client_state``
      - 1
-     - 1,787
-     - 252.9
-     - 4.2%
-     - 350
-     - 102.1
-     - 150.9
+     - 2,409
+     - 360.1
+     - 5.4%
+     - 550
+     - 160.4
+     - 199.7
    * - ``ssm_slice`` (own logic)
      - 1
-     - 1,951
-     - 163.9
-     - 2.7%
+     - 1,891
+     - 160.0
+     - 2.4%
      - 36
      - 10.5
-     - 153.4
+     - 149.5
    * - ``queue_bank``
      - 4
-     - 632
-     - 65.4
-     - 1.1%
+     - 628
+     - 65.2
+     - 1.0%
      - 0
      - 0.0
-     - 65.4
+     - 65.2
    * - ``calendar_ram``
      - 2
      - 105
-     - 10.4
+     - 10.2
      - 0.2%
      - 0
      - 0.0
-     - 10.4
+     - 10.2
    * - ``reset_synchronizer``
      - 1
      - 7
@@ -113,11 +113,11 @@ Written by ``checks/area_by_module.py`` from the synthesis of commit ``f74d477``
      - 0.3
    * - all standard cells
      - 
-     - 41,957
-     - 6,090.3
+     - 45,733
+     - 6,647.6
      - 100%
-     - 9,998
-     - 2,915.8
-     - 3,174.5
+     - 10,739
+     - 3,131.9
+     - 3,515.7
 
-The 11 memories take 4,063.9 um2, so cells and memories come to 10,154.2 um2. Over the core of 17,013.1 um2 that is a starting utilization of 59.7%.
+The 11 memories take 4,063.9 um2, so cells and memories come to 10,711.5 um2. Over the core of 17,013.1 um2 that is a starting utilization of 63.0%.
