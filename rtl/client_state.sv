@@ -119,8 +119,24 @@ module client_state #(
     end
   end
 
+  // While the walk or configuration waits for a client's word, no other requester may open it. Otherwise a
+  // readout claim and a writer open that overlap can keep the word owned for as long as the claims go on.
+  logic [7:0]       yielding;
+
   always_comb begin
-    open_allowed = all_open_req & ~locked & {{7{init_done}}, 1'b1};
+    yielding = '0;
+    for (int i = 1; i < 8; i++) begin
+      if (i != 6 && all_open_req[0] && all_open_client[0] == all_open_client[i]) begin
+        yielding[i] = 1'b1;
+      end
+      if (i != 6 && all_open_req[6] && all_open_client[6] == all_open_client[i]) begin
+        yielding[i] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    open_allowed = all_open_req & ~locked & ~yielding & {{7{init_done}}, 1'b1};
     write_grant  = '0;
     open_grant   = '0;
     write_found  = 1'b0;
