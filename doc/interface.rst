@@ -700,7 +700,9 @@ polls ``MEM_CTRL[31]`` (or ``STATUS[2]``) until it is 0. Writes to
 The access waits while traffic holds the memory's port, because
 configuration has the lowest priority. A table access goes through the
 table's open and close, so it never lands inside another requester's update
-of the same word.
+of the same word. It waits at most 32 core cycles for the client's word
+beyond its wait for the port, however busy the client's traffic is, because
+traffic opens no word of that client while configuration asks for it.
 
 
 Outcomes of meeting requests

@@ -730,6 +730,15 @@ The walk and configuration own the whole word. One client's word can thus be
 owned by one transmit and one receive requester at once, and neither waits
 for the other.
 
+While the walk or configuration asks for a client's word, no other
+requester's open of that client is granted, and a writer run that owns the
+word ends at its next beat boundary (see `Writer overlap`_). The walk or
+configuration therefore waits only for the updates that own the word when it
+asks. The longest is a measurement, about 28 cycles from its open to its
+close, so the word is free within 32 cycles of the request. Without the rule
+a readout claim and a writer open that overlap can keep a large client's word
+owned for as long as the readout drains it, up to a sweep period.
+
 The table has no write mask, so a close with a write writes the whole word,
 and each requester's copy of the other part is stale once the other side has
 written it. For each of the six requesters the arbiter keeps the other part as
