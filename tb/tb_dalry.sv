@@ -2996,6 +2996,7 @@ module tb_dalry;
   `include "review_start.svh"
   `include "review_prompt.svh"
   `include "review_reinit.svh"
+  `include "review_table.svh"
 
   // sequence
   initial begin
@@ -3139,6 +3140,7 @@ module tb_dalry;
       "rx_order": test_rx_order();
       "rx_prompt_start": test_rx_prompt_start();
       "reinit_stall": test_reinit_stall();
+      "table_wait": test_table_wait();
 `endif
       default: fail($sformatf("unknown test %s", test));
     endcase
