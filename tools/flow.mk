@@ -163,7 +163,7 @@ BENCH_SIM_RUNS ?= workload reset stamps ppm order apb rx_turns
 # runs on the eight-slice bench
 BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn backlog_build backlog_drain \
 	large_client reset_far_end tx_pace tx_pace_dry@8 stamp_phase stamp_burst rx_start rx_reinit_start rx_order \
-	rx_prompt_start reinit_stall stamp_big tx_full_order tx_full_order@8
+	rx_prompt_start reinit_stall stamp_big tx_full_order tx_full_order@8 table_wait
 # The loop's acquisition runs last over 1,200 rounds among 128 clients, about seven minutes each, so they
 # stay out of CI.
 BENCH_LOOP_RUNS ?= acquire_3 acquire_16 acquire_join acquire_470
