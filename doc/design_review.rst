@@ -438,11 +438,11 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        the claims end, up to about 450 cycles and about a sweep period at
        worst.
      - low
-     - None yet. The ``reinit_traffic`` run passes within the interface's
-       ``REINIT`` time. Granting no new open of a client while the walk or
-       configuration waits for it would bound the wait at one beat or one
-       claim; it stays open in ``signoff/pending``.
-     - ``+test=reinit_traffic`` (the wait is not measured)
+     - No other requester's open of a client is granted while the walk or
+       configuration asks for its word, so they wait only for the owners at
+       their request, at most 32 cycles (*Dalry-SSM specification*,
+       *Access timing*).
+     - ``+test=table_wait``, ``+test=reinit_traffic``
    * - R41
      - Twelve clients of 20 sub-slots start at their own points of round 1
        after a reset. Client 70's read position, its first calendar

@@ -432,9 +432,5 @@ the README or in ``signoff/pending`` and bears on the chip as described.
        the blocks after a receive start can pass the readable life before
        the loop's first measurement (design review R50), and at K of 1 to 3
        a client can miss its stamp in some passes (R52).
-   * - Table accesses behind a large client's readout
-     - A ``MEM_CTRL`` table access or a ``REINIT`` walk can wait up to about
-       a sweep period behind back-to-back readout claims of a large client
-       (design review R40, open). Software should allow for it.
 
 No check times the TT views.
