@@ -7,6 +7,8 @@
   longint pace_beats[MAX_SLICES];
   longint pace_low[MAX_SLICES];
   longint pace_high[MAX_SLICES];
+  longint pace_high_at[MAX_SLICES];
+  longint pace_last[MAX_SLICES];
 
   always @(posedge core_clk)
     if (pace_watch && core_rst_n && mtn_tx_valid && mtn_tx_ready && int'(mtn_tx_chan) < MAX_SLICES) begin
@@ -18,8 +20,11 @@
       lag = 5 * (now - pace_origin[chan]) - 68 * pace_beats[chan];
       if (pace_beats[chan] == 0 || lag < pace_low[chan])
         pace_low[chan] = lag;
-      if (pace_beats[chan] == 0 || lag > pace_high[chan])
+      if (pace_beats[chan] == 0 || lag > pace_high[chan]) begin
         pace_high[chan] = lag;
+        pace_high_at[chan] = now;
+      end
+      pace_last[chan] = lag;
       pace_beats[chan]++;
     end
 
@@ -141,6 +146,111 @@
     drain_and_check(1, 1);
     check_delivery_counts();
     report_streams();
+  endtask
+
+  // Slice 1 with 118 clients of four sub-slots and eight stamps, which gives each client one sub-slot in every
+  // quarter of the round, in calendar order. Each client is offered 99% of its rate, one client every 8 cycles in
+  // calendar order as with eight slices on the client bus, from the pair after the one in process when the start
+  // of round leaves. Each block then comes as its sub-slot is read empty, and both dry moves of the pair wait for
+  // the writer, which holds the same client's word. +feed_shuffle feeds the clients in a shuffled order instead.
+  localparam int FEED_SLICE = 1;
+  localparam int FEED_GAP = 8;
+  localparam real FEED_LOAD = 0.99;
+
+  // A block that comes more than a few pairs ahead of its sub-slot is written a quarter on before the sub-slot's
+  // dry move opens, which leaves the moves at their own speed, so the feed starts at the next pair.
+  localparam int FEED_LEAD = 2;
+
+  bit feed_running;
+
+  task automatic test_tx_pace_feed();
+    int target[MAX_SLICES];
+    int ids[$];
+    int counts[$];
+    int order[$];
+    real credit[$];
+    int first;
+    int rounds;
+    bit shuffle;
+    longint cycles;
+    longint spread;
+    int behind;
+    int lost;
+    if (!$value$plusargs("rounds=%d", rounds))
+      rounds = 3;
+    shuffle = $test$plusargs("feed_shuffle");
+    far.transit = 300;
+    for (int c = 0; c < 118; c++) begin
+      ids.push_back(c);
+      counts.push_back(4);
+    end
+    standard_calendar(FEED_SLICE, 8, ids, counts);
+    target[FEED_SLICE] = TX_RES_SATURATED + far.transit + RX_GOAL;
+    configure(target);
+
+    // feed order
+    tx_cal[FEED_SLICE].clients(order);
+    first = 0;
+    while (first < order.size() - 1 && order[first] != tx_cal[FEED_SLICE].owner[2 * FEED_LEAD]
+           && order[first] != tx_cal[FEED_SLICE].owner[2 * FEED_LEAD + 1])
+      first++;
+    if (shuffle)
+      order.shuffle();
+    foreach (order[i]) begin
+      void'(add_stream(FEED_SLICE, order[i], SRC_PACED, 0.0));
+      credit.push_back(real'($urandom_range(999)) / 1000.0);
+    end
+    $display("tx_pace_feed: slice %0d fed %s from client %0d, one client every %0d cycles", FEED_SLICE,
+             shuffle ? "in a shuffled order" : "in calendar order", order[first], FEED_GAP);
+
+    // feed from the start of round
+    two_pct = 100;
+    allow_tx_drops = 0;
+    traffic_on = 1;
+    set_strict_after(ROUND);
+    wait_pair(FEED_SLICE, 1);
+    wait_pair(FEED_SLICE, 0);
+    pace_start();
+    feed_running = 1;
+    fork
+      begin
+        int i;
+        i = first;
+        while (feed_running) begin
+          client_stream st;
+          int blocks;
+          st = streams[gid(FEED_SLICE, order[i])];
+          credit[i] += FEED_LOAD * st.subslots * order.size() * FEED_GAP / ROUND;
+          blocks = credit[i] >= 2.0 ? 2 : 1;
+          credit[i] -= blocks;
+          st.backlog += blocks;
+          i = (i + 1) % order.size();
+          wait_core_cycles(FEED_GAP);
+        end
+      end
+    join_none
+    wait_core_cycles(rounds * ROUND);
+    feed_running = 0;
+
+    // Pairs behind the earliest beat are owed pairs, less any tick dropped at seven owed, which the channel
+    // never makes up. The band is judged after the drain, so that a lost or reordered block is reported first.
+    pace_watch = 0;
+    cycles = now - pace_origin[FEED_SLICE];
+    spread = pace_high[FEED_SLICE] - pace_low[FEED_SLICE];
+    behind = int'(spread / 68);
+    lost = int'((pace_last[FEED_SLICE] - pace_low[FEED_SLICE]) / 68);
+    $display("tx_pace_feed: slice %0d sent %0d beats in %0d cycles (%0d at the pace), spread about the pace %0.1f cycles",
+             FEED_SLICE, pace_beats[FEED_SLICE], cycles, cycles * 5 / 68 + 1, real'(spread) / 5.0);
+    $display("tx_pace_feed: slice %0d at worst %0.1f cycles late at cycle %0d, %0d pairs behind its earliest beat with %0d lost by the end, so about %0d pairs owed",
+             FEED_SLICE, real'(pace_high[FEED_SLICE]) / 5.0, pace_high_at[FEED_SLICE], behind, lost, behind - lost);
+    drain_and_check(1, 1);
+    check_delivery_counts();
+    report_streams();
+    if (pace_beats[FEED_SLICE] < 2 * PAIRS)
+      fail($sformatf("tx_pace_feed: slice %0d sent only %0d beats on mtn_tx", FEED_SLICE, pace_beats[FEED_SLICE]));
+    else if (spread > 5 * PACE_SLACK)
+      fail($sformatf("tx_pace_feed: slice %0d beats spread %0.1f cycles about the pace of 5 blocks per 34 cycles, %0d allowed, up to %0.1f cycles late and %0d pairs behind",
+                     FEED_SLICE, real'(spread) / 5.0, PACE_SLACK, real'(pace_high[FEED_SLICE]) / 5.0, behind));
   endtask
 
   // Calendar whose large clients hold both sub-slots of most of their pairs, spread over the round. The small

@@ -3131,6 +3131,7 @@ module tb_dalry;
       "reset_far_end": test_reset_far_end();
       "tx_pace": test_tx_pace();
       "tx_pace_dry": test_tx_pace_dry();
+      "tx_pace_feed": test_tx_pace_feed();
       "tx_full_order": test_tx_full_order();
       "stamp_phase": test_stamp_phase();
       "stamp_burst": test_stamp_burst();
