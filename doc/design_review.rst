@@ -13,7 +13,8 @@ change (R29 to R35), the transmit stop of a large client (R36), the cases
 of the review of its fix (R37 to R40), faults found at the ports by
 directed runs at six and eight slices (R41 to R47), the cases of the
 review of their fixes (R48 to R55) and a transmit order fault of clients
-whose queues stay full, found by a directed run after R46 (R56). Each gives
+whose queues stay full, found by a directed run after R46 (R56), and a pace
+fault of dry moves that wait for the writer (R57). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -595,6 +596,21 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        has skipped goes back to its first position instead of writing an
        entry more than BEHIND behind ``read_ptr`` (*Stale-position stall*).
      - ``+test=tx_full_order`` (one slice and eight slices)
+   * - R57
+     - Eight slices, 118 clients of four sub-slots, one per quarter in
+       calendar order, offered 99% of their rate one client every 8 cycles
+       in calendar order. Each block comes just as its sub-slot is read
+       empty, so both sub-slots of every pair push a dry move, and each move
+       waits for the writer, which owns the same client's word. A move then
+       takes about 8 cycles, two take 15.8 against the pair's 13.6, the
+       move queue fills and pairs start at the moves' rate. The slice's beats
+       fall 82.4 cycles behind the pace (88 in another run, with seven pairs
+       owed), past the 48-cycle band, with ``mtn_tx_ready`` high.
+     - medium
+     - None yet. Every move that waited was voided by the writer's close it
+       waited for, so a move voided before its open is granted could leave
+       the queue without opening the word. Open in ``signoff/pending``.
+     - ``+test=tx_pace_feed`` (eight slices, ``make bench-miss``, fails)
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the

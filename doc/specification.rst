@@ -215,8 +215,10 @@ cycle and ticks at every wrap of 68. The accumulator never stops. Each tick
 owes a pair, and an owed pair starts as soon as no pair is in process, the
 four-beat egress buffer has room for its beat, the dry move queue has room
 for its two moves and ``stale`` is clear. Up to seven pairs are owed, and a
-tick beyond them is dropped, which only a far end holding ``mtn_tx_ready``
-low can cause, so ``mtn_tx_ready`` can only delay the channel. A
+tick beyond them is dropped, which a far end holding ``mtn_tx_ready`` low can
+cause, so ``mtn_tx_ready`` can only delay the channel. Dry moves that wait
+for the writer (see `Dry moves`_) have reached seven owed pairs with
+``mtn_tx_ready`` high, and no run has shown a tick dropped that way. A
 pair start advances ``read_ptr`` (the scheduler's next sub-slot, always even)
 by two, samples and clears the pair's ``full`` bits, and requests the calendar
 word and the bank reads of the full entries. When both are in, the pair is
@@ -276,6 +278,11 @@ hold when it decides:
 The next move is taken from the queue in the cycle the previous move's close
 is granted, so a move takes four cycles while the table port is free, and two
 moves per pair fit in 13.6 cycles with room for the sweep and the readout.
+A move whose client's word the writer owns waits for the writer's close. When
+many clients in calendar order each get a block just as their sub-slot is
+read empty, every move waits, a move takes about 8 cycles, the move queue
+fills and pairs start at the moves' rate, up to about 90 cycles behind the
+pace (design review R57, open).
 
 A writer's close after at least one written block leaves the position after
 the last block written, so no earlier dry move of that client is needed. Such
