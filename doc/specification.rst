@@ -1714,7 +1714,7 @@ sub-slots but not one of 3, whose integrator unit alone is 135 cycles or
 more. E_u, E_n and B are estimates from the linear loop and the plan's
 service spread. The loop model checks them with the RTL's arithmetic, and
 the bench measures the window errors of the acquisition runs, in cycles, with
-the simulator and seed 1 (``make bench-loop`` on the RTL of ``e39785a``):
+the simulator and seed 1 (``make bench-loop`` on the RTL of ``15fe208``):
 
 .. list-table::
    :header-rows: 1
