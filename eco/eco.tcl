@@ -227,6 +227,18 @@ proc repair_pass { body } {
   return [lmap inst $changed { $inst getName }]
 }
 
+# The timing repair removes buffers, and in run r19 it took out the only buffer between mtn_rx_chan[0]
+# and its logic, which sign-off rejects. The nets of the signal ports are held while the repairs run, so
+# every port keeps its buffer, whose size can still change.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
 # repair on the new wires
 set repaired [repair_pass {
   repair_design -slew_margin 10 -cap_margin 10
@@ -251,6 +263,9 @@ set repaired [concat $repaired [repair_pass {
 }]]
 set repaired [lsort -unique $repaired]
 utl::info FLW 105 "[llength $repaired] cells added or resized by repair"
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # routing and fill
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
