@@ -227,15 +227,18 @@ proc repair_pass { body } {
   return [lmap inst $changed { $inst getName }]
 }
 
-# The timing repair removes buffers, and in run r19 it took out the only buffer between mtn_rx_chan[0]
-# and its logic, which sign-off rejects. The nets of the signal ports are held while the repairs run, so
-# every port keeps its buffer, whose size can still change.
+# The timing repair removes buffers. At the top it took out the only buffer between mtn_rx_chan[0] and
+# its logic (run r19), which sign-off rejects, so there the nets of the signal ports are held while the
+# repairs run and every port keeps its buffer, whose size can still change. The slice's ECO passed
+# sign-off without the hold and is left as it was.
 set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
-    $net setDoNotTouch 1
-    lappend port_nets $net
+if { $::env(DESIGN_NAME) eq "dalry_ssm" } {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] } {
+      $net setDoNotTouch 1
+      lappend port_nets $net
+    }
   }
 }
 
