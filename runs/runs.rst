@@ -522,3 +522,43 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers
      - 162,450 (die)
      - ``r17_full_queue_order.rst``
+   * - r19
+     - ``ssm_slice``
+     - signed off (``154e6a2``): SIGNOFF PASS
+     - +39.3 (sign-off timing); +34.8 (flow)
+     - 0
+     - +9.5 (sign-off timing)
+     - 17 (global route)
+     - 0 router markers
+     - 17,421 (die)
+     - ``r19_table_open_rule.rst``
+   * - r19
+     - ``dalry_ssm``
+     - signed off (``154e6a2``): SIGNOFF PASS
+     - +26.6 (sign-off timing), +34.8 (flat)
+     - 0
+     - +6.8 (sign-off timing), +5.4 (flat, FF)
+     - 8 (global route)
+     - 0 router markers
+     - 162,450 (die)
+     - ``r19_table_open_rule.rst``
+   * - r19
+     - ``ssm_slice_eco``
+     - ECO and sign-off (``154e6a2``): SIGNOFF PASS
+     - +29.3 (sign-off timing)
+     - 0
+     - +8.4 (sign-off timing)
+     - not read
+     - 0 router markers
+     - 17,421 (die)
+     - ``r19_table_open_rule.rst``
+   * - r19
+     - ``dalry_ssm_eco``
+     - ECO (``a827995``) and sign-off: SIGNOFF FAIL on ``levels`` alone
+     - +33.6 (sign-off timing), +24.5 (flat)
+     - 0
+     - +8.0 (sign-off timing), +6.5 (flat, FF)
+     - not read
+     - 0 router markers
+     - 162,450 (die)
+     - ``r19_table_open_rule.rst``
