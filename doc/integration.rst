@@ -350,7 +350,7 @@ Scan and test
 Top chain k (0 to 11) passes through chain k mod 2 of slice k/2 and then a
 share of the top's core-domain registers. Chains 12 to 15 hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
-latch. In run r18 chains 0 to 11 held 5,850 to 5,852 flops (each slice chain
+latch. In run r19 chains 0 to 11 held 5,850 to 5,852 flops (each slice chain
 5,368 or 5,369), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
 full load takes 5,852 shift cycles.
 
@@ -392,10 +392,13 @@ abstract obstructs on every layer outside the keep-out.
 Status and open items
 =====================
 
-Run r18 passed sign-off at every level, frozen and after the ECO, and the
-README gives its figures. The block is not signed off in full, because the
-slice's starting utilization target is missed. Each item below stays open in
-the README or in ``signoff/pending`` and bears on the chip as described.
+Run r19 passed sign-off at the frozen levels and the slice's ECO, and the
+top's ECO passed every check but ``levels``, which a rebuilt slice GDS with
+new date fields failed (the README gives the figures). The block is not
+signed off in full, because of that run, because the slice's starting
+utilization target is missed and because the transmit pace can leave its
+band (design review R57). Each item below stays open in the README or in
+``signoff/pending`` and bears on the chip as described.
 
 .. list-table::
    :header-rows: 1
@@ -404,17 +407,17 @@ the README or in ``signoff/pending`` and bears on the chip as described.
    * - Item
      - Bearing on integration
    * - Slice utilization
-     - The slice's starting utilization is 63.0% in its frozen outline
+     - The slice's starting utilization is 63.1% in its frozen outline
        against the specification's 54%. The outline, pins and macros are
        unchanged, and the slice routes with no router marker, so the views
        are unaffected.
    * - Hand-off views
-     - Release 1.0's views were built by ``make handoff`` from a clean clone
-       of ``02131bc``, whose netlists and DEF files equal those of r18.
+     - Release 1.1's views were built by ``make handoff`` from a clean clone
+       of ``a827995``, whose netlists and DEF files equal those of r19.
    * - Top hold margin
-     - The top's least hold slack after the 8 ps uncertainty is +1.8 ps at
-       FF in sign-off, at its own port registers. A chip-level ECO near the
-       client port should recheck hold there.
+     - The top's least hold slack after the 8 ps uncertainty is +6.8 ps at
+       FF in sign-off, at its own registers (+8.0 ps after the ECO). A
+       chip-level ECO near the ports should recheck hold there.
    * - ``cli_rx_ready`` stalls
      - A client's blocks are kept through a stall of ``cli_rx_ready`` of
        about 65 cycles for a client of 3 sub-slots among 128 and up to about
@@ -422,8 +425,11 @@ the README or in ``signoff/pending`` and bears on the chip as described.
        bus*). A longer stall loses blocks but keeps each client's order.
    * - ``mtn_tx`` pace and far-end restarts
      - With ``mtn_tx_ready`` at 1 each channel's beats leave within 48 cycles
-       of the pace of 5 blocks per 34 cycles, and a slice owes up to seven
-       beats while ``mtn_tx_ready`` is low. After a core reset the receiver
+       of the pace of 5 blocks per 34 cycles, except in the dry-move case of
+       design review R57 (open), where a slice has fallen about 90 cycles
+       behind and caught up within the quarter of the round. The MTN path
+       should absorb that. A slice owes up to seven beats while
+       ``mtn_tx_ready`` is low. After a core reset the receiver
        drops beats until the first ``sor``. After a far end restarts its
        round, software writes ``REINIT`` for each receiving client of the
        channel (*Dalry-SSM interface*, *MTN bus*).
