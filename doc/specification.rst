@@ -611,7 +611,9 @@ Initialization
 ==============
 
 A core reset starts a clear of every queue entry (rows 0 to 255 of the four
-banks, one row per cycle) and of the 128 table words. The clear of rows 240
+banks, one row per cycle) and of the 128 table words (the ``reset`` bench run
+writes the words of clients 1, 70 and 127, which no calendar names, before its
+first core reset and reads them as 0 after it). The clear of rows 240
 to 255 of the receive banks clears every reference and learned bit. The
 calendars keep their contents. The initialization walk then reads every word
 of both calendars. At the first transmit occurrence of a client it loads the write

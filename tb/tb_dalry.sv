@@ -2130,8 +2130,10 @@ module tb_dalry;
     int counts[$];
     int phases[$];
     int group[$];
+    int unused_rows[$];
     longint held;
     logic [31:0] data;
+    logic [67:0] word;
     check_async_ready = 1;
     far.transit = 200;
     group = '{5, 4};
@@ -2147,6 +2149,18 @@ module tb_dalry;
         void'(add_stream(group[g], ids[i], SRC_PACED, 0.85));
     two_pct = 40;
     allow_tx_drops = 0;
+
+    // words of clients that no calendar names, which the reset must clear and the walk never writes
+    // Both loaded bits and the running bit stay 0, so that no requester acts on the planted word.
+    unused_rows = '{1, 70, 127};
+    foreach (unused_rows[i]) begin
+      logic [63:0] planted;
+      planted = {1'b1, 1'b0, 14'h1A5A, 20'h5A5A5, 8'hA5, 1'b0, 9'h155, 1'b0, 9'(unused_rows[i])};
+      mem_write(5, 6, unused_rows[i], {4'd0, planted});
+      mem_read(5, 6, unused_rows[i], word);
+      if (word[63:0] != planted)
+        fail($sformatf("slice 5 table word %0d reads %h after its write of %h", unused_rows[i], word[63:0], planted));
+    end
 
     // core reset at three phases of the core clock, traffic held valid throughout
     phases = '{110, 455, 820};
@@ -2169,6 +2183,14 @@ module tb_dalry;
         fail($sformatf("cli_tx_ready back %0d cycles after release", ready_return_time - core_release_time));
       foreach (group[g])
         reg_write(group[g], 'h001, residence_goal[group[g]]);
+      if (i == 0) begin
+        foreach (unused_rows[r]) begin
+          mem_read(5, 6, unused_rows[r], word);
+          if (word[63:0] != 64'd0)
+            fail($sformatf("slice 5 table word %0d reads %h after the core reset, expected 0", unused_rows[r], word[63:0]));
+        end
+        $display("slice 5 table words %0d, %0d and %0d read 0 after the core reset", unused_rows[0], unused_rows[1], unused_rows[2]);
+      end
     end
 
     // core reset pulses between two edges with mtn_rx offered throughout; before the second both output
