@@ -2183,13 +2183,30 @@ module tb_dalry;
         fail($sformatf("cli_tx_ready back %0d cycles after release", ready_return_time - core_release_time));
       foreach (group[g])
         reg_write(group[g], 'h001, residence_goal[group[g]]);
+      // table words after the first reset, read before any measurement has stepped a loop
       if (i == 0) begin
+        logic [63:0] loaded_words[$];
+        foreach (ids[c]) begin
+          mem_read(5, 6, ids[c], word);
+          loaded_words.push_back(word[63:0]);
+        end
+        reg_read(5, 'h00B, data);
+        if (data != 0)
+          fail($sformatf("slice 5 took %0d measurements before its table words were read, so the walk's integrators cannot be judged",
+                         data));
+        foreach (ids[c]) begin
+          if (loaded_words[c][47:28] != 20'(1285 * rx_cal[5].count(ids[c])) || !loaded_words[c][19] || !loaded_words[c][9])
+            fail($sformatf("slice 5 client %0d word %h after the core reset: integrator %0d, loaded bits %b %b, expected %0d and 1 1",
+                           ids[c], loaded_words[c], loaded_words[c][47:28], loaded_words[c][19], loaded_words[c][9],
+                           1285 * rx_cal[5].count(ids[c])));
+        end
         foreach (unused_rows[r]) begin
           mem_read(5, 6, unused_rows[r], word);
           if (word[63:0] != 64'd0)
             fail($sformatf("slice 5 table word %0d reads %h after the core reset, expected 0", unused_rows[r], word[63:0]));
         end
-        $display("slice 5 table words %0d, %0d and %0d read 0 after the core reset", unused_rows[0], unused_rows[1], unused_rows[2]);
+        $display("slice 5 table words read after the core reset: clients %0d, %0d, %0d and %0d at their nominal integrators, %0d, %0d and %0d at 0",
+                 ids[0], ids[1], ids[2], ids[3], unused_rows[0], unused_rows[1], unused_rows[2]);
       end
     end
 
