@@ -620,7 +620,8 @@ of both calendars. At the first transmit occurrence of a client it loads the wri
 position and sets the transmit loaded bit, and at the first receive
 occurrence it loads the read position and sets the receive loaded bit. Each
 receive occurrence adds 1,285 to the client's integrator, which gives the
-nominal rate. When the walk ends, ``cfg_init_done`` rises in every slice and
+nominal rate, and the ``reset`` bench run reads each client's integrator at
+this value after its first core reset. When the walk ends, ``cfg_init_done`` rises in every slice and
 the top's ``ready`` outputs follow. The ``reset`` bench run measures 5,900
 cycles from the release of ``core_rst_n`` to ``cli_tx_ready``.
 
