@@ -15,6 +15,8 @@ module client_state #(
   input  logic [7:1][63:0] close_word,
   output logic [7:1]       close_gnt,
   output logic [1:0]       writer_wanted,
+  output logic [1:0]       writer_held,
+  output logic [1:0][6:0]  writer_client,
 
   // calendar port 2, read only
   output logic             tx_cal_req,
@@ -172,6 +174,10 @@ module client_state #(
       end
     end
   end
+
+  // words the writer (5, 7) owns
+  assign writer_held   = {owned[7], owned[5]};
+  assign writer_client = {owned_client[7], owned_client[5]};
 
   assign open_gnt   = open_grant[7:1];
   assign close_gnt  = close_grant[7:1];

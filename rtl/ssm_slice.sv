@@ -170,6 +170,8 @@ module ssm_slice (
   logic [7:1][63:0] close_word;
   logic [63:0]      word;
   logic [1:0]       writer_wanted;
+  logic [1:0]       writer_held;
+  logic [1:0][6:0]  writer_client;
 
   logic [8:0]  read_ptr;
   logic        pair_started;
@@ -192,6 +194,8 @@ module ssm_slice (
     .close_word           (close_word),
     .close_gnt            (close_gnt),
     .writer_wanted        (writer_wanted),
+    .writer_held          (writer_held),
+    .writer_client        (writer_client),
     .tx_cal_req           (tx_cal_req[2]),
     .tx_cal_we            (tx_cal_we[2]),
     .tx_cal_addr          (tx_cal_addr[2]),
@@ -364,6 +368,8 @@ module ssm_slice (
     .capture_stamp    (capture_stamp),
     .wrote_close      (wrote_close),
     .wrote_client     (wrote_client),
+    .writer_held      (writer_held),
+    .writer_client    (writer_client),
     .tx_out_valid     (tx_out_valid),
     .tx_out_data      (tx_out_data),
     .tx_out_sor       (tx_out_sor),

@@ -47,6 +47,8 @@ module tx_scheduler #(
   input  logic [31:0]          capture_stamp,
   input  logic                 wrote_close,
   input  logic [6:0]           wrote_client,
+  input  logic [1:0]           writer_held,
+  input  logic [1:0][6:0]      writer_client,
 
   output logic                 tx_out_valid,
   output logic [131:0]         tx_out_data,
@@ -147,10 +149,16 @@ module tx_scheduler #(
   logic [8:0]   move_slot;
   logic [8:0]   move_link;
   logic [63:0]  move_word;
+  logic         pop_void;
+  logic         move_withdraw;
+  logic [DRY_DEPTH-1:0] dry_live;
+  logic [DRY_DEPTH-1:0] dry_stale;
+  logic [6:0]   head_client;
+  logic [9:0]   head_back;
+  logic         head_shared;
+  logic         requeue;
+  logic [DRY_BITS-1:0] push_index;
   logic         link_full;
-  logic [8:0]   oldest_slot;
-  logic [9:0]   oldest_back;
-  logic         oldest_valid;
   logic         stale;
 
   // egress buffer
@@ -416,8 +424,36 @@ module tx_scheduler #(
                                   : {pair_client[1], pair_slot[1], pair_link[1]};
   assign dry_push_second = {pair_client[1], pair_slot[1], pair_link[1]};
   assign dry_push_count  = (DRY_BITS+1)'(dry[0]) + (DRY_BITS+1)'(dry[1]);
+  assign push_index      = dry_wr + DRY_BITS'(requeue);
   // the next move is taken in the cycle the current one's close is granted
   assign dry_pop         = ((move_state == 2'd0) || (move_state == 2'd3 && close_gnt)) && (dry_count != '0);
+
+  // A void move leaves the queue without opening the word, and a move that turns void while its open
+  // waits for the writer withdraws the open. Opening the word only to close it unwritten cost four
+  // cycles per move, and with every move waiting for the writer the queue fell behind the pairs.
+  assign pop_void        = dry_void[dry_rd] || (wrote_close && dry_fifo[dry_rd][24:18] == wrote_client)
+                           || link_taken(dry_fifo[dry_rd][8:0]);
+  assign move_withdraw   = move_state == 2'd1 && open_req && !open_gnt
+                           && (move_void || (wrote_close && wrote_client == open_client) || link_taken(move_link));
+
+  // A move whose word the writer owns goes back to the tail instead of waiting, because the
+  // writer's close will most often void it, and the moves behind it need not wait. It stays in
+  // order when no other move of its client is queued, and a move near the behind window waits
+  // for the word as before.
+  always_comb begin
+    for (int i = 0; i < DRY_DEPTH; i++)
+      dry_live[i] = (DRY_BITS+1)'(DRY_BITS'(i) - dry_rd) < dry_count;
+    head_client = dry_fifo[dry_rd][24:18];
+    head_back   = {1'b0, read_ptr} - {1'b0, dry_fifo[dry_rd][17:9]};
+    if (head_back[9]) head_back = head_back + 10'd480;
+    head_shared = 1'b0;
+    for (int i = 0; i < DRY_DEPTH; i++)
+      if (dry_live[i] && DRY_BITS'(i) != dry_rd && dry_fifo[i][24:18] == head_client) head_shared = 1'b1;
+  end
+
+  assign requeue = dry_pop && !head_shared && head_back[8:0] < 9'(BEHIND - 4)
+                   && ((writer_held[0] && writer_client[0] == head_client)
+                       || (writer_held[1] && writer_client[1] == head_client));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -425,36 +461,47 @@ module tx_scheduler #(
       dry_rd    <= '0;
       dry_count <= '0;
     end else begin
-      dry_wr    <= dry_wr + DRY_BITS'(dry_push_count);
+      dry_wr    <= dry_wr + DRY_BITS'(dry_push_count) + DRY_BITS'(requeue);
       if (dry_pop) dry_rd <= dry_rd + 1'b1;
-      dry_count <= dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop);
+      dry_count <= dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop) + (DRY_BITS+1)'(requeue);
     end
     for (int i = 0; i < DRY_DEPTH; i++) begin
       if (wrote_close && dry_fifo[i][24:18] == wrote_client) dry_void[i] <= 1'b1;
       if (link_taken(dry_fifo[i][8:0])) dry_void[i] <= 1'b1;
     end
+
+    // a requeued move goes ahead of the pair's new moves
+    if (requeue) begin
+      dry_fifo[dry_wr] <= dry_fifo[dry_rd];
+      dry_void[dry_wr] <= pop_void;
+    end
     if (dry_push != 2'b00) begin
-      dry_fifo[dry_wr] <= dry_push_first;
-      dry_void[dry_wr] <= 1'b0;
+      dry_fifo[push_index] <= dry_push_first;
+      dry_void[push_index] <= 1'b0;
     end
     if (dry_push == 2'b11) begin
-      dry_fifo[DRY_BITS'(dry_wr + 1'b1)] <= dry_push_second;
-      dry_void[DRY_BITS'(dry_wr + 1'b1)] <= 1'b0;
+      dry_fifo[DRY_BITS'(push_index + 1'b1)] <= dry_push_second;
+      dry_void[DRY_BITS'(push_index + 1'b1)] <= 1'b0;
     end
   end
 
-  // a sub-slot read empty must be acted on before it leaves the behind window
-  assign oldest_valid = (move_state != 2'd0) || (dry_count != '0);
-  assign oldest_slot  = (move_state != 2'd0) ? move_slot : dry_fifo[dry_rd][17:9];
+  // a sub-slot read empty must be acted on before it leaves the behind window; requeued moves
+  // are not in sub-slot order, so every queued move is watched
+  function automatic logic near_window(input logic [8:0] slot);
+    logic [9:0] back;
+    back = {1'b0, read_ptr} - {1'b0, slot};
+    if (back[9]) back = back + 10'd480;
+    near_window = back[8:0] >= 9'(BEHIND - 4) && back[8:0] <= 9'(BEHIND);
+  endfunction
 
   always_comb begin
-    oldest_back = {1'b0, read_ptr} - {1'b0, oldest_slot};
-    if (oldest_back[9]) oldest_back = oldest_back + 10'd480;
+    for (int i = 0; i < DRY_DEPTH; i++)
+      dry_stale[i] = dry_live[i] && near_window(dry_fifo[i][17:9]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) stale <= 1'b0;
-    else stale <= oldest_valid && oldest_back[8:0] >= 9'(BEHIND - 4) && oldest_back[8:0] <= 9'(BEHIND);
+    else stale <= ((move_state != 2'd0) && near_window(move_slot)) || (dry_stale != '0);
   end
 
   // a pair starts with room for its beat and its two dry moves, taken from the next cycle's counts to keep
@@ -475,13 +522,14 @@ module tx_scheduler #(
     end else begin
       case (move_state)
         2'd0: begin
-          if (dry_pop) begin
+          if (dry_pop && !pop_void && !requeue) begin
             open_req   <= 1'b1;
             move_state <= 2'd1;
           end
         end
         2'd1: begin
-          if (open_gnt) open_req <= 1'b0;
+          if (open_gnt || move_withdraw) open_req <= 1'b0;
+          if (move_withdraw) move_state <= 2'd0;
           if (word_valid) move_state <= 2'd2;
         end
         2'd2: begin
@@ -493,8 +541,8 @@ module tx_scheduler #(
         default: begin
           if (close_gnt) begin
             close_req  <= 1'b0;
-            open_req   <= dry_pop;
-            move_state <= dry_pop ? 2'd1 : 2'd0;
+            open_req   <= dry_pop && !pop_void && !requeue;
+            move_state <= (dry_pop && !pop_void && !requeue) ? 2'd1 : 2'd0;
           end
         end
       endcase
@@ -504,8 +552,7 @@ module tx_scheduler #(
   always_ff @(posedge clk) begin
     if (dry_pop) {open_client, move_slot, move_link} <= dry_fifo[dry_rd];
     if (dry_pop) begin
-      move_void <= dry_void[dry_rd] || (wrote_close && dry_fifo[dry_rd][24:18] == wrote_client)
-                   || link_taken(dry_fifo[dry_rd][8:0]);
+      move_void <= pop_void;
     end else if (move_state == 2'd1 && open_req && wrote_close && wrote_client == open_client) begin
       move_void <= 1'b1;
     end else if (move_state == 2'd1 && link_taken(move_link)) begin

@@ -9,6 +9,8 @@
   longint pace_high[MAX_SLICES];
   longint pace_high_at[MAX_SLICES];
   longint pace_last[MAX_SLICES];
+  longint pace_over_beat[MAX_SLICES];
+  longint pace_over_at[MAX_SLICES];
 
   always @(posedge core_clk)
     if (pace_watch && core_rst_n && mtn_tx_valid && mtn_tx_ready && int'(mtn_tx_chan) < MAX_SLICES) begin
@@ -25,12 +27,18 @@
         pace_high_at[chan] = now;
       end
       pace_last[chan] = lag;
+      if (pace_over_beat[chan] < 0 && pace_high[chan] - pace_low[chan] > 5 * PACE_SLACK) begin
+        pace_over_beat[chan] = pace_beats[chan];
+        pace_over_at[chan] = now;
+      end
       pace_beats[chan]++;
     end
 
   task automatic pace_start();
-    for (int s = 0; s < MAX_SLICES; s++)
+    for (int s = 0; s < MAX_SLICES; s++) begin
       pace_beats[s] = 0;
+      pace_over_beat[s] = -1;
+    end
     pace_watch = 1;
   endtask
 
@@ -151,8 +159,9 @@
   // Slice 1 with 118 clients of four sub-slots and eight stamps, which gives each client one sub-slot in every
   // quarter of the round, in calendar order. Each client is offered 99% of its rate, one client every 8 cycles in
   // calendar order as with eight slices on the client bus, from the pair after the one in process when the start
-  // of round leaves. Each block then comes as its sub-slot is read empty, and both dry moves of the pair wait for
-  // the writer, which holds the same client's word. +feed_shuffle feeds the clients in a shuffled order instead.
+  // of round leaves. Each block then comes as its sub-slot is read empty, so both dry moves of the pair find the
+  // word owned by the writer. Every beat is judged against the band, and the first beat outside it is reported.
+  // +feed_shuffle feeds the clients in a shuffled order instead.
   localparam int FEED_SLICE = 1;
   localparam int FEED_GAP = 8;
   localparam real FEED_LOAD = 0.99;
@@ -248,9 +257,10 @@
     report_streams();
     if (pace_beats[FEED_SLICE] < 2 * PAIRS)
       fail($sformatf("tx_pace_feed: slice %0d sent only %0d beats on mtn_tx", FEED_SLICE, pace_beats[FEED_SLICE]));
-    else if (spread > 5 * PACE_SLACK)
-      fail($sformatf("tx_pace_feed: slice %0d beats spread %0.1f cycles about the pace of 5 blocks per 34 cycles, %0d allowed, up to %0.1f cycles late and %0d pairs behind",
-                     FEED_SLICE, real'(spread) / 5.0, PACE_SLACK, real'(pace_high[FEED_SLICE]) / 5.0, behind));
+    else if (pace_over_beat[FEED_SLICE] >= 0 || spread > 5 * PACE_SLACK)
+      fail($sformatf("tx_pace_feed: slice %0d beat %0d at cycle %0d is outside the band of %0d cycles about the pace of 5 blocks per 34 cycles; the beats spread %0.1f cycles, up to %0.1f cycles late and %0d pairs behind",
+                     FEED_SLICE, pace_over_beat[FEED_SLICE], pace_over_at[FEED_SLICE], PACE_SLACK, real'(spread) / 5.0,
+                     real'(pace_high[FEED_SLICE]) / 5.0, behind));
   endtask
 
   // Calendar whose large clients hold both sub-slots of most of their pairs, spread over the round. The small
