@@ -163,20 +163,16 @@ BENCH_SIM_RUNS ?= workload reset stamps ppm order apb rx_turns
 # runs on the eight-slice bench
 BENCH_REVIEW_RUNS ?= rx_pass reinit_traffic reassign stamp_keep tx_wait ref_relearn backlog_build backlog_drain \
 	large_client reset_far_end tx_pace tx_pace_dry@8 stamp_phase stamp_burst rx_start rx_reinit_start rx_order \
-	rx_prompt_start reinit_stall stamp_big tx_full_order tx_full_order@8 table_wait
-# directed runs that fail on the current RTL, each a listed miss, kept out of CI
-BENCH_MISS_RUNS ?= tx_pace_feed@8
+	rx_prompt_start reinit_stall stamp_big tx_full_order tx_full_order@8 table_wait tx_pace_feed tx_pace_feed@8
 # The loop's acquisition runs last over 1,200 rounds among 128 clients, about seven minutes each, so they
 # stay out of CI.
 BENCH_LOOP_RUNS ?= acquire_3 acquire_16 acquire_join acquire_470
 BENCH_SIM_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	asap7sc7p5t_AO_RVT_TT_201020.v)
 
-.PHONY: bench-sim bench-review bench-miss bench-loop
+.PHONY: bench-sim bench-review bench-loop
 bench-review:
 	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=build/bench_review BENCH_SIM_RUNS="$(BENCH_REVIEW_RUNS)"
-bench-miss:
-	@$(MAKE) --no-print-directory bench-sim BENCH_SIM_DIR=build/bench_miss BENCH_SIM_RUNS="$(BENCH_MISS_RUNS)"
 bench-loop:
 	@$(MAKE) --no-print-directory --keep-going bench-sim BENCH_SIM_DIR=build/bench_loop BENCH_SIM_RUNS="$(BENCH_LOOP_RUNS)"
 bench-sim:
