@@ -412,8 +412,10 @@ band (design review R57). Each item below stays open in the README or in
        unchanged, and the slice routes with no router marker, so the views
        are unaffected.
    * - Hand-off views
-     - Release 1.1's views were built by ``make handoff`` from a clean clone
-       of ``a827995``, whose netlists and DEF files equal those of r19.
+     - The views of ``make handoff`` from a clean clone of ``a827995`` hold
+       the netlists and DEF files of r19, whose top ECO has not passed
+       sign-off (``levels``). Release 1.0's views are those of ``02131bc``
+       (r18).
    * - Top hold margin
      - The top's least hold slack after the 8 ps uncertainty is +6.8 ps at
        FF in sign-off, at its own registers (+8.0 ps after the ECO). A
