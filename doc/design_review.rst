@@ -607,10 +607,14 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        fall 82.4 cycles behind the pace (88 in another run, with seven pairs
        owed), past the 48-cycle band, with ``mtn_tx_ready`` high.
      - medium
-     - None yet. Every move that waited was voided by the writer's close it
-       waited for, so a move voided before its open is granted could leave
-       the queue without opening the word. Open in ``signoff/pending``.
-     - ``+test=tx_pace_feed`` (eight slices, ``make bench-miss``, fails)
+     - A move whose client's word the writer owns goes back to the tail of
+       the move queue instead of waiting, while no other move of its client
+       is queued and its sub-slot is less than BEHIND - 4 sub-slots behind
+       ``read_ptr``. A void move leaves the queue without opening the word,
+       a move voided while its open waits withdraws it, and ``stale``
+       watches every queued move (*Dalry-SSM specification*, *Dry moves*).
+     - ``+test=tx_pace_feed`` (six and eight slices, every beat judged
+       against the band)
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the

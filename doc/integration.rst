@@ -426,13 +426,10 @@ band (design review R57). Each item below stays open in the README or in
        238 for large clients at six slices (*Dalry-SSM interface*, *Client
        bus*). A longer stall loses blocks but keeps each client's order.
    * - ``mtn_tx`` pace and far-end restarts
-     - With ``mtn_tx_ready`` at 1 each channel's beats leave within 48 cycles
-       of the pace of 5 blocks per 34 cycles, except in the dry-move case of
-       design review R57 (open), where a slice has fallen about 90 cycles
-       behind and caught up within the quarter of the round. The MTN path
-       should absorb that. A slice owes up to seven beats while
-       ``mtn_tx_ready`` is low. After a core reset the receiver
-       drops beats until the first ``sor``. After a far end restarts its
+     - With ``mtn_tx_ready`` at 1 each channel's beats leave within a band
+       of 48 cycles about the pace of 5 blocks per 34 cycles. A slice owes
+       up to seven beats while ``mtn_tx_ready`` is low. After a core reset
+       the receiver drops beats until the first ``sor``. After a far end restarts its
        round, software writes ``REINIT`` for each receiving client of the
        channel (*Dalry-SSM interface*, *MTN bus*).
    * - Eight slices and small K

@@ -307,11 +307,7 @@ them. With ``mtn_tx_ready`` held high, every beat of a channel leaves within a
 band of 48 cycles about that pace, whatever the clients offer. The band covers
 a pair that waits for its queue reads behind a staging burst (up to 20 cycles)
 and two turns of the collector among the slices (8 cycles each at eight
-slices) for the beats that the slice then sends closer together. The band is
-not met when many clients in calendar order each get a block just as their
-sub-slot is read empty (``tx_pace_feed`` bench run, design review R57, open).
-Each of the slice's dry moves then waits for the writer, and its beats fall up
-to about 90 cycles behind the pace before they catch up. A slice owes
+slices) for the beats that the slice then sends closer together. A slice owes
 up to seven beats while ``mtn_tx_ready`` is low and sends them when it rises,
 so a longer stop delays the channel by the rest. On ``mtn_rx`` the receiver
 counts pairs from the last ``sor`` and takes the pair after 239 as pair 0 when

@@ -216,9 +216,7 @@ owes a pair, and an owed pair starts as soon as no pair is in process, the
 four-beat egress buffer has room for its beat, the dry move queue has room
 for its two moves and ``stale`` is clear. Up to seven pairs are owed, and a
 tick beyond them is dropped, which a far end holding ``mtn_tx_ready`` low can
-cause, so ``mtn_tx_ready`` can only delay the channel. Dry moves that wait
-for the writer (see `Dry moves`_) have reached seven owed pairs with
-``mtn_tx_ready`` high, and no run has shown a tick dropped that way. A
+cause, so ``mtn_tx_ready`` can only delay the channel. A
 pair start advances ``read_ptr`` (the scheduler's next sub-slot, always even)
 by two, samples and clears the pair's ``full`` bits, and requests the calendar
 word and the bank reads of the full entries. When both are in, the pair is
@@ -278,11 +276,23 @@ hold when it decides:
 The next move is taken from the queue in the cycle the previous move's close
 is granted, so a move takes four cycles while the table port is free, and two
 moves per pair fit in 13.6 cycles with room for the sweep and the readout.
-A move whose client's word the writer owns waits for the writer's close. When
-many clients in calendar order each get a block just as their sub-slot is
-read empty, every move waits, a move takes about 8 cycles, the move queue
-fills and pairs start at the moves' rate, up to about 90 cycles behind the
-pace (design review R57, open).
+A move that is void when it is taken leaves the queue in that cycle without
+opening the word, and the next move is taken in the following cycle.
+
+A move taken while the writer owns its client's word would wait for the
+writer's close, which most often voids it, and the moves behind it would wait
+too. The table reports the clients of both of the writer's words, and such a
+move goes back to the tail of the queue, ahead of the moves that a pair
+pushes in the same cycle. Two moves of one client must keep their order, and
+a move must act before its sub-slot leaves the behind window, so a move goes
+back only while no other queued move has its client and its sub-slot lies
+less than BEHIND - 4 sub-slots behind ``read_ptr``. Otherwise it opens the
+word and waits, and the writer ends a run of the client's beats for it (see
+`Writer overlap`_). A move that turns void while its open waits withdraws the
+open. When many clients in calendar order each get a block just as their
+sub-slot is read empty, the writer owns nearly every moved client's word,
+and the moves still keep up with the pairs (``tx_pace_feed`` bench run, 8.8
+cycles of spread about the pace at eight slices).
 
 A writer's close after at least one written block leaves the position after
 the last block written, so no earlier dry move of that client is needed. Such
@@ -299,8 +309,9 @@ A position that falls more than BEHIND sub-slots behind ``read_ptr`` looks a
 round ahead, and a block written there would leave after later blocks. A
 passed position that still needs its dry move must not leave the window
 before the move. The scheduler therefore starts no pair while ``stale`` is
-set, a register set while the oldest dry move (in process or at the head of
-the queue) lies 12 to 16 sub-slots behind ``read_ptr``. The pace runs on
+set, a register set while any dry move, in process or queued, lies 12 to 16
+sub-slots behind ``read_ptr``. Every queued move is watched because a move
+sent back to the tail is no longer in sub-slot order. The pace runs on
 meanwhile, and the owed pairs start when the move has closed.
 
 A passed position without a queued dry move may leave the window. Its move
