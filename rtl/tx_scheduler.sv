@@ -451,7 +451,7 @@ module tx_scheduler #(
       if (dry_live[i] && DRY_BITS'(i) != dry_rd && dry_fifo[i][24:18] == head_client) head_shared = 1'b1;
   end
 
-  assign requeue = dry_pop && !head_shared && head_back[8:0] < 9'(BEHIND - 4)
+  assign requeue = dry_pop && !pop_void && !head_shared && head_back[8:0] < 9'(BEHIND - 4)
                    && ((writer_held[0] && writer_client[0] == head_client)
                        || (writer_held[1] && writer_client[1] == head_client));
 
@@ -473,7 +473,7 @@ module tx_scheduler #(
     // a requeued move goes ahead of the pair's new moves
     if (requeue) begin
       dry_fifo[dry_wr] <= dry_fifo[dry_rd];
-      dry_void[dry_wr] <= pop_void;
+      dry_void[dry_wr] <= 1'b0;
     end
     if (dry_push != 2'b00) begin
       dry_fifo[push_index] <= dry_push_first;
@@ -486,7 +486,7 @@ module tx_scheduler #(
   end
 
   // a sub-slot read empty must be acted on before it leaves the behind window; requeued moves
-  // are not in sub-slot order, so every queued move is watched
+  // are not in sub-slot order, so every queued move that is not void is watched
   function automatic logic near_window(input logic [8:0] slot);
     logic [9:0] back;
     back = {1'b0, read_ptr} - {1'b0, slot};
@@ -496,7 +496,7 @@ module tx_scheduler #(
 
   always_comb begin
     for (int i = 0; i < DRY_DEPTH; i++)
-      dry_stale[i] = dry_live[i] && near_window(dry_fifo[i][17:9]);
+      dry_stale[i] = dry_live[i] && !dry_void[i] && near_window(dry_fifo[i][17:9]);
   end
 
   always_ff @(posedge clk) begin
@@ -509,7 +509,8 @@ module tx_scheduler #(
   always_ff @(posedge clk) begin
     if (rst) room <= 1'b0;
     else room <= (egress_count + {2'b00, compose} - {2'b00, egress_pop} != 3'd4)
-              && (dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop) <= (DRY_BITS+1)'(DRY_DEPTH - 2));
+              && (dry_count + dry_push_count - (DRY_BITS+1)'(dry_pop) + (DRY_BITS+1)'(requeue)
+                  <= (DRY_BITS+1)'(DRY_DEPTH - 2));
   end
 
   // dry move read-modify-write
