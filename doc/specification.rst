@@ -285,8 +285,10 @@ too. The table reports the clients of both of the writer's words, and such a
 move goes back to the tail of the queue, ahead of the moves that a pair
 pushes in the same cycle. Two moves of one client must keep their order, and
 a move must act before its sub-slot leaves the behind window, so a move goes
-back only while no other queued move has its client and its sub-slot lies
-less than BEHIND - 4 sub-slots behind ``read_ptr``. Otherwise it opens the
+back only while it is not void, no other queued move has its client and its
+sub-slot lies less than BEHIND - 4 sub-slots behind ``read_ptr``, the lower
+edge of the stall below. A move sent back keeps its place in the count that
+decides the room for a pair's two moves. Otherwise it opens the
 word and waits, and the writer ends a run of the client's beats for it (see
 `Writer overlap`_). A move that turns void while its open waits withdraws the
 open. When many clients in calendar order each get a block just as their
@@ -309,9 +311,9 @@ A position that falls more than BEHIND sub-slots behind ``read_ptr`` looks a
 round ahead, and a block written there would leave after later blocks. A
 passed position that still needs its dry move must not leave the window
 before the move. The scheduler therefore starts no pair while ``stale`` is
-set, a register set while any dry move, in process or queued, lies 12 to 16
-sub-slots behind ``read_ptr``. Every queued move is watched because a move
-sent back to the tail is no longer in sub-slot order. The pace runs on
+set, a register set while the move in process, or any queued move that is
+not void, lies 12 to 16 sub-slots behind ``read_ptr``. Every queued move is
+watched because a move sent back to the tail is no longer in sub-slot order. The pace runs on
 meanwhile, and the owed pairs start when the move has closed.
 
 A passed position without a queued dry move may leave the window. Its move
