@@ -13,8 +13,9 @@ change (R29 to R35), the transmit stop of a large client (R36), the cases
 of the review of its fix (R37 to R40), faults found at the ports by
 directed runs at six and eight slices (R41 to R47), the cases of the
 review of their fixes (R48 to R55) and a transmit order fault of clients
-whose queues stay full, found by a directed run after R46 (R56), and a pace
-fault of dry moves that wait for the writer (R57). Each gives
+whose queues stay full, found by a directed run after R46 (R56), a pace
+fault of dry moves that wait for the writer (R57) and a case of the review
+of its fix (R58). Each gives
 the failing case, its severity, the fix now in *Dalry-SSM specification* or
 the reason for none, and the run that covers it. Testbench runs are named by
 their ``+test=`` argument, model runs by the switch that ``make model`` sets,
@@ -615,6 +616,22 @@ longest hop), the MTN bus slots and the 16-bit calendar entry.
        watches every queued move (*Dalry-SSM specification*, *Dry moves*).
      - ``+test=tx_pace_feed`` (six and eight slices, every beat judged
        against the band)
+   * - R58
+     - ``workload`` at seed 6, slice 2, with the move requeue of R57. Client
+       125's sub-slot 86 is read empty and its move is queued. The writer
+       writes a block of the client, which voids the move, and opens the
+       word again for the next beat. The void move reaches the head 4
+       sub-slots behind ``read_ptr`` while the writer owns the word, and it
+       is sent back every cycle for about 40 cycles until it lies 12
+       behind, where it sets ``stale`` alone. It takes a queue place and
+       can hold the scheduler for a cycle or two with nothing to move.
+     - low
+     - A void move always leaves the queue without opening the word, and
+       ``stale`` watches only queued moves that are not void. The room for a
+       pair's two moves also counts a requeue of the same cycle.
+     - No port shows it. The table pipeline model follows the rule, and the
+       review's probe on every scheduler (not part of the project) counted
+       no void move sent back in ``workload`` at seed 6.
 
 The two backlog runs are review runs (``make bench-review``). The acquisition
 runs for clients of 3, 16 and 470 sub-slots named in R13 and R28 and the
