@@ -175,7 +175,7 @@ begin
   late := false;
   for k : 0..DRYQ-1 do
     if k < dry_count then
-      if at_risk(dry_fifo[k].s) then late := true; endif;
+      if dry_fifo[k].live & at_risk(dry_fifo[k].s) then late := true; endif;
     endif;
   endfor;
   -- in the RTL a skipped-to position is decided before the scheduler can pass the zone
@@ -399,10 +399,17 @@ end;
 -- dry move, requester 2
 
 rule "dry move open granted"
-  d_phase = D_IDLE & dry_count > 0 & tx_free(dry_fifo[0].c)
+  d_phase = D_IDLE & dry_count > 0 & dry_fifo[0].live & tx_free(dry_fifo[0].c)
 ==>
   d_phase := D_OWN;
   d_copy := table[dry_fifo[0].c];
+end;
+
+-- a void move leaves without opening the word, and one voided while its open waits withdraws it
+rule "void dry move leaves"
+  d_phase = D_IDLE & dry_count > 0 & !dry_fifo[0].live
+==>
+  pop_dry();
 end;
 
 rule "dry move close"

@@ -85,9 +85,10 @@ check queue_short_skips queue_protocol SHORT_SKIPS "skip limit"
 check queue_calendar_change queue_protocol CALENDAR_CHANGE "another client"
 check queue_no_kept_part queue_protocol NO_KEPT_PART "departure order"
 check pipeline table_pipeline "NO_STAGING ONE_BLOCK" pass
+check pipeline_two_blocks table_pipeline NO_STAGING pass
 check pipeline_no_kept_part table_pipeline "NO_STAGING ONE_BLOCK NO_KEPT_PART" "departure order"
 check pipeline_long_hold table_pipeline "ONE_BLOCK LONG_HOLD" "departure order"
-check pipeline_no_link_void table_pipeline "NO_STAGING ONE_BLOCK NO_LINK_VOID" "departure order"
+check pipeline_no_link_void table_pipeline "NO_STAGING NO_LINK_VOID" "departure order"
 check pipeline_no_dry_cancel table_pipeline "NO_STAGING ONE_BLOCK NO_DRY_CANCEL" "departure order"
 check pipeline_request_time table_pipeline "NO_STAGING REQUEST_TIME_LINK_CHECK NO_DRY_CANCEL" "departure order"
 check pipeline_no_stale table_pipeline NO_STALE "departure order"
@@ -95,5 +96,7 @@ check pipeline_no_zone table_pipeline NO_ZONE "departure order"
 check pipeline_no_ownership table_pipeline NO_OWNERSHIP "departure order"
 check pipeline_neighbours table_pipeline "NO_STAGING ONE_BLOCK NEIGHBOURS" pass
 check pipeline_no_passed_return table_pipeline "NO_STAGING ONE_BLOCK NEIGHBOURS NO_PASSED_RETURN" "departure order"
+check pipeline_wide_requeue table_pipeline "NO_STAGING ONE_BLOCK WIDE_REQUEUE" pass
+check pipeline_shared_requeue table_pipeline "NO_STAGING ONE_BLOCK WIDE_REQUEUE SHARED_REQUEUE" "departure order"
 
 exit $status

@@ -29,6 +29,8 @@ const
   LONG_HOLD : false;
   NO_PASSED_RETURN : false;
   NEIGHBOURS : false;
+  SHARED_REQUEUE : false;
+  WIDE_REQUEUE : false;
 
 type
   sub : 0..N-1;
@@ -178,6 +180,27 @@ begin
   return back >= low & back <= BEHIND;
 end;
 
+-- the head move goes back to the tail while the writer owns its word
+function requeue_head(owner : user) : boolean;
+var back : 0..N-1;
+begin
+  if owner != WRITER & owner != NEXT then return false; endif;
+  back := (read_ptr + N - dry_s[0]) % N;
+  if WIDE_REQUEUE then
+    if back > BEHIND then return false; endif;
+  elsif back >= BEHIND - MARGIN then
+    return false;
+  endif;
+  if !SHARED_REQUEUE then
+    for k : 1..DRYQ-1 do
+      if k < dry_count then
+        if holder(dry_s[k]) = holder(dry_s[0]) then return false; endif;
+      endif;
+    endfor;
+  endif;
+  return true;
+end;
+
 -- a departure moves the client's tags down by one, so that states differing only by a shift of
 -- the tags are stored once
 procedure depart(s : sub);
@@ -216,6 +239,14 @@ begin
   else
     undefine dry_go[dry_count];
   endif;
+  dry_live[dry_count] := true;
+  dry_count := dry_count + 1;
+end;
+
+procedure append_dry(s : sub; go : boolean);
+begin
+  dry_s[dry_count] := s;
+  if REQUEST_TIME_LINK_CHECK then dry_go[dry_count] := go; endif;
   dry_live[dry_count] := true;
   dry_count := dry_count + 1;
 end;
@@ -285,6 +316,7 @@ var
   tick, launch, compose : boolean;
   next_stale : boolean;
   full_hit, forbid, link_full, back : boolean;
+  withdrawn, go, live, requeued : boolean;
   s : sub;
 begin
   -- state seen during this cycle
@@ -299,12 +331,16 @@ begin
   launch := !busy & pending > 0 & dry_count + 2 <= DRYQ & (NO_STALE | !stale);
   compose := busy & cal_step = 3 & !read_req[0] & !read_req[1] & !read_pend[0] & !read_pend[1];
 
+  -- requeued moves are not in sub-slot order, so every queued move that is not void is watched
   next_stale := false;
   if dp != D_IDLE then
     if late(d_slot, BEHIND - MARGIN) then next_stale := true; endif;
-  elsif dry_count > 0 then
-    if late(dry_s[0], BEHIND - MARGIN) then next_stale := true; endif;
   endif;
+  for k : 0..DRYQ-1 do
+    if k < dry_count then
+      if dry_live[k] & late(dry_s[k], BEHIND - MARGIN) then next_stale := true; endif;
+    endif;
+  endfor;
 
   if wp = W_LOOKUP | wp = W_LINK | wp = W_ACT then
     full_hit := full[w_pos];
@@ -497,13 +533,51 @@ begin
     n_phase := N_WORD;
   endif;
 
-  -- dry move queue, taken also in the cycle the previous move closes
-  if d_phase = D_IDLE & dry_count > 0 then
-    d_slot := dry_s[0];
-    if REQUEST_TIME_LINK_CHECK then d_go := dry_go[0]; endif;
-    d_live := dry_live[0];
+  -- A pair start that reads a sub-slot full voids the moves whose link it is, since the position
+  -- is then a round ahead. A move in its word cycle tests the same full bit, so it is left to
+  -- that test.
+  if launch & !NO_LINK_VOID then
+    for k : 0..1 do
+      if full[read_ptr + k] then
+        for j : 0..DRYQ-1 do
+          if j < dry_count then
+            if link(dry_s[j]) = read_ptr + k then dry_live[j] := false; endif;
+          endif;
+        endfor;
+        if d_phase = D_OPEN | d_phase = D_WORD then
+          if link(d_slot) = read_ptr + k then d_live := false; endif;
+        endif;
+      endif;
+    endfor;
+  endif;
+
+  -- a move voided while its open waits withdraws it
+  withdrawn := d_phase = D_OPEN & !d_live;
+  if withdrawn then
+    d_phase := D_IDLE;
+    undefine d_slot;
+    undefine d_go;
+    undefine d_live;
+  endif;
+
+  -- Dry move queue, taken also in the cycle the previous move closes. A void move leaves without
+  -- opening the word, and a requeued move goes ahead of the moves that a compose in the same cycle
+  -- pushes.
+  if d_phase = D_IDLE & dry_count > 0 & !withdrawn then
+    s := dry_s[0];
+    go := false;
+    if REQUEST_TIME_LINK_CHECK then go := dry_go[0]; endif;
+    live := dry_live[0];
+    requeued := live & requeue_head(held[holder(s)]);
     pop_dry();
-    d_phase := D_OPEN;
+    if requeued then
+      append_dry(s, go);
+    elsif live then
+      d_slot := s;
+      if REQUEST_TIME_LINK_CHECK then d_go := go; endif;
+      d_live := true;
+      d_phase := D_OPEN;
+    endif;
   endif;
 
   -- scheduler: compose, pair launch and full vector
@@ -529,23 +603,6 @@ begin
       if wrote & holder(read_ptr + k) = wrote_client then pair_full[k] := true; endif;
     endfor;
     window := wrote ? 1 : 0;
-
-    -- a link read full shows that the position is a round ahead. A move in
-    -- its word cycle tests the same full bit, so it is left to that test.
-    if !NO_LINK_VOID then
-      for k : 0..1 do
-        if full[read_ptr + k] then
-          for j : 0..DRYQ-1 do
-            if j < dry_count then
-              if link(dry_s[j]) = read_ptr + k then dry_live[j] := false; endif;
-            endif;
-          endfor;
-          if d_phase = D_OPEN | d_phase = D_WORD then
-            if link(d_slot) = read_ptr + k then d_live := false; endif;
-          endif;
-        endif;
-      endfor;
-    endif;
   endif;
   if w_full_set then
     full[w_full_slot] := true;
