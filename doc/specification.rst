@@ -283,15 +283,15 @@ A move taken while the writer owns its client's word would wait for the
 writer's close, which most often voids it, and the moves behind it would wait
 too. The table reports the clients of both of the writer's words, and such a
 move goes back to the tail of the queue, ahead of the moves that a pair
-pushes in the same cycle. Two moves of one client must keep their order, and
-a move must act before its sub-slot leaves the behind window, so a move goes
-back only while it is not void, no other queued move has its client and its
-sub-slot lies less than BEHIND - 4 sub-slots behind ``read_ptr``, the lower
-edge of the stall below. A move sent back keeps its place in the count that
-decides the room for a pair's two moves. Otherwise it opens the
-word and waits, and the writer ends a run of the client's beats for it (see
-`Writer overlap`_). A move that turns void while its open waits withdraws the
-open. When many clients in calendar order each get a block just as their
+pushes in the same cycle. Two moves of one client must keep their order, so
+a move goes back only while it is not void and no other queued move has its
+client. A move whose sub-slot lies BEHIND - 4 or more sub-slots behind
+``read_ptr`` holds the scheduler (see `Stale-position stall`_), and it would
+circle the queue while the writer keeps the word, so it opens the word and
+waits instead, and the writer ends a run of the client's beats for it (see
+`Writer overlap`_). A move sent back keeps its place in the count that
+decides the room for a pair's two moves. A move that turns void while its
+open waits withdraws the open. When many clients in calendar order each get a block just as their
 sub-slot is read empty, the writer owns nearly every moved client's word,
 and the moves still keep up with the pairs (``tx_pace_feed`` bench run, 8.8
 cycles of spread about the pace at eight slices).
@@ -1101,6 +1101,10 @@ they forced, and the RTL's values, are these:
        when the entry it reaches has left the BEHIND window.
      - more than BEHIND and at most 240 sub-slots behind ``read_ptr``, on
        the zone of the decision cycle
+   * - 11
+     - A dry move goes back to the queue only while no other queued move
+       has its client.
+     - a compare of the head's client with every queued move
 
 Both updates of a client's write position, the writer's advance and the dry
 move, pass through the table in grant order, and neither can start while the

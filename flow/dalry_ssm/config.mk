@@ -51,7 +51,8 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/global_route_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+export PORT_HOLD_LEAD = 55
 
 # finishing
 export ADDITIONAL_GDS = $(DESIGN_DIR)/../../build/ssm_slice/final.gds
