@@ -562,3 +562,43 @@ uncertainty; placement rows have ideal clocks and estimated wires.
      - 0 router markers
      - 162,450 (die)
      - ``r19_table_open_rule.rst``
+   * - r20
+     - ``ssm_slice``
+     - signed off (``cd4b832``): SIGNOFF PASS
+     - +52.6 (sign-off timing); +41.5 (flow)
+     - 0
+     - +8.7 (sign-off timing)
+     - 4 (global route)
+     - 0 router markers
+     - 17,421 (die)
+     - ``r20_dry_move_requeue.rst``
+   * - r20
+     - ``dalry_ssm``
+     - laid out again and signed off (``ef59c68``): SIGNOFF PASS
+     - +38.4 (sign-off timing), +43.0 (flat)
+     - 0
+     - +8.6 (sign-off timing), +2.6 (flat, SS)
+     - 13 (global route)
+     - 0 router markers
+     - 162,450 (die)
+     - ``r20_dry_move_requeue.rst``
+   * - r20
+     - ``ssm_slice_eco``
+     - ECO and sign-off (``cd4b832``): SIGNOFF PASS
+     - +44.5 (sign-off timing)
+     - 0
+     - +9.0 (sign-off timing)
+     - not read
+     - sign-off ``routing`` and ``drc`` pass
+     - 17,421 (die)
+     - ``r20_dry_move_requeue.rst``
+   * - r20
+     - ``dalry_ssm_eco``
+     - ECO (``ef59c68``) and sign-off: SIGNOFF PASS
+     - +41.6 (sign-off timing), +35.9 (flat)
+     - 0
+     - +3.2 (sign-off timing), +2.7 (flat, FF)
+     - not read
+     - sign-off ``routing`` and ``drc`` pass
+     - 162,450 (die)
+     - ``r20_dry_move_requeue.rst``
