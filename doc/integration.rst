@@ -350,7 +350,7 @@ Scan and test
 Top chain k (0 to 11) passes through chain k mod 2 of slice k/2 and then a
 share of the top's core-domain registers. Chains 12 to 15 hold top registers
 only, and chain 15 begins with the APB-domain registers behind a lockup
-latch. In run r19 chains 0 to 11 held 5,850 to 5,852 flops (each slice chain
+latch. In run r20 chains 0 to 11 held 5,850 to 5,852 flops (each slice chain
 5,368 or 5,369), chains 12 to 14 held 482 or 483 and chain 15 held 605, so a
 full load takes 5,852 shift cycles.
 
@@ -392,13 +392,12 @@ abstract obstructs on every layer outside the keep-out.
 Status and open items
 =====================
 
-Run r19 passed sign-off at the frozen levels and the slice's ECO, and the
-top's ECO passed every check but ``levels``, which a rebuilt slice GDS with
-new date fields failed (the README gives the figures). The block is not
-signed off in full, because of that run, because the slice's starting
-utilization target is missed and because the transmit pace can leave its
-band (design review R57). Each item below stays open in the README or in
-``signoff/pending`` and bears on the chip as described.
+Run r20 passed sign-off at all four levels, the frozen slice and top and
+both ECOs, and every project check passed on its builds (the README gives
+the figures and how the run was made). The block is not signed off in full,
+because the slice's starting utilization target is missed. Each item below
+stays open in the README or in ``signoff/pending`` and bears on the chip as
+described.
 
 .. list-table::
    :header-rows: 1
@@ -407,19 +406,19 @@ band (design review R57). Each item below stays open in the README or in
    * - Item
      - Bearing on integration
    * - Slice utilization
-     - The slice's starting utilization is 63.1% in its frozen outline
+     - The slice's starting utilization is 63.5% in its frozen outline
        against the specification's 54%. The outline, pins and macros are
        unchanged, and the slice routes with no router marker, so the views
        are unaffected.
    * - Hand-off views
-     - The views of ``make handoff`` from a clean clone of ``a827995`` hold
-       the netlists and DEF files of r19, whose top ECO has not passed
-       sign-off (``levels``). Release 1.0's views are those of ``02131bc``
-       (r18).
+     - The views of ``make handoff`` from the builds of r20 (``ef59c68``)
+       hold the netlists and DEF files that r20 signed off at every level.
+       Release 1.0's views are those of ``02131bc`` (r18).
    * - Top hold margin
-     - The top's least hold slack after the 8 ps uncertainty is +6.8 ps at
-       FF in sign-off, at its own registers (+8.0 ps after the ECO). A
-       chip-level ECO near the ports should recheck hold there.
+     - The top's least hold slack after the 8 ps uncertainty is +8.6 ps in
+       sign-off (+3.2 ps after the ECO), and +2.61 ps at SS in the flat
+       timing of the whole block, on ``mtn_tx_ready`` into the MTN
+       collector. A chip-level ECO near the ports should recheck hold there.
    * - ``cli_rx_ready`` stalls
      - A client's blocks are kept through a stall of ``cli_rx_ready`` of
        about 65 cycles for a client of 3 sub-slots among 128 and up to about
