@@ -1,5 +1,5 @@
 r20: dry moves that find the writer's word, laid out and signed off
-==================================================================
+===================================================================
 
 Design review R57 left the transmit pace outside its band of 48 cycles when many clients in
 calendar order each get a block just as their sub-slot is read empty. Each such move found its
